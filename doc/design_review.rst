@@ -1,0 +1,163 @@
+Design review record
+====================
+
+The plan was reviewed against the requirements before design work, and again
+later from the plan alone. Each row gives the failing case that was found,
+its severity, the fix or the reason for none, and the test or run that
+covers it. The status column says what has been run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 19 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A power detector abs(E)^2 - abs(L)^2 on the residual has no slope at
+       lock, because E and L are equal and opposite there. A finger that
+       drifts by 1/32 chip is not pulled back.
+     - high
+     - Coherent DLL error Re((E - L) conj h).
+     - Model study; testbench run ``drift`` with a drifting finger and a
+       residual power limit.
+     - open
+   * - R2
+     - A commit followed one hclk cycle later by a write to a held register
+       can copy a torn value. A table write right after disabling an engine
+       can reach the core before the disable.
+     - high
+     - Configuration in clk_core. One four-phase handshake per access with
+       HREADYOUT low until the acknowledge. COMMIT copies in one core cycle.
+       Table access only while the engine's copy of its enables is clear and
+       E0 to E2 are empty.
+     - Testbench runs ``ahb`` and ``restart``.
+     - open
+   * - R3
+     - The loop step writes the gain array from another pipeline, and the
+       write-back in E2 can restore the old gain.
+     - medium
+     - The loop step fills a pending increment that E0 adds. E2 is the only
+       writer of the state arrays.
+     - Assertion in the finger engine. Loop updates matched to the model in
+       every testbench run.
+     - open
+   * - R4
+     - Table clock pins fed 0.7 ns ahead of their registers exceed the skew
+       limit of 0.5 ns.
+     - high
+     - Offset at most 0.3 ns. Remaining input hold repaired with delay cells
+       at the pins.
+     - Routed timing of the table paths at slow and fast. Own skew script
+       with the macro clock pins.
+     - not run
+   * - R5
+     - The loop step needs about six products per finger per symbol, and the
+       24 per-sample multipliers are busy every cycle.
+     - medium
+     - One shared loop-step multiplier per engine, used in turn.
+     - First synthesis cell count. Loop updates matched to the model.
+     - open
+   * - R6
+     - After an odd number of toggle commits, hresetn alone makes the core see
+       a new commit of reset values. A table write in flight during rst_n is
+       performed after the reset.
+     - high
+     - Four-phase handshakes. Each side sees the other's reset through a
+       synchronizer. A request in flight is withdrawn with ERROR. The core
+       accepts a request only after seeing it low since its own reset.
+     - Testbench run ``resets``.
+     - open
+   * - R7
+     - The divided domains leave reset before the first strobe, and aligning
+       the counter then shortens a clk_div4 cycle. A later pause restarts an
+       engine slot one cycle late.
+     - high
+     - Divider gates stay closed until the first strobe change. Re-phasing
+       only pauses, with the engines' gates closed for the same cycles.
+     - Testbench run ``strobe`` and the phase_west assertion in every run.
+     - open
+   * - R8
+     - In scan shift a reset synchronizer shifts a 0 and resets its domain.
+     - medium
+     - Each domain reset is taken from its pin in mode shift.
+     - Scan shift simulation of the final netlist.
+     - not run
+   * - R9
+     - A netlist of 250,000 cells passes a ceiling of 200,000. The limits have
+       no goal for insertion delay, skew or utilization.
+     - medium
+     - No change. The ceiling is twice the estimate by intent. FINGERS is set
+       at the first synthesis. Own scripts measure insertion delay, skew,
+       crossing skew and utilization.
+     - First synthesis count in the README. Own scripts in ``make signoff``.
+     - open
+   * - R10
+     - The strobe window is not in the requirements, and with a minimum of 0
+       it is longer than a core period. A strobe path to the south clock
+       generator leaves about 0.06 ns.
+     - medium
+     - The window stays in the interface as the front end's condition. The
+       strobe's first register is placed at the west pins.
+     - Placed timing of fe_strobe. Early sign-off of the constraints.
+     - open
+   * - R11
+     - The AHB budget named hburst and hprot, which the block does not have.
+     - medium
+     - Removed from the limits before locking.
+     - ``signoff validate`` and early sign-off.
+     - passed (validate)
+   * - R12
+     - North-south traffic was planned on Metal5, which runs west to east,
+       and the macro rows block Metal1 to Metal4.
+     - medium
+     - North-south routes use Metal2 and Metal4 in the gaps and margins.
+       Configuration in clk_core behind a narrow access bus. mod_ pins at the
+       delay-line channel height.
+     - Global-route congestion map at the gaps.
+     - not run
+   * - S1
+     - The code loop with only an integral path is a double integrator with
+       no damping, so every finger's delay tracking diverges, and a model
+       written from the same plan diverges identically.
+     - high
+     - A proportional path adds the DLL error, scaled by dll_p, to the code
+       phase through the pending increment.
+     - Model loop study. Testbench run ``drift``.
+     - open
+   * - S2
+     - Port delays on the generated clocks include the block's own gate
+       latency, so hold at the boundary can sign off falsely.
+     - medium
+     - Port budgets count from the mean clock arrival at the registers, and
+       the divided clocks are balanced against clk_core.
+     - Constraints and the crossing-skew script.
+     - open
+   * - S3
+     - A table write is acknowledged but lost while the engine clock is
+       paused, or before the first strobe.
+     - high
+     - Tables and their access path are clocked by the ungated clk_core, and
+       their memory enable is low in paused cycles except for an accepted
+       access.
+     - Testbench runs ``ahb`` and ``strobe``.
+     - open
+   * - S4
+     - hresetn during a transfer clears the held bus while the core uses it.
+     - high
+     - The held address, data, size and direction registers have no reset and
+       are loaded only when a request starts.
+     - Testbench run ``resets``, reset in each cycle of a transfer.
+     - open
+   * - S5
+     - The first access after hresetn is lost or hangs, because the slave
+       leaves reset later than the bus.
+     - high
+     - The address-phase registers are reset straight from hresetn, and
+       HREADYOUT stays low for a captured transfer until the rest of the
+       slave has left reset.
+     - Testbench run ``resets``, access in the first cycle after hresetn.
+     - open
