@@ -302,14 +302,17 @@ pending value. A write to COMMIT copies every pending register to its active
 copy in one core cycle. The engines and the despreader bank use only the
 active copies.
 
-An engine takes a copy of its fingers' active enables at each window start. A
-finger starts (see the specification, section State update) at the first
-window start at which its enable is set in that copy after being clear, and
-at the first window start after a COMMIT whose bit f is set while it is
-enabled. A finger whose copy of the enable is clear does not run, gives no
-replica and keeps its state. A far finger starts at its first ``p = 0`` after
-it becomes enabled, or after a COMMIT whose bit ``16 + m`` is set, and then
-drops its partial window.
+At each window start every engine and the despreader bank take a copy of all
+active settings, the enables included, and use only that copy until the next
+window start. A finger starts (see the specification, section State update)
+at the first window start at which its enable is set in that copy after being
+clear, and at the first window start after a COMMIT whose bit f is set, if its
+enable is set in the copy taken there. A finger whose copy of the enable is
+clear does not run, gives no replica and keeps its state. A far finger starts
+at its first ``p = 0`` at or after a window start at which its copy shows it
+enabled after being clear, shows a new delay, or follows a COMMIT whose bit
+``16 + m`` is set. It then drops its partial window. A far finger whose copy
+of the enable is clear drops its partial window and emits nothing.
 
 A COMMIT takes effect at the first window start at least four core cycles
 after its acknowledge. You must therefore write COMMIT well inside a window

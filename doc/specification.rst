@@ -209,13 +209,17 @@ and the increments, with the shifts of the loop gain registers::
   drate    = sat_16(e_dll >>> dll_i)
 
 A loop whose enable bit is clear gives increments of 0. The increments from
-window ``k`` are applied at sample ``128 (k + 1) + 64``.
+window ``k`` are applied at sample ``128 (k + 1) + 64``. They are formed with
+the loop settings that the engine copied at the start of window ``k + 1``, and
+they are dropped if the finger does not run in window ``k + 1`` or starts
+again there.
 
 The code loop has a proportional path (``dcode``) and an integral path
 (``drate``). With the integral path alone the loop is a double integrator that
 has no damping and diverges, so ``dll_p`` must be set so that the proportional
 path is the stronger one. The stable shifts for the recommended tables are
-given by the reference model's loop study in the design review record.
+given by the loop study of the reference model (Vizela-PCC reference model,
+section Loop study).
 
 State update
 ~~~~~~~~~~~~
