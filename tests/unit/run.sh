@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# Unit testbenches of the control units
+#
+# Usage: tests/unit/run.sh [UNIT...]
+# Each unit is built and run under Verilator and under Poppy. Each is then run
+# once more with +wrong_expectation, which must make it fail, so that its
+# checks are known to bite.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
+if [ ! -f "$cells/sg13g2_stdcell.v" ]; then
+  echo "FAIL: cell models not found under $cells"
+  exit 1
+fi
+build=build/control/unit
+units=("$@")
+if [ ${#units[@]} -eq 0 ]; then
+  units=(clkgen reset regfile)
+fi
+failed=0
+
+# Report one run and keep its log
+check() {
+  local label=$1 expect=$2 log=$3 status=$4
+  local passed=0
+  if [ "$status" -eq 0 ] && grep -q "^TEST PASS" "$log"; then
+    passed=1
+  fi
+  if [ "$expect" = pass ] && [ $passed -eq 1 ]; then
+    echo "PASS $label"
+  elif [ "$expect" = fail ] && [ $passed -eq 0 ]; then
+    echo "PASS $label (failed as it must)"
+  else
+    echo "FAIL $label, see $log"
+    failed=1
+  fi
+}
+
+for unit in "${units[@]}"; do
+  top=tb_$unit
+  list=tests/unit/$unit/files.f
+  out=$build/$unit
+  mkdir -p "$out"
+  echo "== $unit"
+
+  # Build and run under Verilator
+  if verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+      -Wno-SPECIFYIGN -Wno-ZERODLY --top-module "$top" -Mdir "$out/verilator" \
+      -f "$list" -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" > "$out/verilator_build.log" 2>&1; then
+    "$out/verilator/V$top" > "$out/verilator.log" 2>&1
+    check "$unit verilator" pass "$out/verilator.log" $?
+    "$out/verilator/V$top" +wrong_expectation > "$out/verilator_wrong.log" 2>&1
+    check "$unit verilator +wrong_expectation" fail "$out/verilator_wrong.log" $?
+  else
+    echo "FAIL $unit verilator build, see $out/verilator_build.log"
+    failed=1
+  fi
+
+  # Run under Poppy in four states
+  for plusarg in "" "+wrong_expectation"; do
+    log=$out/poppy${plusarg:+_wrong}.log
+    poppy sim --threads 1 --build-threads 2 --timescale 1ns/1ps --seed 1 --top "$top" \
+      -f "$list" -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" $plusarg > "$log" 2>&1
+    status=$?
+    if [ -z "$plusarg" ]; then
+      check "$unit poppy" pass "$log" $status
+    else
+      check "$unit poppy +wrong_expectation" fail "$log" $status
+    fi
+  done
+done
+
+if [ $failed -ne 0 ]; then
+  echo "UNIT TESTS FAIL"
+  exit 1
+fi
+echo "UNIT TESTS PASS"
