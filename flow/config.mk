@@ -1,0 +1,58 @@
+# Vizela-PCC layout settings
+
+# Design
+export DESIGN_NAME = pcc
+export DESIGN_NICKNAME = pcc
+export PLATFORM = ihp-sg13g2
+PCC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PCC_ROOT
+export PCC_FLOW = $(PCC_ROOT)/flow
+export SDC_FILE = $(PCC_ROOT)/constraints/pcc_func.sdc
+export PCC_SDC = $(SDC_FILE)
+
+# Leave scan_en free in the flow, so that shift paths are timed
+export PCC_SCAN_FREE = 1
+
+# Macros
+SRAM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SRAM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(SRAM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# Floorplan
+export DIE_AREA = 0 0 2760 1840
+export CORE_AREA = 30 30 2730 1810
+export MAKE_TRACKS = $(PCC_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(PCC_FLOW)/routing_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(PCC_FLOW)/scan_replace.tcl
+export IO_CONSTRAINTS = $(PCC_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PCC_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 20 20
+export PDN_TCL = $(PCC_FLOW)/pdn.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# Placement
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PCC_FLOW)/scan_stitch.tcl
+export PCC_SCAN_CHAINS = 16
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PCC_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,35 @@
+# Floorplan rows and columns
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set ::plan_core_x [expr {[$core xMin] / double($dbu)}]
+set ::plan_core_y [expr {[$core yMin] / double($dbu)}]
+set ::plan_core_top [expr {[$core yMax] / double($dbu)}]
+
+# Columns of the west, centre and east macros, from the core's west edge
+set ::plan_columns {113.0 958.0 1802.0}
+
+set bank_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
+set table_master [[ord::get_db] findMaster RM_IHPSG13_1P_64x64_c2_bm_bist]
+set ::plan_macro_width [expr {[$bank_master getWidth] / double($dbu)}]
+set ::plan_bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set ::plan_table_height [expr {[$table_master getHeight] / double($dbu)}]
+
+# Rows from the north: delay line, channel, delay line, engine 0's tables
+set top_margin 20.0
+set channel 100.0
+set table_gap 20.0
+set ::plan_top_row [expr {$::plan_core_top - $top_margin - $::plan_bank_height}]
+set ::plan_channel_low [expr {$::plan_top_row - $channel}]
+set ::plan_lower_row [expr {$::plan_channel_low - $::plan_bank_height}]
+set ::plan_engine0_row [expr {$::plan_lower_row - $table_gap - $::plan_table_height}]
+
+# Rows from the south: the band of register file and clock roots, engine 1
+set ::plan_south_band 160.0
+set ::plan_engine1_row [expr {$::plan_core_y + $::plan_south_band}]
+
+# The summer band lies midway between the engine bands, and a third
+# engine's tables take its place
+set ::plan_summer [expr {($::plan_engine1_row + $::plan_table_height + $::plan_engine0_row) / 2.0}]
+set ::plan_engine2_row [expr {round($::plan_summer - $::plan_table_height / 2.0)}]

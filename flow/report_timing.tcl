@@ -1,0 +1,36 @@
+# Placed timing by clock
+
+foreach lib $::env(PCC_LIBS) { read_liberty $lib }
+read_db $::env(PCC_ODB)
+read_sdc $::env(PCC_SDC)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+
+# Sum the negative slack of each clock's endpoints, once an endpoint
+puts [format "%-10s %10s %10s %10s" clock endpoints wns_ns tns_ns]
+foreach clock {clk_core clk_div2 clk_div4 hclk} {
+    set paths [find_timing_paths -path_group $clock -path_delay max -group_path_count 10000000 -endpoint_path_count 1]
+    set slacks {}
+    foreach path $paths {
+        set pin [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} { dict set slacks $pin $slack }
+    }
+    set worst 0.0
+    set total 0.0
+    foreach slack [dict values $slacks] {
+        if {$slack < $worst} { set worst $slack }
+        if {$slack < 0} { set total [expr {$total + $slack}] }
+    }
+    puts [format "%-10s %10d %10.3f %10.3f" $clock [dict size $slacks] $worst $total]
+}
+report_wns
+report_tns
+report_worst_slack -min
+
+# Show the worst path of each clock
+foreach clock {clk_core clk_div2 clk_div4 hclk} {
+    puts "\nworst setup path captured by $clock"
+    report_checks -path_group $clock -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 3
+}
+report_checks -path_delay max -group_path_count 10 -format end
