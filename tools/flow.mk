@@ -19,6 +19,10 @@ STAMPS = $(BUILD_DIR)/stamps
 NETLIST = $(BUILD_DIR)/synth/pcc.v
 
 ORFS_DESIGN = $(abspath flow/config.mk)
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 ORFS_RESULTS = $(BUILD_DIR)/results/ihp-sg13g2/pcc/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(ORFS_DESIGN) WORK_HOME=$(BUILD_DIR) \
@@ -78,14 +82,14 @@ $(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
 	$(ORFS) do-place
 	$(ORFS) 3_place.odb.def
 	cp $(ORFS_RESULTS)/3_place.odb.def $(BUILD_DIR)/pcc_place.def
-	PCC_ODB=$(ORFS_RESULTS)/3_place.odb PCC_SDC=$(ORFS_RESULTS)/3_place.sdc \
-	    PCC_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_*64_c2_bm_bist_slow_1p08V_125C.lib)" \
+	PCC_ODB=$(ORFS_RESULTS)/3_place.odb PCC_SDC=$(ORFS_RESULTS)/3_place.sdc PCC_LIBS="$(SLOW_LIBS)" \
 	    $(PNR_TOOL) -threads $(THREADS) -exit flow/report_timing.tcl 2>&1 | tee $(BUILD_DIR)/place_timing.txt
 	touch $@
 
 # Layout checks
 $(BUILD_DIR)/check_floorplan.log: $(STAMPS)/place.done scripts/check_floorplan.tcl FORCE
-	PCC_ODB=$(ORFS_RESULTS)/3_place.odb PCC_SETTINGS=$(or $(SETTINGS),flow/config.mk) \
+	PCC_ODB=$(ORFS_RESULTS)/3_place.odb PCC_SDC=$(ORFS_RESULTS)/3_place.sdc PCC_LIBS="$(SLOW_LIBS)" \
+	    PCC_SETTINGS=$(or $(SETTINGS),flow/config.mk) \
 	    $(PNR_TOOL) -threads $(THREADS) -exit scripts/check_floorplan.tcl 2>&1 | tee $@
 
 # Picture of the placed layout
