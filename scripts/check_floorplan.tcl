@@ -1,0 +1,264 @@
+# Floorplan and scan check
+
+# Read the placed design and the settings that it was made with
+set settings_file $::env(PCC_SETTINGS)
+set settings {}
+set handle [open $settings_file r]
+foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
+}
+close $handle
+foreach lib $::env(PCC_LIBS) { read_liberty $lib }
+read_db $::env(PCC_ODB)
+read_sdc $::env(PCC_SDC)
+puts "check: $::env(PCC_ODB) against $settings_file"
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set failures 0
+proc pass {text} { puts "check: pass  $text" }
+proc fail {text} { upvar #0 failures failures; incr failures; puts "check: FAIL  $text" }
+proc setting {name} {
+    upvar #0 settings settings
+    if {![dict exists $settings $name]} { fail "setting $name is missing"; return "" }
+    return [dict get $settings $name]
+}
+proc plain {name} { string map {\\ ""} $name }
+
+# Compare the die and core with the settings
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_um [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / $dbu} }]
+set core_um [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / $dbu} }]
+set planned_die [setting DIE_AREA]
+set die_miss 0
+foreach have $die_um want $planned_die { if {$want eq "" || abs($have - $want) > 0.01} { set die_miss 1 } }
+if {$die_miss} { fail "die $die_um is not $planned_die" } else { pass "die $die_um" }
+set core_miss 0
+foreach have $core_um want [setting CORE_AREA] { if {$want eq "" || abs($have - $want) > 4.0} { set core_miss 1 } }
+if {$core_miss} { fail "core $core_um is not [setting CORE_AREA]" } else { pass "core $core_um" }
+
+# Count cells and macros over the core
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } elseif {[$master isCore]} {
+        set cell_area [expr {$cell_area + $area}]
+        lappend cells $inst
+    }
+}
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set line [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
+if {$utilization > 63.0} { fail "$line, over 63%" } else { pass $line }
+
+# Check each macro's row, column and orientation
+set columns {113.0 958.0 1802.0}
+set kinds {early 0 prompt 1 late 2}
+set engine_orient {0 R0 1 MX 2 R0}
+set core_x [lindex $core_um 0]
+set rows {}
+foreach inst $macros {
+    set name [plain [$inst getName]]
+    set box [$inst getBBox]
+    set x [expr {[$box xMin] / $dbu - $core_x}]
+    set orient [$inst getOrient]
+    if {[regexp {g_bank\[(\d+)\]\.u_bank/u_macro$} $name -> index]} {
+        set want_column [lindex $columns [expr {$index % 3}]]
+        set want_orient [expr {$index < 3 ? "R0" : "MX"}]
+        set row "bank[expr {$index < 3 ? 0 : 1}]"
+    } elseif {[regexp {g_engine\[(\d+)\]\.u_engine/u_table_(early|prompt|late)/u_macro$} $name -> engine kind]} {
+        set want_column [lindex $columns [dict get $kinds $kind]]
+        set want_orient [expr {[dict exists $engine_orient $engine] ? [dict get $engine_orient $engine] : "none"}]
+        set row "engine$engine"
+    } else {
+        fail "$name has no planned place"
+        continue
+    }
+    dict lappend rows $row [expr {[$box yMin] / $dbu}]
+    set status [$inst getPlacementStatus]
+    if {abs($x - $want_column) > 0.5 || $orient ne $want_orient || [$box dx] <= [$box dy] || $status ni {FIRM LOCKED FIXED}} {
+        fail [format "%s at column %.2f %s %s, planned %.2f %s, long side west to east" $name $x $orient $status $want_column $want_orient]
+    } else {
+        pass [format "%s at column %.2f %s" $name $x $orient]
+    }
+}
+dict for {row heights} $rows {
+    if {[llength [lsort -unique $heights]] != 1} { fail "macros of $row stand at $heights" }
+}
+set channel [expr {[lindex [dict get $rows bank0] 0] - [lindex [dict get $rows bank1] 0] - 191.34}]
+if {abs($channel - 100.0) > 0.5} { fail [format "delay-line channel %.2f um, planned 100" $channel] } else { pass [format "delay-line channel %.2f um" $channel] }
+
+# Keep cells off the macros' halos
+set hard {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} continue
+    lappend hard [$blockage getBBox]
+}
+proc inside {outer inner margin} {
+    expr {[$outer xMin] <= [$inner xMin] - $margin && [$outer yMin] <= [$inner yMin] - $margin &&
+          [$outer xMax] >= [$inner xMax] + $margin && [$outer yMax] >= [$inner yMax] + $margin}
+}
+set least_halo [expr {round(5.0 * $dbu)}]
+foreach inst $macros {
+    set covered 0
+    foreach box $hard { if {[inside $box [$inst getBBox] $least_halo]} { set covered 1; break } }
+    if {!$covered} { fail "[plain [$inst getName]] has no halo of 5 um or more" }
+}
+set intruders 0
+foreach inst $cells {
+    set cell [$inst getBBox]
+    foreach box $hard {
+        if {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
+            incr intruders
+            if {$intruders <= 5} { puts "check: cell [plain [$inst getName]] lies in a halo" }
+            break
+        }
+    }
+}
+if {$intruders} { fail "$intruders cells in macro halos" } else { pass "no cell in [llength $hard] halos" }
+
+# Hold each port to its edge
+set sides {
+    {fe_* mod_* phase_west} west
+    {res_* dsp_* phase_east} east
+    {h* clk_core scan_clk rst_n scan_*} south
+}
+set misplaced 0
+set counted {west 0 east 0 south 0}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set want ""
+    foreach {patterns side} $sides {
+        foreach pattern $patterns { if {[string match $pattern $name]} { set want $side; break } }
+        if {$want ne ""} break
+    }
+    set box [$bterm getBBox]
+    set side none
+    if {[$box xMin] <= [$die xMin]} { set side west }
+    if {[$box xMax] >= [$die xMax]} { set side east }
+    if {[$box yMin] <= [$die yMin]} { set side south }
+    if {[$box yMax] >= [$die yMax]} { set side north }
+    if {$side ne $want} {
+        incr misplaced
+        puts "check: port $name on $side, planned $want"
+    } else {
+        dict incr counted $side
+    }
+}
+if {$misplaced} { fail "$misplaced ports off their edge" } else { pass "ports by edge: $counted" }
+
+# Check the routing layers
+set low [setting MIN_ROUTING_LAYER]
+set high [setting MAX_ROUTING_LAYER]
+set tech [[ord::get_db] getTech]
+set low_layer [$tech findLayer $low]
+set high_layer [$tech findLayer $high]
+set floor [$tech findLayer Metal1]
+set ceiling [$tech findLayer Metal5]
+if {$low_layer eq "NULL" || $high_layer eq "NULL" ||
+    [$low_layer getRoutingLevel] < [$floor getRoutingLevel] || [$high_layer getRoutingLevel] > [$ceiling getRoutingLevel]} {
+    fail "signal layers $low to $high, planned within Metal1 to Metal5"
+} else {
+    pass "signal layers $low to $high"
+}
+
+# Trace the scan chains from scan_in to scan_out
+set domain_of {}
+foreach clock {clk_div2 clk_div4 hclk clk_core} {
+    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+        set name [get_full_name $cell]
+        if {![dict exists $domain_of $name]} { dict set domain_of $name $clock }
+    }
+}
+set scan_flops 0
+foreach inst $cells { if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops } }
+set want_chains [setting PCC_SCAN_CHAINS]
+set chains 0
+set stitched 0
+
+# Walk back from a net through buffers to the pin that drives it
+proc driver_of {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return $bterm } }
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr index} {
+    set driver [driver_of [[$block findBTerm "scan_out\[$index\]"] getNet]]
+    set length 0
+    set clocks {}
+    set last ""
+    while {$driver ne "NULL" && [$driver getName] ne "scan_in\[$index\]"} {
+        if {[string match *BTerm* $driver] || [[$driver getMTerm] getName] ne "Q"} break
+        set flop [$driver getInst]
+        if {[$flop findITerm SCD] eq "NULL"} break
+        if {$last eq ""} { set last $flop }
+        incr length
+        set name [plain [$flop getName]]
+        dict set clocks [expr {[dict exists $domain_of $name] ? [dict get $domain_of $name] : "none"}] 1
+        set driver [driver_of [[$flop findITerm SCD] getNet]]
+    }
+    set from_in [expr {$driver ne "NULL" && [string match *BTerm* $driver] && [$driver getName] eq "scan_in\[$index\]"}]
+    if {!$length || !$from_in || [dict size $clocks] != 1} {
+        fail "chain $index: $length flops, clocks [dict keys $clocks], starts at scan_in $from_in"
+        continue
+    }
+    incr chains
+    incr stitched $length
+    puts [format "check: chain %2d %-8s %5d flops, last %s" $index [dict keys $clocks] $length [plain [$last getName]]]
+}
+if {$chains != $want_chains} { fail "$chains chains stitched, planned $want_chains" } else { pass "$chains chains" }
+if {$stitched != $scan_flops} { fail "$stitched of $scan_flops scan flops in chains" } else { pass "all $scan_flops scan flops in chains" }
+
+# Check that scan_en reaches every scan flop through a buffer tree of its own
+set pending [list [$block findNet scan_en]]
+set enables 0
+set widest 0
+set foreign 0
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL"} { lappend pending $out }
+        } elseif {$pin eq "SCE"} {
+            if {[$inst findITerm SCD] ne "NULL"} { incr enables }
+        } else {
+            incr foreign
+        }
+    }
+    set widest [expr {max($widest, $loads)}]
+}
+set line "scan_en reaches $enables of $scan_flops scan flops, at most $widest loads a net, $foreign other loads"
+if {$enables != $scan_flops || $widest > 32} { fail $line } else { pass $line }
+
+if {$failures} {
+    puts "check: $failures failed"
+    exit 1
+}
+puts "check: all passed"
