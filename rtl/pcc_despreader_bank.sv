@@ -1,0 +1,187 @@
+// Far-carrier despreader bank
+
+module pcc_despreader_bank #(
+  parameter int FINGERS = 8
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic [11:0]          residual_i,
+  input  logic [11:0]          residual_q,
+  input  logic [23:0]          residual_index,
+  input  logic                 residual_valid,
+  input  logic [31:0]          far_code,
+  input  logic [FINGERS-1:0]   far_enable,
+  input  logic [FINGERS*7-1:0] far_delay,
+  input  logic [FINGERS-1:0]   far_restart_toggle,
+  output logic [15:0]          dsp_i,
+  output logic [15:0]          dsp_q,
+  output logic [3:0]           dsp_finger,
+  output logic [1:0]           dsp_tap,
+  output logic                 dsp_valid
+);
+
+  localparam int UNITS = FINGERS / 2;
+
+  // capture the residual and the active far settings
+  logic [11:0]          sample_i;
+  logic [11:0]          sample_q;
+  logic [6:0]           position;
+  logic                 sample_valid;
+  logic                 position_parity;
+  logic [31:0]          code_hold;
+  logic [FINGERS-1:0]   enable_hold;
+  logic [FINGERS*7-1:0] delay_hold;
+  logic [FINGERS-1:0]   toggle_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_i <= 12'd0;
+      sample_q <= 12'd0;
+      position <= 7'd0;
+      sample_valid <= 1'b0;
+      position_parity <= 1'b0;
+      code_hold <= 32'd0;
+      enable_hold <= '0;
+      delay_hold <= '0;
+      toggle_hold <= '0;
+    end else begin
+      sample_i <= residual_i;
+      sample_q <= residual_q;
+      position <= residual_index[6:0];
+      sample_valid <= residual_valid;
+      position_parity <= position[0];
+      code_hold <= far_code;
+      enable_hold <= far_enable;
+      delay_hold <= far_delay;
+      toggle_hold <= far_restart_toggle;
+    end
+  end
+
+  // A residual stays for two cycles. The first cycle serves the even finger
+  // of each unit and the second the odd one.
+  logic second;
+  logic window_start;
+
+  assign second = position[0] == position_parity;
+  assign window_start = sample_valid && !second && (position == 7'd0);
+
+  // window copy of the settings, taken at each window start
+  logic [31:0]          code_copy;
+  logic [FINGERS-1:0]   enable_copy;
+  logic [FINGERS*7-1:0] delay_copy;
+  logic [FINGERS-1:0]   toggle_copy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_copy <= 32'd0;
+      enable_copy <= '0;
+      delay_copy <= '0;
+      toggle_copy <= '0;
+    end else if (window_start) begin
+      code_copy <= code_hold;
+      enable_copy <= enable_hold;
+      delay_copy <= delay_hold;
+      toggle_copy <= toggle_hold;
+    end
+  end
+
+  // settings in force for the sample in hand
+  logic [31:0]          code;
+  logic [FINGERS-1:0]   enable;
+  logic [FINGERS*7-1:0] delay;
+  logic [FINGERS-1:0]   restart;
+
+  assign code = window_start ? code_hold : code_copy;
+  assign enable = window_start ? enable_hold : enable_copy;
+  assign delay = window_start ? delay_hold : delay_copy;
+
+  // restart a finger that is newly enabled, restarted or moved
+  always_comb begin
+    for (int finger = 0; finger < FINGERS; finger++) begin
+      restart[finger] = !enable_copy[finger]
+                        || (toggle_hold[finger] != toggle_copy[finger])
+                        || (delay_hold[finger*7 +: 7] != delay_copy[finger*7 +: 7]);
+    end
+  end
+
+  // units, two fingers each
+  logic [FINGERS-1:0]            ready;
+  logic [FINGERS-1:0]            taken;
+  logic [FINGERS-1:0][2:0][15:0] result_i;
+  logic [FINGERS-1:0][2:0][15:0] result_q;
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
+    pcc_despreader_unit u_unit (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .residual_i   (sample_i),
+      .residual_q   (sample_q),
+      .position     (position),
+      .second       (second),
+      .window_start (window_start),
+      .code         (code),
+      .enable       (enable[2*unit +: 2]),
+      .restart      (restart[2*unit +: 2]),
+      .delay        (delay[14*unit +: 14]),
+      .taken        (taken[2*unit +: 2]),
+      .ready        (ready[2*unit +: 2]),
+      .result_i     (result_i[2*unit +: 2]),
+      .result_q     (result_q[2*unit +: 2])
+    );
+  end
+
+  // send the three results of one finger on consecutive cycles
+  logic [1:0] tap;
+  logic [3:0] current;
+  logic [3:0] first_ready;
+  logic       pick;
+  logic       send;
+  logic [3:0] send_finger;
+
+  always_comb begin
+    first_ready = 4'd0;
+    for (int finger = FINGERS - 1; finger >= 0; finger--) begin
+      if (ready[finger]) begin
+        first_ready = 4'(finger);
+      end
+    end
+  end
+
+  assign pick = (tap == 2'd0) && (ready != '0);
+  assign send = pick || (tap != 2'd0);
+  assign send_finger = pick ? first_ready : current;
+
+  always_comb begin
+    for (int finger = 0; finger < FINGERS; finger++) begin
+      taken[finger] = (tap == 2'd2) && (int'(current) == finger);
+    end
+  end
+
+  // output registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap <= 2'd0;
+      current <= 4'd0;
+      dsp_i <= 16'd0;
+      dsp_q <= 16'd0;
+      dsp_finger <= 4'd0;
+      dsp_tap <= 2'd0;
+      dsp_valid <= 1'b0;
+    end else begin
+      dsp_valid <= send;
+      if (send) begin
+        dsp_i <= result_i[send_finger][tap];
+        dsp_q <= result_q[send_finger][tap];
+        dsp_finger <= send_finger;
+        dsp_tap <= tap;
+        current <= send_finger;
+        if (tap == 2'd2) begin
+          tap <= 2'd0;
+        end else begin
+          tap <= tap + 2'd1;
+        end
+      end
+    end
+  end
+
+endmodule
