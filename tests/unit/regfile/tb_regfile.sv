@@ -1,0 +1,812 @@
+// Register file testbench
+
+`timescale 1ns/1ps
+
+module tb_regfile;
+
+  localparam int FINGERS = 8;
+  localparam int ENGINES = FINGERS / 4;
+  localparam real CORE_PERIOD = 6.45;
+  localparam logic [31:0] ID_VALUE = 32'h5043_4300 | FINGERS;
+
+  real hclk_half;
+
+  logic        clk_core = 1'b0;
+  logic        hclk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        hresetn = 1'b0;
+  logic        core_rst_n;
+  logic        div_rst_n;
+  logic        hclk_rst_n;
+  logic        hclk_address_rst_n;
+
+  logic        hsel = 1'b0;
+  logic [13:0] haddr = '0;
+  logic [1:0]  htrans = 2'b00;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  logic        hready;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+
+  logic                     running = 1'b0;
+  logic                     resync_event;
+  logic [ENGINES-1:0]       bus_select;
+  logic                     bus_write;
+  logic [13:0]              bus_address;
+  logic [31:0]              bus_wdata;
+  logic [ENGINES-1:0]       bus_done;
+  logic [ENGINES-1:0]       bus_error;
+  logic [ENGINES-1:0][31:0] bus_rdata;
+  logic                     commit;
+  logic [FINGERS-1:0]       commit_restart;
+  logic [31:0]              own_code;
+  logic [4:0]               mu;
+  logic [4:0]               dll_p;
+  logic [4:0]               dll_i;
+  logic [4:0]               pll_p;
+  logic [4:0]               pll_i;
+  logic                     gain_on;
+  logic                     pll_on;
+  logic                     dll_on;
+  logic [31:0]              far_code;
+  logic [FINGERS-1:0]       far_enable;
+  logic [FINGERS*7-1:0]     far_delay;
+  logic [FINGERS-1:0]       far_restart_toggle;
+
+  int errors = 0;
+  bit wrong_expectation = 1'b0;
+
+  assign hready = hreadyout;
+
+  pcc_reset u_reset (
+    .clk_core_root      (clk_core),
+    .clk_div4           (1'b0),
+    .hclk_root          (hclk),
+    .scan_mode          (1'b0),
+    .rst_n              (rst_n),
+    .hresetn            (hresetn),
+    .core_rst_n         (core_rst_n),
+    .div_rst_n          (div_rst_n),
+    .hclk_rst_n         (hclk_rst_n),
+    .hclk_address_rst_n (hclk_address_rst_n)
+  );
+
+  pcc_regfile #(
+    .FINGERS (FINGERS)
+  ) dut (
+    .hclk               (hclk),
+    .hclk_rst_n         (hclk_rst_n),
+    .hclk_address_rst_n (hclk_address_rst_n),
+    .clk                (clk_core),
+    .rst_n              (core_rst_n),
+    .hsel               (hsel),
+    .haddr              (haddr),
+    .htrans             (htrans),
+    .hwrite             (hwrite),
+    .hsize              (hsize),
+    .hwdata             (hwdata),
+    .hready             (hready),
+    .hrdata             (hrdata),
+    .hreadyout          (hreadyout),
+    .hresp              (hresp),
+    .running            (running),
+    .resync_event       (resync_event),
+    .bus_select         (bus_select),
+    .bus_write          (bus_write),
+    .bus_address        (bus_address),
+    .bus_wdata          (bus_wdata),
+    .bus_done           (bus_done),
+    .bus_error          (bus_error),
+    .bus_rdata          (bus_rdata),
+    .commit             (commit),
+    .commit_restart     (commit_restart),
+    .own_code           (own_code),
+    .mu                 (mu),
+    .dll_p              (dll_p),
+    .dll_i              (dll_i),
+    .pll_p              (pll_p),
+    .pll_i              (pll_i),
+    .gain_on            (gain_on),
+    .pll_on             (pll_on),
+    .dll_on             (dll_on),
+    .far_code           (far_code),
+    .far_enable         (far_enable),
+    .far_delay          (far_delay),
+    .far_restart_toggle (far_restart_toggle)
+  );
+
+  task automatic fail(input string text);
+    errors++;
+    $display("FAIL at %t: %s", $realtime, text);
+  endtask
+
+  // Drive unrelated clocks
+  initial begin
+    hclk_half = (19.0 + 2.0 * ($urandom % 1000) / 1000.0) / 2.0;
+    #(5.0 * ($urandom % 1000) / 1000.0);
+    forever #(hclk_half) hclk = ~hclk;
+  end
+
+  always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+
+  // Model the engines
+  // Each answers after one to six cycles and errs on a locked table or a
+  // write to F_GAIN_NOW or F_CODE_NOW.
+  logic [31:0] engine_memory [int];
+  bit          table_locked [ENGINES];
+  int          select_count = 0;
+  int          engine_countdown [ENGINES];
+  logic [13:0] engine_address [ENGINES];
+  logic [31:0] engine_wdata [ENGINES];
+  logic        engine_write [ENGINES];
+
+  function automatic int owner_engine(input logic [13:0] address);
+    if (address >= 14'h2000) begin
+      return (int'(address) - 'h2000) / 'h600;
+    end
+    return (int'(address) - 'h100) / 'h80;
+  endfunction
+
+  function automatic bit engine_refuses(input logic [13:0] address, input logic write);
+    if (address >= 14'h2000) begin
+      return table_locked[owner_engine(address)];
+    end
+    return write && (address[4:2] >= 3'd6);
+  endfunction
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine_model
+    always @(posedge clk_core or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        engine_countdown[e] <= 0;
+        bus_done[e] <= 1'b0;
+        bus_error[e] <= 1'b0;
+        bus_rdata[e] <= '0;
+      end else begin
+        bus_done[e] <= 1'b0;
+        if (bus_select[e]) begin
+          select_count++;
+          if (engine_countdown[e] != 0) begin
+            fail($sformatf("engine %0d selected while busy", e));
+          end
+          if (owner_engine(bus_address) != e) begin
+            fail($sformatf("engine %0d selected for address %h", e, bus_address));
+          end
+          if ($countones(bus_select) != 1) begin
+            fail("more than one engine selected");
+          end
+          engine_address[e] <= bus_address;
+          engine_wdata[e] <= bus_wdata;
+          engine_write[e] <= bus_write;
+          engine_countdown[e] <= 1 + $urandom % 6;
+        end else if (engine_countdown[e] != 0) begin
+          if ((bus_address != engine_address[e]) || (bus_write != engine_write[e]) || (bus_wdata != engine_wdata[e])) begin
+            fail($sformatf("engine %0d access bus changed during its access", e));
+          end
+          if (engine_countdown[e] == 1) begin
+            bus_done[e] <= 1'b1;
+            bus_error[e] <= engine_refuses(engine_address[e], engine_write[e]);
+            bus_rdata[e] <= engine_memory.exists(int'(engine_address[e])) ? engine_memory[int'(engine_address[e])] : 32'd0;
+            if (engine_write[e] && !engine_refuses(engine_address[e], engine_write[e])) begin
+              engine_memory[int'(engine_address[e])] = engine_wdata[e];
+            end
+          end
+          engine_countdown[e] <= engine_countdown[e] - 1;
+        end
+      end
+    end
+  end
+
+  // Watch the held bus
+  // It must be stable for a core period before the core takes it.
+  realtime held_bus_changed = 0;
+  always @(dut.request_address or dut.request_wdata or dut.request_size or dut.request_write) begin
+    held_bus_changed = $realtime;
+  end
+
+  always @(posedge clk_core) begin
+    if (core_rst_n && (dut.u_core.state == dut.u_core.IDLE) && dut.u_core.request_sync && dut.u_core.hclk_alive_sync && dut.u_core.request_seen_low) begin
+      if ($realtime - held_bus_changed < CORE_PERIOD) begin
+        fail("held bus changed less than a core period before the core took it");
+      end
+    end
+  end
+
+  // Pulse the resync event
+  // A collision request lines the pulse up with the cycle that clears STATUS.
+  bit resync_request = 1'b0;
+  bit collide = 1'b0;
+  bit collided = 1'b0;
+  always @(negedge clk_core) begin
+    resync_event <= 1'b0;
+    if (resync_request) begin
+      resync_event <= 1'b1;
+      resync_request = 1'b0;
+    end
+    if (collide && dut.u_core.state == dut.u_core.EXECUTE && dut.u_core.target == dut.u_core.TARGET_STATUS) begin
+      resync_event <= 1'b1;
+      collided = 1'b1;
+    end
+  end
+
+  task automatic pulse_resync();
+    resync_request = 1'b1;
+    wait (!resync_request);
+    @(posedge clk_core);
+  endtask
+
+  // Watch the active outputs
+  // They may move only at the edge that ends a commit cycle.
+  logic [255:0] active_previous;
+  logic [255:0] active_now;
+  logic         commit_last;
+  assign active_now = 256'({own_code, far_code, mu, dll_p, dll_i, pll_p, pll_i, gain_on, pll_on, dll_on, far_enable, far_delay, far_restart_toggle});
+  always @(negedge clk_core) begin
+    if (core_rst_n && (active_now !== active_previous) && !commit_last) begin
+      fail("active settings moved outside a commit");
+    end
+    active_previous = active_now;
+    commit_last = commit;
+  end
+
+  // Watch the commit pulse
+  int commit_count = 0;
+  logic commit_previous = 1'b0;
+  always @(posedge clk_core) begin
+    if (commit && commit_previous) begin
+      fail("commit longer than one cycle");
+    end
+    if (commit) begin
+      commit_count++;
+    end
+    commit_previous = commit;
+  end
+
+  // Run the AHB master
+  typedef struct packed {
+    logic        write;
+    logic [13:0] address;
+    logic [2:0]  size;
+    logic [31:0] wdata;
+  } transfer_t;
+
+  typedef struct packed {
+    logic        error;
+    logic        aborted;
+    logic [31:0] rdata;
+  } result_t;
+
+  transfer_t request_queue [$];
+  result_t   result_queue [$];
+  transfer_t address_transfer;
+  transfer_t data_transfer;
+  bit        address_valid = 1'b0;
+  bit        data_valid = 1'b0;
+  bit        error_first = 1'b0;
+  int        wait_cycles = 0;
+  int        hclk_count = 0;
+
+  task automatic drive_bus();
+    hsel = address_valid;
+    htrans = address_valid ? 2'b10 : 2'b00;
+    haddr = address_valid ? address_transfer.address : 14'(($urandom % 4096) * 4);
+    hwrite = address_valid ? address_transfer.write : 1'($urandom);
+    hsize = address_valid ? address_transfer.size : 3'd2;
+    hwdata = data_valid ? data_transfer.wdata : $urandom;
+  endtask
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      if (data_valid) begin
+        result_queue.push_back('{error: 1'b0, aborted: 1'b1, rdata: '0});
+      end
+      if (address_valid) begin
+        result_queue.push_back('{error: 1'b0, aborted: 1'b1, rdata: '0});
+      end
+      while (request_queue.size() > 0) begin
+        void'(request_queue.pop_front());
+        result_queue.push_back('{error: 1'b0, aborted: 1'b1, rdata: '0});
+      end
+      data_valid = 1'b0;
+      address_valid = 1'b0;
+      error_first = 1'b0;
+      wait_cycles = 0;
+      drive_bus();
+    end else begin
+      automatic logic ready_now = hreadyout;
+      automatic logic response_now = hresp;
+      automatic logic [31:0] rdata_now = hrdata;
+      hclk_count++;
+      if ($isunknown({ready_now, response_now})) begin
+        fail("hreadyout or hresp unknown");
+      end
+      if (error_first && !(ready_now && response_now)) begin
+        fail("ERROR response not two cycles");
+      end
+      if (ready_now && response_now && !error_first) begin
+        fail("ERROR completed without its first cycle");
+      end
+      error_first = !ready_now && response_now;
+      if (ready_now) begin
+        if (data_valid) begin
+          result_queue.push_back('{error: response_now, aborted: 1'b0, rdata: rdata_now});
+        end else if (response_now) begin
+          fail("hresp with no transfer");
+        end
+        data_valid = address_valid;
+        data_transfer = address_transfer;
+        address_valid = 1'b0;
+        if (request_queue.size() > 0) begin
+          address_transfer = request_queue.pop_front();
+          address_valid = 1'b1;
+        end
+        wait_cycles = 0;
+      end else begin
+        if (!data_valid) begin
+          fail("wait state with no transfer");
+        end
+        wait_cycles++;
+        if (wait_cycles == 500) begin
+          fail("transfer hung");
+        end
+      end
+      #1.0;
+      drive_bus();
+    end
+  end
+
+  // Model the registers
+  logic [31:0] pending [int];
+  logic [31:0] engine_mirror [int];
+  logic [31:0] active [int];
+  logic        resync_model = 1'b0;
+
+  function automatic logic [31:0] register_mask(input int address);
+    case (address)
+      'h010, 'h014: return 32'hFFFF_FFFF;
+      'h018: return 32'h001F_1F1F;
+      'h01C: return 32'h0700_1F1F;
+      default: begin
+        if (address >= 'h400 && address < 'h400 + 'h10 * FINGERS) begin
+          return (address[3:0] == 4'h0) ? 32'h1 : 32'h7F;
+        end
+        return 32'h0;
+      end
+    endcase
+  endfunction
+
+  function automatic bit is_pending_register(input int address);
+    if (address >= 'h010 && address <= 'h01C) begin
+      return 1'b1;
+    end
+    return (address >= 'h400) && (address < 'h400 + 'h10 * FINGERS) && (address[3:0] <= 4'h4) && (address[1:0] == 2'd0);
+  endfunction
+
+  function automatic bit is_engine_register(input int address);
+    if (address >= 'h100 && address < 'h100 + 'h20 * FINGERS) begin
+      return 1'b1;
+    end
+    return (address >= 'h2000) && (address < 'h2000 + 'h600 * ENGINES);
+  endfunction
+
+  function automatic void reset_model();
+    foreach (pending[a]) begin
+      pending[a] = 32'd0;
+      active[a] = 32'd0;
+    end
+    resync_model = 1'b0;
+  endfunction
+
+  // Work out what a transfer must give, in bus order
+  function automatic result_t predict(input transfer_t t);
+    automatic int a = int'(t.address);
+    automatic result_t r = '{error: 1'b0, aborted: 1'b0, rdata: 32'd0};
+    if ((t.size != 3'd2) || (t.address[1:0] != 2'd0)) begin
+      r.error = 1'b1;
+    end else if (a == 'h000) begin
+      r.error = t.write;
+      r.rdata = wrong_expectation ? ID_VALUE + 1 : ID_VALUE;
+    end else if (a == 'h008) begin
+      if (t.write) begin
+        foreach (pending[k]) begin
+          active[k] = pending[k];
+        end
+      end
+    end else if (a == 'h00C) begin
+      if (t.write && t.wdata[0]) begin
+        resync_model = 1'b0;
+      end
+      r.rdata = {30'd0, running, resync_model};
+    end else if (is_pending_register(a)) begin
+      if (t.write) begin
+        pending[a] = t.wdata & register_mask(a);
+      end
+      r.rdata = pending[a];
+    end else if (is_engine_register(a)) begin
+      r.error = engine_refuses(t.address, t.write);
+      r.rdata = engine_mirror.exists(a) ? engine_mirror[a] : 32'd0;
+      if (t.write && !r.error) begin
+        engine_mirror[a] = t.wdata;
+      end
+    end else begin
+      r.error = 1'b1;
+    end
+    return r;
+  endfunction
+
+  // Run transfers back to back and check each result
+  task automatic run(input transfer_t transfers [$]);
+    automatic result_t expected [$];
+    automatic int count = transfers.size();
+    foreach (transfers[i]) begin
+      expected.push_back(predict(transfers[i]));
+      request_queue.push_back(transfers[i]);
+    end
+    wait (result_queue.size() >= count);
+    foreach (transfers[i]) begin
+      automatic result_t got = result_queue.pop_front();
+      if (got.aborted) begin
+        fail($sformatf("transfer at %h aborted", transfers[i].address));
+      end else if (got.error !== expected[i].error) begin
+        fail($sformatf("%s %h size %0d: error %b, expected %b", transfers[i].write ? "write" : "read", transfers[i].address, transfers[i].size, got.error, expected[i].error));
+      end else if (!transfers[i].write && !got.error && (got.rdata !== expected[i].rdata)) begin
+        fail($sformatf("read %h gave %h, expected %h", transfers[i].address, got.rdata, expected[i].rdata));
+      end
+    end
+  endtask
+
+  function automatic transfer_t write_of(input int address, input logic [31:0] data);
+    return '{write: 1'b1, address: 14'(address), size: 3'd2, wdata: data};
+  endfunction
+
+  function automatic transfer_t read_of(input int address);
+    return '{write: 1'b0, address: 14'(address), size: 3'd2, wdata: 32'd0};
+  endfunction
+
+  task automatic write_check(input int address, input logic [31:0] data);
+    automatic transfer_t t [$];
+    t.push_back(write_of(address, data));
+    t.push_back(read_of(address));
+    run(t);
+  endtask
+
+  task automatic single(input transfer_t one);
+    automatic transfer_t t [$];
+    t.push_back(one);
+    run(t);
+  endtask
+
+  // Compare the active outputs with the model
+  task automatic check_active(input string label);
+    automatic logic [31:0] loop_a = active['h018];
+    automatic logic [31:0] loop_b = active['h01C];
+    repeat (3) @(posedge clk_core);
+    if (own_code !== active['h010] || far_code !== active['h014]) begin
+      fail({label, ": active codes differ"});
+    end
+    if ({mu, dll_p, dll_i} !== {loop_a[4:0], loop_a[12:8], loop_a[20:16]}) begin
+      fail({label, ": active LOOP_A differs"});
+    end
+    if ({pll_p, pll_i, gain_on, pll_on, dll_on} !== {loop_b[4:0], loop_b[12:8], loop_b[24], loop_b[25], loop_b[26]}) begin
+      fail({label, ": active LOOP_B differs"});
+    end
+    for (int m = 0; m < FINGERS; m++) begin
+      if (far_enable[m] !== active['h400 + 'h10 * m][0] || far_delay[m*7 +: 7] !== active['h404 + 'h10 * m][6:0]) begin
+        fail($sformatf("%s: active far finger %0d differs", label, m));
+      end
+    end
+  endtask
+
+  // Wait for an idle bus
+  task automatic wait_idle();
+    wait (request_queue.size() == 0 && !address_valid && !data_valid);
+  endtask
+
+  // Release hresetn just after an hclk edge with a transfer already on the bus
+  task automatic release_hresetn_with(input transfer_t t);
+    @(posedge hclk);
+    #1.0;
+    hresetn = 1'b1;
+    address_transfer = t;
+    address_valid = 1'b1;
+    drive_bus();
+  endtask
+
+  // Start a write and reset during it
+  task automatic write_with_reset(input int address, input logic [31:0] data, input bit hclk_side, input bit core_side, input int delay, output result_t got);
+    result_queue.delete();
+    request_queue.push_back(write_of(address, data));
+    if (hclk_side) begin
+      repeat (delay) @(posedge hclk);
+      #3.0;
+    end else begin
+      @(posedge hclk);
+      repeat (delay) @(posedge clk_core);
+      #1.0;
+    end
+    if (hclk_side) hresetn = 1'b0;
+    if (core_side) rst_n = 1'b0;
+    if (!hclk_side) begin
+      wait (result_queue.size() >= 1);
+    end
+    repeat (8) @(posedge hclk);
+    repeat (20) @(posedge clk_core);
+    wait (result_queue.size() >= 1);
+    got = result_queue.pop_front();
+  endtask
+
+  initial begin
+    automatic transfer_t t [$];
+    automatic result_t got;
+    automatic logic [31:0] old_value;
+    automatic logic [31:0] new_value;
+    automatic logic [31:0] value;
+    automatic int selects_before;
+    automatic int commits_before;
+    automatic logic [FINGERS-1:0] toggles_before;
+    $timeformat(-9, 2, " ns", 12);
+    if ($test$plusargs("wrong_expectation")) begin
+      wrong_expectation = 1'b1;
+    end
+    for (int a = 'h010; a <= 'h01C; a += 4) begin
+      pending[a] = 32'd0;
+      active[a] = 32'd0;
+    end
+    for (int m = 0; m < FINGERS; m++) begin
+      pending['h400 + 'h10 * m] = 32'd0;
+      pending['h404 + 'h10 * m] = 32'd0;
+      active['h400 + 'h10 * m] = 32'd0;
+      active['h404 + 'h10 * m] = 32'd0;
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      table_locked[e] = 1'b0;
+    end
+    $display("regfile: hclk period %.3f ns, clk_core %.2f ns", 2.0 * hclk_half, CORE_PERIOD);
+
+    drive_bus();
+    #50;
+    rst_n = 1'b1;
+    @(posedge hclk);
+    #1.0;
+    hresetn = 1'b1;
+    repeat (40) @(posedge clk_core);
+
+    $display("regfile: ID and the own registers");
+    t.delete();
+    t.push_back(read_of('h000));
+    run(t);
+    for (int a = 'h010; a <= 'h01C; a += 4) begin
+      write_check(a, $urandom);
+      write_check(a, 32'hFFFF_FFFF);
+    end
+    for (int m = 0; m < FINGERS; m++) begin
+      write_check('h400 + 'h10 * m, $urandom);
+      write_check('h404 + 'h10 * m, $urandom);
+    end
+
+    $display("regfile: ERROR cases");
+    selects_before = select_count;
+    t.delete();
+    for (int s = 0; s < 8; s++) begin
+      if (s != 2) begin
+        t.push_back('{write: 1'b1, address: 14'h010, size: 3'(s), wdata: $urandom});
+        t.push_back('{write: 1'b0, address: 14'h010, size: 3'(s), wdata: 32'd0});
+      end
+    end
+    t.push_back('{write: 1'b1, address: 14'h012, size: 3'd2, wdata: $urandom});
+    t.push_back('{write: 1'b0, address: 14'h011, size: 3'd2, wdata: 32'd0});
+    t.push_back('{write: 1'b1, address: 14'h102, size: 3'd2, wdata: $urandom});
+    t.push_back('{write: 1'b1, address: 14'h2000, size: 3'd0, wdata: $urandom});
+    t.push_back(write_of('h000, $urandom));
+    begin
+      automatic int unmapped [13] = '{'h004, 'h020, 'h0FC, 'h100 + 'h20 * FINGERS, 'h3FC, 'h408, 'h40C, 'h400 + 'h10 * FINGERS, 'h7FC, 'h800, 'h1FFC, 'h2000 + 'h600 * ENGINES, 'h3FFC};
+      foreach (unmapped[i]) begin
+        t.push_back(write_of(unmapped[i], $urandom));
+        t.push_back(read_of(unmapped[i]));
+      end
+    end
+    t.push_back(read_of('h010));
+    run(t);
+    if (select_count != selects_before) begin
+      fail("an erroneous access reached an engine");
+    end
+
+    $display("regfile: engine accesses");
+    for (int f = 0; f < FINGERS; f++) begin
+      write_check('h100 + 'h20 * f, $urandom);
+      write_check('h104 + 'h20 * f + 4 * ($urandom % 6), $urandom);
+      single(write_of('h118 + 'h20 * f, $urandom));
+      single(write_of('h11C + 'h20 * f, $urandom));
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      write_check('h2000 + 'h600 * e, $urandom);
+      write_check('h2000 + 'h600 * e + 'h5FC, $urandom);
+      write_check('h2000 + 'h600 * e + 8 * ($urandom % 192) + 4, $urandom);
+    end
+    table_locked[1] = 1'b1;
+    write_check('h2600, $urandom);
+    write_check('h2000, $urandom);
+    table_locked[1] = 1'b0;
+    single(read_of('h2600));
+
+    $display("regfile: COMMIT");
+    commits_before = commit_count;
+    toggles_before = far_restart_toggle;
+    t.delete();
+    for (int a = 'h010; a <= 'h01C; a += 4) begin
+      t.push_back(write_of(a, $urandom));
+    end
+    for (int m = 0; m < FINGERS; m++) begin
+      t.push_back(write_of('h400 + 'h10 * m, $urandom));
+      t.push_back(write_of('h404 + 'h10 * m, $urandom));
+    end
+    t.push_back(write_of('h008, 32'h00A5_0C3A));
+    t.push_back(write_of('h010, 32'h1234_5678));
+    t.push_back(read_of('h008));
+    run(t);
+    check_active("after COMMIT");
+    if (commit_count != commits_before + 1) fail("COMMIT did not give one commit pulse");
+    if (commit_restart !== 8'h3A) fail($sformatf("commit_restart %h", commit_restart));
+    if ((far_restart_toggle ^ toggles_before) !== 8'hA5) fail("far restart toggles differ");
+    if (own_code === 32'h1234_5678) fail("a write after COMMIT was copied");
+    single(write_of('h008, 32'h0000_0000));
+    check_active("after a second COMMIT");
+    if ((far_restart_toggle ^ toggles_before) !== 8'hA5) fail("far restart toggled without its bit");
+
+    $display("regfile: STATUS");
+    pulse_resync();
+    resync_model = 1'b1;
+    running = 1'b1;
+    single(read_of('h00C));
+    single(write_of('h00C, 32'h0000_0002));
+    single(read_of('h00C));
+    single(write_of('h00C, 32'h0000_0001));
+    single(read_of('h00C));
+    pulse_resync();
+    collide = 1'b1;
+    single(write_of('h00C, 32'h0000_0001));
+    collide = 1'b0;
+    resync_model = 1'b1;
+    if (!collided) fail("the STATUS clear did not meet a resync event");
+    single(read_of('h00C));
+    running = 1'b0;
+    single(write_of('h00C, 32'h0000_0001));
+    single(read_of('h00C));
+
+    $display("regfile: pipelined random traffic");
+    for (int round = 0; round < 6; round++) begin
+      t.delete();
+      for (int i = 0; i < 16; i++) begin
+        automatic int choice = $urandom % 6;
+        automatic int a;
+        case (choice)
+          0: a = 'h010 + 4 * ($urandom % 4);
+          1: a = 'h400 + 'h10 * ($urandom % FINGERS) + 4 * ($urandom % 2);
+          2: a = 'h100 + 'h20 * ($urandom % FINGERS) + 4 * ($urandom % 6);
+          3: a = 'h2000 + 4 * ($urandom % ('h600 * ENGINES / 4));
+          4: a = 4 * ($urandom % 4096);
+          default: a = 'h000;
+        endcase
+        if ($urandom % 2) begin
+          t.push_back(write_of(a, $urandom));
+        end else begin
+          t.push_back(read_of(a));
+        end
+      end
+      run(t);
+    end
+
+    $display("regfile: hresetn during a transfer");
+    for (int delay = 0; delay < 10; delay++) begin
+      automatic int address = (delay % 2) ? 'h010 : 'h2000 + 8 * delay;
+      old_value = (delay % 2) ? pending['h010] : (engine_mirror.exists(address) ? engine_mirror[address] : 32'd0);
+      new_value = $urandom;
+      commits_before = commit_count;
+      write_with_reset(address, new_value, 1'b1, 1'b0, delay, got);
+      if (!got.aborted && got.error) fail("transfer cut by hresetn ended with ERROR");
+      release_hresetn_with(read_of(address));
+      wait (result_queue.size() >= 1);
+      got = result_queue.pop_front();
+      if (got.aborted || got.error) begin
+        fail("first access after hresetn not performed");
+      end else if ((got.rdata !== old_value) && (got.rdata !== new_value)) begin
+        fail($sformatf("write cut by hresetn left %h, neither %h nor %h", got.rdata, old_value, new_value));
+      end
+      $display("hresetn %0d hclk cycles into a write of %h: %s", delay, address, (got.rdata === new_value) ? "performed" : "dropped");
+      if (address == 'h010) begin
+        pending['h010] = got.rdata;
+      end else begin
+        engine_mirror[address] = got.rdata;
+      end
+      check_active("after hresetn");
+      if (commit_count != commits_before) fail("hresetn gave a commit");
+      write_check('h014, $urandom);
+    end
+    begin
+      result_queue.delete();
+      @(posedge hclk);
+      #1.0;
+      hresetn = 1'b0;
+      repeat (8) @(posedge hclk);
+      release_hresetn_with(write_of('h018, 32'h0015_0A03));
+      wait (result_queue.size() >= 1);
+      got = result_queue.pop_front();
+      if (got.error || got.aborted) fail("first write after hresetn not performed");
+      pending['h018] = 32'h0015_0A03;
+      single(read_of('h018));
+    end
+
+    $display("regfile: rst_n during a transfer");
+    for (int delay = 0; delay < 24; delay += 2) begin
+      write_with_reset('h010, $urandom, 1'b0, 1'b1, delay, got);
+      if (got.aborted) fail("rst_n aborted the bus");
+      $display("rst_n %0d core cycles into a write: %s", delay, got.error ? "ERROR" : "OKAY before the reset");
+      t.delete();
+      t.push_back(read_of('h010));
+      request_queue.push_back(t[0]);
+      wait (result_queue.size() >= 1);
+      got = result_queue.pop_front();
+      if (!got.error) fail("access while rst_n is low did not end with ERROR");
+      repeat (16 - 8) @(posedge clk_core);
+      rst_n = 1'b1;
+      request_queue.push_back(write_of('h014, 32'hDEAD_BEEF));
+      wait (result_queue.size() >= 1);
+      got = result_queue.pop_front();
+      if (!got.error) fail("access right after rst_n rose did not end with ERROR");
+      repeat (30) @(posedge clk_core);
+      reset_model();
+      single(read_of('h010));
+      single(read_of('h014));
+      check_active("after rst_n");
+    end
+
+    $display("regfile: both resets during a transfer");
+    for (int delay = 0; delay < 6; delay++) begin
+      automatic int address = 'h2600 + 8 * delay;
+      old_value = engine_mirror.exists(address) ? engine_mirror[address] : 32'd0;
+      new_value = $urandom;
+      single(write_of('h01C, 32'h0700_0101));
+      write_with_reset(address, new_value, 1'b1, 1'b1, delay, got);
+      rst_n = 1'b1;
+      release_hresetn_with(read_of(address));
+      wait (result_queue.size() >= 1);
+      got = result_queue.pop_front();
+      if (got.aborted) fail("first access after both resets was lost");
+      if (!got.error && (got.rdata !== old_value) && (got.rdata !== new_value)) fail("first read after both resets gave a torn value");
+      $display("both resets %0d hclk cycles into a table write: first access after them %s", delay, got.error ? "ended with ERROR" : "performed");
+      repeat (40) @(posedge clk_core);
+      reset_model();
+      single(read_of('h01C));
+      t.delete();
+      t.push_back(read_of(address));
+      request_queue.push_back(t[0]);
+      wait (result_queue.size() >= 1);
+      got = result_queue.pop_front();
+      if (got.error || ((got.rdata !== old_value) && (got.rdata !== new_value))) begin
+        fail("table write cut by both resets was torn");
+      end
+      engine_mirror[address] = got.rdata;
+    end
+
+    wait_idle();
+    if (errors == 0) begin
+      $display("regfile: %0d hclk cycles, %0d engine selects", hclk_count, select_count);
+      $display("TEST PASS");
+    end else begin
+      $error("regfile: %0d errors", errors);
+      $display("TEST FAIL");
+    end
+    $finish;
+  end
+
+
+  // Stop a hung run
+  initial begin
+    #3000000;
+    $error("regfile: watchdog");
+    $finish;
+  end
+
+endmodule
