@@ -12,7 +12,7 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from pcc_model import FAR_CODE, LOOP_A, LOOP_B, OWN_CODE, TABLE_BASE, FINGER_BASE, Pcc
-from scenario import FarCarrier, Path, Scenario, recommended_tables
+from scenario import FarCarrier, Path, Scenario, delay_register, recommended_tables
 from schedule import Schedule, loop_a, loop_b
 
 OWN_CODE_WORD = 0x6B1C3E95
@@ -20,7 +20,7 @@ FAR_CODE_WORD = 0x2D74B9C1
 HZ = (1 << 32) / 38.75e6
 COMMAND = "python3 model/make_cases.py"
 
-# recommended loop shifts for finger gains up to about 1,500
+# recommended loop shifts for finger gains of about 400 to 1,500
 ACQUIRE_A = loop_a(mu=0, dll_p=13, dll_i=22)
 ACQUIRE_B = loop_b(pll_p=1, pll_i=13)
 TRACK_B = loop_b(pll_p=2, pll_i=14)
@@ -28,17 +28,17 @@ TRACK_B = loop_b(pll_p=2, pll_i=14)
 # own paths: delay (chips), gain (replica units), carrier offset (Hz)
 OWN_PATHS = [
     (2060.37, 1400, 0.3, 300),
-    (2068.81, 900, -1.9, 340),
-    (2081.13, 700, 2.6, -100),
-    (2095.58, 550, -0.8, 180),
-    (2140.22, 450, 1.2, -360),
-    (2230.66, 380, -2.4, 45),
-    (2310.45, 320, 0.5, 540),
-    (2420.93, 260, -1.1, -225),
-    (2105.71, 500, 0.9, 120),
-    (2171.34, 420, -0.4, -80),
-    (2266.08, 350, 2.1, 260),
-    (2380.52, 290, -2.9, -410),
+    (2068.81, 950, -1.9, 340),
+    (2081.13, 750, 2.6, -100),
+    (2095.58, 600, -0.8, 180),
+    (2140.22, 520, 1.2, -360),
+    (2230.66, 460, -2.4, 45),
+    (2310.45, 430, 0.5, 540),
+    (2420.93, 400, -1.1, -225),
+    (2105.71, 560, 0.9, 120),
+    (2171.34, 480, -0.4, -80),
+    (2266.08, 440, 2.1, 260),
+    (2380.52, 410, -2.9, -410),
 ]
 
 FAR_DELAYS = [41, 42, 40, 39, 43, 100, 5, 77, 60, 20, 90, 110]
@@ -57,9 +57,9 @@ def far_carrier():
     return FarCarrier(FAR_CODE_WORD, 11.0, 41.3, phase=0.4, freq=int(round(25 * HZ)))
 
 
-def load_tables(schedule, fingers, sample=16):
+def load_tables(schedule, fingers, sample=16, engines=None):
     words = recommended_tables()
-    for engine in range(fingers // 4):
+    for engine in range(fingers // 4 if engines is None else engines):
         sample = schedule.tables(sample, engine, words)
     return sample
 
@@ -69,6 +69,14 @@ def first_commit(schedule, position=32):
     end = schedule.last_end()
     window = -(-(end - position) // 128)
     return 128 * window + position
+
+
+def start_commit(schedule, paths, writes):
+    """COMMIT slot that starts the fingers once the writes still to come and the delay line are ready."""
+    commit = first_commit(schedule) + 128 * (1 + writes * 12 // 128)
+    earliest = max(delay_register(path.delay + 0.1) for path in paths) // 16 + 128
+    commit += max(0, -(-(earliest - commit) // 128)) * 128
+    return commit
 
 
 def start_fingers(schedule, sample, paths, start, errors, fingers):
@@ -143,19 +151,21 @@ def write_lines(folder, name, lines):
         handle.write("\n".join(lines) + "\n")
 
 
-def workload(fingers):
+def workload(fingers, loop=ACQUIRE_A, weakest=None):
     """Every own finger cancelling, far fingers despreading, tracking settings committed mid-run."""
     paths = own_paths(fingers)
+    if weakest is not None:
+        paths[-1].gain *= weakest / abs(paths[-1].gain)
     scenario = Scenario(OWN_CODE_WORD, paths, far_carrier(), noise=3.0, seed=11)
     schedule = Schedule()
     sample = load_tables(schedule, fingers)
     schedule.write(sample, OWN_CODE, OWN_CODE_WORD)
     schedule.write(sample, FAR_CODE, FAR_CODE_WORD)
-    schedule.write(sample, LOOP_A, ACQUIRE_A)
+    schedule.write(sample, LOOP_A, loop)
     schedule.write(sample, LOOP_B, ACQUIRE_B)
     for m in range(fingers):
         schedule.far(sample, m, FAR_DELAYS[m])
-    commit = first_commit(schedule) + 128 * (1 + 6 * fingers * 12 // 128)
+    commit = start_commit(schedule, paths, 6 * fingers)
     start = commit - commit % 128 + 128
     start_fingers(schedule, sample, paths, start, random_errors(fingers, 5), fingers)
     assert first_commit(schedule) <= commit
@@ -172,7 +182,118 @@ def workload(fingers):
     return Case("workload", fingers, scenario, schedule, samples, (settle, samples - 1), fingers)
 
 
-CASES = {"workload": workload}
+def drift(fingers, loop=ACQUIRE_A, loop_on=ACQUIRE_B):
+    """Four fingers of engine 0, two of them with drifting path delays."""
+    windows = 150
+    paths = own_paths(4)
+    schedule = Schedule()
+    sample = load_tables(schedule, fingers, engines=1)
+    schedule.write(sample, OWN_CODE, OWN_CODE_WORD)
+    schedule.write(sample, FAR_CODE, FAR_CODE_WORD)
+    schedule.write(sample, LOOP_A, loop)
+    schedule.write(sample, LOOP_B, loop_on)
+    schedule.far(sample, 0, FAR_DELAYS[0])
+    commit = start_commit(schedule, paths, 24)
+    start = commit - commit % 128 + 128
+
+    # drift 1/32 chip and -1/8 chip over the run
+    for k, total in ((0, 1 / 32), (1, -1 / 8)):
+        paths[k].drift = total / (128 * windows)
+        paths[k].delay -= paths[k].drift * start
+    start_fingers(schedule, sample, paths, start, random_errors(4, 7), fingers)
+    assert first_commit(schedule) <= commit
+    schedule.commit(commit)
+    scenario = Scenario(OWN_CODE_WORD, paths, far_carrier(), noise=3.0, seed=12)
+    samples = start + 128 * windows
+    return Case("drift", fingers, scenario, schedule, samples, (samples - 128 * 24, samples - 1), 4)
+
+
+def restart(fingers):
+    """Fingers disabled, restarted and re-enabled, table writes refused and accepted."""
+    paths = own_paths(fingers)
+    words = recommended_tables()
+    schedule = Schedule()
+    sample = load_tables(schedule, fingers)
+    schedule.write(sample, OWN_CODE, OWN_CODE_WORD)
+    schedule.write(sample, FAR_CODE, FAR_CODE_WORD)
+    schedule.write(sample, LOOP_A, ACQUIRE_A)
+    schedule.write(sample, LOOP_B, ACQUIRE_B)
+    for m in range(fingers):
+        schedule.far(sample, m, FAR_DELAYS[m])
+    commit = start_commit(schedule, paths, 6 * fingers)
+    start = commit - commit % 128 + 128
+    start_fingers(schedule, sample, paths, start, random_errors(fingers, 8), fingers)
+    schedule.commit(commit)
+    last = fingers - 1
+    engine = last // 4
+    moved = list(range(4 * engine, fingers))
+
+    # refused writes
+    window = start + 128 * 6
+    schedule.write(window + 20, 0x0000, 0x12345678, okay=False)
+    schedule.write(window + 20, FINGER_BASE + 0x04, 131071, okay=False)
+    schedule.write(window + 20, FINGER_BASE + 0x18, 0, okay=False)
+    schedule.write(window + 20, 0x0004, 0, okay=False)
+    schedule.write(window + 20, 0x000C, 1)
+
+    # disable the last engine, a table write right after the COMMIT is refused
+    window = start + 128 * 10
+    for f in moved:
+        schedule.write(window + 16, FINGER_BASE + 0x20 * f, 0)
+    schedule.commit(window + 40)
+    new_errors = random_errors(fingers, 9)
+    row = -delay_register(paths[moved[0]].delay + new_errors[moved[0]][2] / 64) % 16
+    prompt = TABLE_BASE + 0x200 * (3 * engine + 1)
+    schedule.write(window + 40, prompt + 8 * row, words[1][row] ^ 0x7F7F7F7F, okay=False, timed=True)
+
+    # back-to-back writes after the COMMIT, copied only by the next one
+    gain_error, phase_error, code_error, freq_error = new_errors[2]
+    schedule.finger(window + 40, 2, paths[2].delay + 2 / 64, paths[2].gain * 1.05,
+                    paths[2].freq + freq_error,
+                    (paths[2].freq * (start + 128 * 13)) / (1 << 32) + 0.01)
+    schedule.far(window + 40, 1, FAR_DELAYS[1] + 3)
+
+    # accepted table write once the copy is clear, one tap changed by one
+    window += 128
+    changed = words[1][row + 16] + 1
+    schedule.write(window + 24, prompt + 8 * (row + 16), changed & 0xFFFFFFFF, timed=True)
+    schedule.write(window + 24, prompt + 8 * (row + 16) + 4, changed >> 32, timed=True)
+
+    # restart finger 2 and far finger 1 with the settings written above
+    window += 128
+    schedule.commit(window + 32, 1 << 2 | 1 << 17)
+
+    # restart bit on a finger that the same COMMIT disables
+    window = start + 128 * 16
+    schedule.write(window + 16, FINGER_BASE + 0x20 * 3, 0)
+    schedule.commit(window + 32, 1 << 3)
+
+    # re-enable the last engine and finger 3 with new start values
+    window = start + 128 * 24
+    restart_at = window + 128
+    for f in moved + [3]:
+        gain_error, phase_error, code_error, freq_error = new_errors[f]
+        path = paths[f]
+        schedule.finger(window - 376, f, path.delay + code_error / 64, path.gain * (1 + gain_error),
+                        path.freq + freq_error, (path.freq * restart_at) / (1 << 32) + phase_error)
+    schedule.commit(window + 48)
+
+    # restart two running fingers, one on each side of the engines
+    window = start + 128 * 34
+    again = window + 128
+    for f in (0, last):
+        path = paths[f]
+        schedule.write(window + 16, FINGER_BASE + 0x20 * f + 0x10,
+                       int((path.freq * again) / (1 << 32) * (1 << 32)) % (1 << 32))
+    schedule.commit(window + 48, 1 << 0 | 1 << last)
+
+    settle = start + 128 * 110
+    samples = settle + 128 * 24
+    scenario = Scenario(OWN_CODE_WORD, paths, far_carrier(), noise=3.0, seed=13)
+    return Case("restart", fingers, scenario, schedule, samples, (settle, samples - 1), fingers)
+
+
+CASES = {"workload": workload, "drift": drift, "restart": restart}
 
 
 def main():
