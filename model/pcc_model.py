@@ -131,6 +131,7 @@ class Pcc:
         self.packer = 0
         self.tables = [[[None] * 64 for _ in range(3)] for _ in range(self.engines)]
         self.patterns = [[[None] * 64 for _ in range(3)] for _ in range(self.engines)]
+        self.defined = [[[0] * 64 for _ in range(3)] for _ in range(self.engines)]
         self.own = [Finger() for _ in range(fingers)]
         self.far = [FarFinger() for _ in range(fingers)]
         self.sample = 0
@@ -186,7 +187,11 @@ class Pcc:
             word = self.tables[engine][table][row] or 0
             word = (word & ~(MASK32 << (32 * half))) | (data << (32 * half))
             self.tables[engine][table][row] = word
-            self.patterns[engine][table][row] = pattern_table(word)
+            self.defined[engine][table][row] |= 1 << half
+
+            # A row stays undefined until both halves have been written since power-up.
+            if self.defined[engine][table][row] == 3:
+                self.patterns[engine][table][row] = pattern_table(word)
             return True
         return False
 
@@ -221,8 +226,11 @@ class Pcc:
             engine, table = divmod(offset >> 9, 3)
             if not self.engine_idle(engine):
                 return None
-            word = self.tables[engine][table][(offset >> 3) & 63]
-            return None if word is None else (word >> (32 * ((offset >> 2) & 1))) & MASK32
+            row = (offset >> 3) & 63
+            half = (offset >> 2) & 1
+            if not self.defined[engine][table][row] >> half & 1:
+                raise RuntimeError("read of table row %d, which was never written" % row)
+            return (self.tables[engine][table][row] >> (32 * half)) & MASK32
         return None
 
     # delay line

@@ -16,7 +16,8 @@ START = 128 * 70
 DELAY = 131584
 
 
-def run_one_finger(phase_index, fe_value=(0, 0), gain_i=8192, gain_q=0):
+def run_one_finger(phase_index, fe_value=(0, 0), gain_i=8192, gain_q=0, loop_b=0, windows=0,
+                   whole=False):
     """Residual at the first sample after warm-up of one finger on a constant symbol stream."""
     model = Pcc(4)
     writes = []
@@ -31,13 +32,16 @@ def run_one_finger(phase_index, fe_value=(0, 0), gain_i=8192, gain_q=0):
     writes.append((16, FINGER_BASE + 0x08, (gain_i & 0xFFFF) | (gain_q & 0xFFFF) << 16))
     writes.append((16, FINGER_BASE + 0x10, phase_index << 24))
     writes.append((16, FINGER_BASE + 0x00, 1))
+    writes.append((16, LOOP_B, loop_b))
     writes.append((START - 100, COMMIT, 0))
-    samples = START + 33
+    samples = START + 33 + 128 * windows
     fe = [(0, 0)] * samples
     fe[START + 32] = fe_value
     mod = [(1, 1, 0) if n % 128 == 0 else (0, 0, 0) for n in range(samples)]
     res, _, outcomes = model.run(fe, mod, writes)
     assert all(outcomes)
+    if whole:
+        return res
     return res[START + 31], res[START + 32]
 
 
@@ -122,6 +126,13 @@ class LoopStep(unittest.TestCase):
                                (0, 0, 0, 0, 1000, 0), (100, 0))
         self.assertEqual(increments[4:6], (-32768, -98))
 
+    def test_increment_timing(self):
+        # the first loop step covers window START / 128 and lands at sample 64 of the next
+        fixed = run_one_finger(0, windows=2, whole=True)
+        moving = run_one_finger(0, windows=2, loop_b=1 << 24, whole=True)
+        first = min(n for n in range(len(fixed)) if fixed[n] != moving[n])
+        self.assertEqual(first, START + 128 + 64)
+
     def test_disabled_loops(self):
         increments = self.step(0, 0, (1000, 200, 3000, -500, 400, 100), (512, -256))
         self.assertEqual(increments[:6], (0, 0, 0, 0, 0, 0))
@@ -151,6 +162,14 @@ class Registers(unittest.TestCase):
         self.assertTrue(model.write(TABLE_BASE + 0x200 * 5 + 8 * 63 + 4, 7))
         self.assertFalse(model.write(TABLE_BASE + 0x200 * 6, 7))
         self.assertEqual(model.read(0x0000), 0x50434308)
+
+    def test_half_written_row_is_undefined(self):
+        model = Pcc(4)
+        model.write(TABLE_BASE + 8 * 5, 1)
+        self.assertIsNone(model.patterns[0][0][5])
+        model.write(TABLE_BASE + 8 * 5 + 4, 2)
+        self.assertEqual(model.read(TABLE_BASE + 8 * 5 + 4), 2)
+        self.assertEqual(model.patterns[0][0][5], pattern_table(0x0000000200000001))
 
     def test_table_refused_while_engine_runs(self):
         model = Pcc(4)
