@@ -247,7 +247,7 @@ nothing. An access inserts wait states until the core side has performed it.
      - F_GAIN
      - RW
      - 0
-     - bits 15:0 start gain I, bits 31:16 start gain Q
+     - bits 15:0 start gain I, bits 31:16 start gain Q, both signed
    * - 0x010C + 0x20 f
      - F_FREQ
      - RW
@@ -262,7 +262,7 @@ nothing. An access inserts wait states until the core side has performed it.
      - F_RATE
      - RW
      - 0
-     - bits 15:0 start code rate
+     - bits 15:0 start code rate, signed
    * - 0x0118 + 0x20 f
      - F_GAIN_NOW
      - RO

@@ -239,7 +239,8 @@ is 64 and increments are pending, and ``u = 0`` otherwise::
 A finger starts at a window start ``n0`` with ``c(n0)`` as above,
 ``theta(n0)``, ``f(n0)`` and ``rho(n0)`` from its phase, frequency and rate
 registers, ``g(n0) = gain register * 256`` for each part, no pending
-increments and cleared accumulators.
+increments and cleared accumulators. Its state then advances in every sample
+in which it runs, the 32 samples of the warm-up included.
 
 Despreader bank
 ~~~~~~~~~~~~~~~
