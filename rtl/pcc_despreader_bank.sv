@@ -27,7 +27,7 @@ module pcc_despreader_bank #(
   logic [11:0]          sample_q;
   logic [6:0]           position;
   logic                 sample_valid;
-  logic                 position_parity;
+  logic                 second;
   logic [31:0]          code_hold;
   logic [FINGERS-1:0]   enable_hold;
   logic [FINGERS*7-1:0] delay_hold;
@@ -39,7 +39,7 @@ module pcc_despreader_bank #(
       sample_q <= 12'd0;
       position <= 7'd0;
       sample_valid <= 1'b0;
-      position_parity <= 1'b0;
+      second <= 1'b0;
       code_hold <= 32'd0;
       enable_hold <= '0;
       delay_hold <= '0;
@@ -49,7 +49,7 @@ module pcc_despreader_bank #(
       sample_q <= residual_q;
       position <= residual_index[6:0];
       sample_valid <= residual_valid;
-      position_parity <= position[0];
+      second <= residual_index[0] == position[0];
       code_hold <= far_code;
       enable_hold <= far_enable;
       delay_hold <= far_delay;
@@ -58,11 +58,9 @@ module pcc_despreader_bank #(
   end
 
   // A residual stays for two cycles. The first cycle serves the even finger
-  // of each unit and the second the odd one.
-  logic second;
+  // of each unit and the second the odd one, told apart by the index parity.
   logic window_start;
 
-  assign second = position[0] == position_parity;
   assign window_start = sample_valid && !second && (position == 7'd0);
 
   // window copy of the settings, taken at each window start
@@ -104,6 +102,21 @@ module pcc_despreader_bank #(
     end
   end
 
+  // The units accumulate one cycle after they look at a sample, so the
+  // second stage takes the residual from a delayed copy.
+  logic [11:0] step_sample_i;
+  logic [11:0] step_sample_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_sample_i <= 12'd0;
+      step_sample_q <= 12'd0;
+    end else begin
+      step_sample_i <= sample_i;
+      step_sample_q <= sample_q;
+    end
+  end
+
   // units, two fingers each
   logic [FINGERS-1:0]            ready;
   logic [FINGERS-1:0]            taken;
@@ -114,8 +127,8 @@ module pcc_despreader_bank #(
     pcc_despreader_unit u_unit (
       .clk          (clk),
       .rst_n        (rst_n),
-      .residual_i   (sample_i),
-      .residual_q   (sample_q),
+      .step_residual_i (step_sample_i),
+      .step_residual_q (step_sample_q),
       .position     (position),
       .second       (second),
       .window_start (window_start),
@@ -130,7 +143,7 @@ module pcc_despreader_bank #(
     );
   end
 
-  // send the three results of one finger on consecutive cycles
+  // pick a finger and step through its three taps
   logic [1:0] tap;
   logic [3:0] current;
   logic [3:0] first_ready;
@@ -157,29 +170,49 @@ module pcc_despreader_bank #(
     end
   end
 
-  // output registers
+  // Register the choice ahead of the result multiplexer so that its wide
+  // select comes from flops. The held results stay until the next window.
+  logic       select_valid;
+  logic [3:0] select_finger;
+  logic [1:0] select_tap;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tap <= 2'd0;
       current <= 4'd0;
-      dsp_i <= 16'd0;
-      dsp_q <= 16'd0;
-      dsp_finger <= 4'd0;
-      dsp_tap <= 2'd0;
-      dsp_valid <= 1'b0;
+      select_valid <= 1'b0;
+      select_finger <= 4'd0;
+      select_tap <= 2'd0;
     end else begin
-      dsp_valid <= send;
+      select_valid <= send;
       if (send) begin
-        dsp_i <= result_i[send_finger][tap];
-        dsp_q <= result_q[send_finger][tap];
-        dsp_finger <= send_finger;
-        dsp_tap <= tap;
+        select_finger <= send_finger;
+        select_tap <= tap;
         current <= send_finger;
         if (tap == 2'd2) begin
           tap <= 2'd0;
         end else begin
           tap <= tap + 2'd1;
         end
+      end
+    end
+  end
+
+  // output registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dsp_i <= 16'd0;
+      dsp_q <= 16'd0;
+      dsp_finger <= 4'd0;
+      dsp_tap <= 2'd0;
+      dsp_valid <= 1'b0;
+    end else begin
+      dsp_valid <= select_valid;
+      if (select_valid) begin
+        dsp_i <= result_i[select_finger][select_tap];
+        dsp_q <= result_q[select_finger][select_tap];
+        dsp_finger <= select_finger;
+        dsp_tap <= select_tap;
       end
     end
   end

@@ -3,8 +3,8 @@
 module pcc_despreader_unit (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic [11:0]           residual_i,
-  input  logic [11:0]           residual_q,
+  input  logic [11:0]           step_residual_i,
+  input  logic [11:0]           step_residual_q,
   input  logic [6:0]            position,
   input  logic                  second,
   input  logic                  window_start,
@@ -45,38 +45,63 @@ module pcc_despreader_unit (
   logic [4:0] chip_prompt;
   logic [4:0] chip_early;
   logic [4:0] chip_late;
-  logic [2:0] negate;
   logic       run;
-  logic       window_first;
-  logic       window_last;
 
   assign p = position - delay[second];
   assign chip_prompt = p[6:2];
   assign chip_early = chip_prompt + 5'(p[1]);
   assign chip_late = chip_prompt - 5'(!p[1]);
-  assign negate = {code[chip_late], code[chip_prompt], code[chip_early]};
-  assign window_first = p == 7'd0;
-  assign window_last = p == 7'd127;
-  assign run = active_start[second] || (waiting_start[second] && window_first);
+  assign run = active_start[second] || (waiting_start[second] && (p == 7'd0));
 
-  // accumulate early, prompt and late
-  logic [1:0][2:0][19:0]        acc_i;
-  logic [1:0][2:0][19:0]        acc_q;
-  logic [2:0][19:0]             sum_i;
-  logic [2:0][19:0]             sum_q;
-  logic signed [19:0]           sample_i;
-  logic signed [19:0]           sample_q;
+  // first stage: finger state and the chip signs
+  logic       step_finger;
+  logic       step_run;
+  logic       step_first;
+  logic       step_last;
+  logic [2:0] step_negate;
 
-  assign sample_i = 20'(signed'(residual_i));
-  assign sample_q = 20'(signed'(residual_q));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= '0;
+      active <= '0;
+      step_finger <= 1'b0;
+      step_run <= 1'b0;
+      step_first <= 1'b0;
+      step_last <= 1'b0;
+      step_negate <= 3'd0;
+    end else begin
+      waiting <= waiting_start;
+      active <= active_start;
+      if (run) begin
+        waiting[second] <= 1'b0;
+        active[second] <= 1'b1;
+      end
+      step_finger <= second;
+      step_run <= run;
+      step_first <= p == 7'd0;
+      step_last <= p == 7'd127;
+      step_negate <= {code[chip_late], code[chip_prompt], code[chip_early]};
+    end
+  end
+
+  // second stage: accumulate early, prompt and late
+  logic [1:0][2:0][19:0] acc_i;
+  logic [1:0][2:0][19:0] acc_q;
+  logic [2:0][19:0]      sum_i;
+  logic [2:0][19:0]      sum_q;
+  logic signed [19:0]    sample_i;
+  logic signed [19:0]    sample_q;
+
+  assign sample_i = 20'(signed'(step_residual_i));
+  assign sample_q = 20'(signed'(step_residual_q));
 
   always_comb begin
     for (int tap = 0; tap < 3; tap++) begin
       logic [19:0] base_i;
       logic [19:0] base_q;
-      base_i = window_first ? 20'd0 : acc_i[second][tap];
-      base_q = window_first ? 20'd0 : acc_q[second][tap];
-      if (negate[tap]) begin
+      base_i = step_first ? 20'd0 : acc_i[step_finger][tap];
+      base_q = step_first ? 20'd0 : acc_q[step_finger][tap];
+      if (step_negate[tap]) begin
         sum_i[tap] = base_i - sample_i;
         sum_q[tap] = base_q - sample_q;
       end else begin
@@ -96,30 +121,24 @@ module pcc_despreader_unit (
     end
   endfunction
 
-  // finger state, accumulators and result holding registers
+  // accumulators and result holding registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting <= '0;
-      active <= '0;
       acc_i <= '0;
       acc_q <= '0;
       ready <= '0;
       result_i <= '0;
       result_q <= '0;
     end else begin
-      waiting <= waiting_start;
-      active <= active_start;
       ready <= ready & ~taken;
-      if (run) begin
-        waiting[second] <= 1'b0;
-        active[second] <= 1'b1;
-        acc_i[second] <= sum_i;
-        acc_q[second] <= sum_q;
-        if (window_last) begin
-          ready[second] <= 1'b1;
+      if (step_run) begin
+        acc_i[step_finger] <= sum_i;
+        acc_q[step_finger] <= sum_q;
+        if (step_last) begin
+          ready[step_finger] <= 1'b1;
           for (int tap = 0; tap < 3; tap++) begin
-            result_i[second][tap] <= scale(sum_i[tap][19:3]);
-            result_q[second][tap] <= scale(sum_q[tap][19:3]);
+            result_i[step_finger][tap] <= scale(sum_i[tap][19:3]);
+            result_q[step_finger][tap] <= scale(sum_q[tap][19:3]);
           end
         end
       end
