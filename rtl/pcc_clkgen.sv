@@ -114,10 +114,12 @@ module pcc_clkgen (
   end
 
   // Phase counter and gate enables
+  // The stopped counter rests at phase 3, so the start is only the end of a
+  // pause and the engines' slot counters never see the phase jump.
   always_ff @(posedge clk_core_root or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      phase <= 2'd0;
+      phase <= 2'd3;
       advance <= 1'b0;
       pause_left <= 2'd0;
       resync_event <= 1'b0;

@@ -9,14 +9,20 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
-if [ ! -f "$cells/sg13g2_stdcell.v" ]; then
-  echo "FAIL: cell models not found under $cells"
-  exit 1
-fi
+memories="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+models=()
+for file in "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$memories/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$memories/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$memories/RM_IHPSG13_1P_512x64_c2_bm_bist.v"; do
+  if [ ! -f "$file" ]; then
+    echo "FAIL: model $file not found"
+    exit 1
+  fi
+  models+=(-v "$file")
+done
 build=build/control/unit
 units=("$@")
 if [ ${#units[@]} -eq 0 ]; then
-  units=(clkgen reset regfile)
+  units=(clkgen reset regfile top)
 fi
 failed=0
 
@@ -47,7 +53,7 @@ for unit in "${units[@]}"; do
   # Build and run under Verilator
   if verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       -Wno-SPECIFYIGN -Wno-ZERODLY --top-module "$top" -Mdir "$out/verilator" \
-      -f "$list" -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" > "$out/verilator_build.log" 2>&1; then
+      -f "$list" "${models[@]}" > "$out/verilator_build.log" 2>&1; then
     "$out/verilator/V$top" > "$out/verilator.log" 2>&1
     check "$unit verilator" pass "$out/verilator.log" $?
     "$out/verilator/V$top" +wrong_expectation > "$out/verilator_wrong.log" 2>&1
@@ -61,7 +67,7 @@ for unit in "${units[@]}"; do
   for plusarg in "" "+wrong_expectation"; do
     log=$out/poppy${plusarg:+_wrong}.log
     poppy sim --threads 1 --build-threads 2 --timescale 1ns/1ps --seed 1 --top "$top" \
-      -f "$list" -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" $plusarg > "$log" 2>&1
+      -f "$list" "${models[@]}" $plusarg > "$log" 2>&1
     status=$?
     if [ -z "$plusarg" ]; then
       check "$unit poppy" pass "$log" $status

@@ -224,13 +224,11 @@ module tb_clkgen;
         if (div2_here !== (previous_advance && previous_phase[0])) begin
           fail("clk_div2 edge does not follow phase and advance");
         end
-        if (previous_running && running) begin
-          if (previous_advance && (phase != previous_phase + 2'd1)) begin
-            fail("phase did not step in a counting cycle");
-          end
-          if (!previous_advance && (phase != previous_phase)) begin
-            fail("phase moved in a paused cycle");
-          end
+        if (previous_advance && (phase != previous_phase + 2'd1)) begin
+          fail("phase did not step in a counting cycle");
+        end
+        if (!previous_advance && (phase != previous_phase)) begin
+          fail("phase moved in a paused or stopped cycle");
         end
         if (!running && advance) begin
           fail("advance before the dividers start");

@@ -1,0 +1,2 @@
+-f rtl/files.f
+tests/unit/top/tb_top.sv
