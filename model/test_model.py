@@ -2,13 +2,14 @@
 """Reference model self-test"""
 
 import os
+import random
 import sys
 import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from pcc_model import (COMMIT, COS, FAR_BASE, FAR_CODE, FINGER_BASE, LOOP_A, LOOP_B,
-                       OWN_CODE, SIN, TABLE_BASE, Pcc, Settings, pattern_table)
+                       OWN_CODE, SIN, TABLE_BASE, Finger, Pcc, Settings, pattern_table)
 
 # taps 10, -20, 30, 40, 50, 60, 70, -128 of tap 0 upwards
 TEST_WORD = 0x80463C32281EEC0A
@@ -76,6 +77,30 @@ class Replica(unittest.TestCase):
     def test_residual_saturation(self):
         self.assertEqual(run_one_finger(0, (-2048, 2047))[1], (-2048, 2047))
         self.assertEqual(run_one_finger(0, (100, -100))[1], (17, -16))
+
+
+class Chips(unittest.TestCase):
+    def test_patterns_against_taps(self):
+        generator = random.Random(3)
+        for _ in range(40):
+            word = generator.getrandbits(64)
+            taps = [((word >> (8 * t)) & 0xFF) - (256 if (word >> (8 * t)) & 0x80 else 0)
+                    for t in range(8)]
+            table = pattern_table(word)
+            for pattern in range(256):
+                expected = sum(-tap if pattern >> t & 1 else tap for t, tap in enumerate(taps))
+                self.assertEqual(table[pattern], expected)
+
+    def test_window_across_symbols(self):
+        # chips 28 .. 31 of symbol 6 are +1 and chips 0 .. 3 of symbol 7 are -1
+        model = Pcc(4)
+        for w in range(32):
+            model.store(128 * w, 1, int(w == 7), int(w == 7))
+        finger = Finger()
+        model.load_chips(finger, 6, 0)
+        self.assertEqual((finger.chips_i >> 28) & 255, 0xF0)
+        self.assertEqual((finger.chips_q >> 28) & 255, 0xF0)
+        self.assertEqual(pattern_table(TEST_WORD)[0xF0], 8)
 
 
 class DelayLine(unittest.TestCase):
