@@ -43,8 +43,8 @@ export PDN_TCL = $(PCC_FLOW)/pdn.tcl
 export REMOVE_ABC_BUFFERS = 1
 
 # Placement
-export PLACE_DENSITY = 0.68
-export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.76
+export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PCC_FLOW)/scan_stitch.tcl
 export PCC_SCAN_CHAINS = 16
 

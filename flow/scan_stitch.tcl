@@ -64,33 +64,25 @@ dict for {inst clock} $domain_of {
 }
 puts "scan: $total flops, [dict size $first_stage] first synchronizer stages"
 
-# Share the chains out by flop count, at least one to each domain
+# Give each domain one chain, then each further chain to the domain whose
+# chains are longest, which keeps the longest chain as short as it can be
 set shares {}
 set given 0
 foreach clock $domains {
-    set count [llength [dict get $members $clock]]
-    set share [expr {$count ? max(1, int(double($chain_count) * $count / $total)) : 0}]
-    dict set shares $clock $share
-    incr given $share
+    if {![llength [dict get $members $clock]]} { dict set shares $clock 0; continue }
+    dict set shares $clock 1
+    incr given
 }
 while {$given < $chain_count} {
     set best ""
     foreach clock $domains {
-        set per_chain [expr {[llength [dict get $members $clock]] / double(max(1, [dict get $shares $clock]))}]
+        set share [dict get $shares $clock]
+        if {!$share} continue
+        set per_chain [expr {[llength [dict get $members $clock]] / double($share)}]
         if {$best eq "" || $per_chain > $best_per_chain} { set best $clock; set best_per_chain $per_chain }
     }
     dict incr shares $best
     incr given
-}
-while {$given > $chain_count} {
-    set best ""
-    foreach clock $domains {
-        if {[dict get $shares $clock] < 2} continue
-        set per_chain [expr {[llength [dict get $members $clock]] / double([dict get $shares $clock])}]
-        if {$best eq "" || $per_chain < $best_per_chain} { set best $clock; set best_per_chain $per_chain }
-    }
-    dict incr shares $best -1
-    incr given -1
 }
 
 # Cut each domain into strips from west to east, one chain each, and walk
