@@ -185,8 +185,11 @@ set want_chains [setting PCC_SCAN_CHAINS]
 set chains 0
 set stitched 0
 
-# Walk back from a net through buffers to the pin that drives it
-proc driver_of {net} {
+# Walk back from a net through buffers and inverters to the pin that drives
+# it, counting the inverters
+proc repeater {inst} { regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName] }
+proc driver_of {net inversions_name} {
+    upvar $inversions_name inversions
     while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
@@ -194,16 +197,16 @@ proc driver_of {net} {
             return NULL
         }
         set inst [$driver getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
-            return $driver
-        }
+        if {![repeater $inst]} { return $driver }
+        if {[string match sg13g2_inv* [[$inst getMaster] getName]]} { incr inversions }
         set net [[$inst findITerm A] getNet]
     }
     return NULL
 }
 
 for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr index} {
-    set driver [driver_of [[$block findBTerm "scan_out\[$index\]"] getNet]]
+    set inversions 0
+    set driver [driver_of [[$block findBTerm "scan_out\[$index\]"] getNet] inversions]
     set length 0
     set clocks {}
     set last ""
@@ -215,11 +218,11 @@ for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr inde
         incr length
         set name [plain [$flop getName]]
         dict set clocks [expr {[dict exists $domain_of $name] ? [dict get $domain_of $name] : "none"}] 1
-        set driver [driver_of [[$flop findITerm SCD] getNet]]
+        set driver [driver_of [[$flop findITerm SCD] getNet] inversions]
     }
     set from_in [expr {$driver ne "NULL" && [string match *BTerm* $driver] && [$driver getName] eq "scan_in\[$index\]"}]
-    if {!$length || !$from_in || [dict size $clocks] != 1} {
-        fail "chain $index: $length flops, clocks [dict keys $clocks], starts at scan_in $from_in"
+    if {!$length || !$from_in || [dict size $clocks] != 1 || $inversions % 2} {
+        fail "chain $index: $length flops, clocks [dict keys $clocks], starts at scan_in $from_in, $inversions inverters"
         continue
     }
     incr chains
@@ -229,13 +232,14 @@ for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr inde
 if {$chains != $want_chains} { fail "$chains chains stitched, planned $want_chains" } else { pass "$chains chains" }
 if {$stitched != $scan_flops} { fail "$stitched of $scan_flops scan flops in chains" } else { pass "all $scan_flops scan flops in chains" }
 
-# Check that scan_en reaches every scan flop through a buffer tree of its own
-set pending [list [$block findNet scan_en]]
+# Check that scan_en reaches every scan flop upright through a buffer tree
+# of its own
+set pending [list [list [$block findNet scan_en] 0]]
 set enables 0
 set widest 0
 set foreign 0
 while {[llength $pending]} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net inversions
     set pending [lrange $pending 1 end]
     set loads 0
     foreach iterm [$net getITerms] {
@@ -243,11 +247,12 @@ while {[llength $pending]} {
         incr loads
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            set out [[$inst findITerm X] getNet]
-            if {$out ne "NULL"} { lappend pending $out }
-        } elseif {$pin eq "SCE"} {
-            if {[$inst findITerm SCD] ne "NULL"} { incr enables }
+        if {[repeater $inst]} {
+            set output [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]
+            set out [[$inst findITerm $output] getNet]
+            if {$out ne "NULL"} { lappend pending [list $out [expr {$inversions + ($output eq "Y")}]] }
+        } elseif {$pin eq "SCE" && [$inst findITerm SCD] ne "NULL" && $inversions % 2 == 0} {
+            incr enables
         } else {
             incr foreign
         }
