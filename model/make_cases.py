@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from pcc_model import FAR_CODE, LOOP_A, LOOP_B, OWN_CODE, TABLE_BASE, FINGER_BASE, Pcc
 from scenario import FarCarrier, Path, Scenario, delay_register, recommended_tables
-from schedule import Schedule, loop_a, loop_b
+from schedule import ACCESS_SAMPLES, Schedule, loop_a, loop_b
 
 OWN_CODE_WORD = 0x6B1C3E95
 FAR_CODE_WORD = 0x2D74B9C1
@@ -73,7 +73,7 @@ def first_commit(schedule, position=32):
 
 def start_commit(schedule, paths, writes):
     """COMMIT slot that starts the fingers once the writes still to come and the delay line are ready."""
-    commit = first_commit(schedule) + 128 * (1 + writes * 12 // 128)
+    commit = first_commit(schedule) + 128 * (1 + writes * ACCESS_SAMPLES // 128)
     earliest = max(delay_register(path.delay + 0.1) for path in paths) // 16 + 128
     commit += max(0, -(-(earliest - commit) // 128)) * 128
     return commit
@@ -177,7 +177,7 @@ def workload(fingers, loop=ACQUIRE_A, weakest=None):
     schedule.far(track, fingers - 1, 64)
     schedule.commit(track + 8, 1 << (16 + fingers - 1))
 
-    settle = start + 128 * 100
+    settle = start + 128 * 80
     samples = settle + 128 * 32
     return Case("workload", fingers, scenario, schedule, samples, (settle, samples - 1), fingers)
 
@@ -254,7 +254,7 @@ def restart(fingers):
     schedule.far(window + 40, 1, FAR_DELAYS[1] + 3)
 
     # accepted table write once the copy is clear, one tap changed by one
-    window += 128
+    window += 256
     changed = words[1][row + 16] + 1
     schedule.write(window + 24, prompt + 8 * (row + 16), changed & 0xFFFFFFFF, timed=True)
     schedule.write(window + 24, prompt + 8 * (row + 16) + 4, changed >> 32, timed=True)
@@ -287,7 +287,7 @@ def restart(fingers):
                        int((path.freq * again) / (1 << 32) * (1 << 32)) % (1 << 32))
     schedule.commit(window + 48, 1 << 0 | 1 << last)
 
-    settle = start + 128 * 110
+    settle = start + 128 * 90
     samples = settle + 128 * 24
     scenario = Scenario(OWN_CODE_WORD, paths, far_carrier(), noise=3.0, seed=13)
     return Case("restart", fingers, scenario, schedule, samples, (settle, samples - 1), fingers)

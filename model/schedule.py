@@ -5,8 +5,8 @@ import math
 from pcc_model import COMMIT, FAR_BASE, FINGER_BASE, TABLE_BASE
 from scenario import delay_register
 
-# Every access is assumed to complete within this many samples (310 ns).
-ACCESS_SAMPLES = 12
+# Every access is assumed to complete within this many samples (413 ns).
+ACCESS_SAMPLES = 16
 
 
 def loop_a(mu, dll_p, dll_i):
