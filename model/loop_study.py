@@ -202,10 +202,21 @@ def drift_variants():
                  finals[0], finals[1]), flush=True)
 
 
+def code_errors(case, trace, finger):
+    path = case.scenario.paths[finger]
+    errors = []
+    for n, f, code, *_ in trace:
+        if f == finger:
+            true = 16 * (n - 1) - 64 * (path.delay_at(n - 1) + 3)
+            errors.append((code / 4096 - true + (1 << 27)) % (1 << 28) - (1 << 27))
+    return errors
+
+
 def weak_finger(settings):
     """Code error of the weakest workload finger at |h| = 260 and 400."""
     from make_cases import workload
-    print("workload with its weakest finger at |h| = 260 or 400: its code error (1/64 chip) at the end")
+    print("workload with its weakest finger at |h| = 260 or 400: its code error (1/64 chip) at the end,"
+          " and the largest error of the strongest finger")
     for dll_p, dll_i in settings:
         cells = []
         for weakest in (260, 400):
@@ -213,11 +224,10 @@ def weak_finger(settings):
             fe, mod, _ = case.scenario.generate(case.samples)
             trace = []
             Pcc(8).run(fe, mod, case.schedule.writes(), trace)
-            n, _, code = [row for row in trace if row[1] == 7][-1][:3]
-            path = case.scenario.paths[7]
-            true = 16 * (n - 1) - 64 * (path.delay_at(n - 1) + 3)
-            cells.append("%7.2f" % ((code / 4096 - true + (1 << 27)) % (1 << 28) - (1 << 27)))
-        print("  dll_p %2d dll_i %2d  " % (dll_p, dll_i) + " ".join(cells), flush=True)
+            cells.append("%7.2f" % code_errors(case, trace, 7)[-1])
+        strongest = max(abs(e) for e in code_errors(case, trace, 0))
+        print("  dll_p %2d dll_i %2d  %s  strongest %.1f" % (dll_p, dll_i, " ".join(cells), strongest),
+              flush=True)
 
 
 def gain_loop():
