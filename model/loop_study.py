@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from make_cases import FAR_CODE_WORD, HZ, OWN_CODE_WORD, far_carrier, load_tables
 from pcc_model import FAR_CODE, LOOP_A, LOOP_B, OWN_CODE, Pcc
-from scenario import Path, Scenario, delay_register
+from scenario import Path, Scenario
 from schedule import Schedule, loop_a, loop_b
 
 DELAY = 2060.37

@@ -278,7 +278,7 @@ def restart(fingers):
                         path.freq + freq_error, (path.freq * restart_at) / (1 << 32) + phase_error)
     schedule.commit(window + 48)
 
-    # restart two running fingers, one on each side of the engines
+    # restart two running fingers in different engines
     window = start + 128 * 34
     again = window + 128
     for f in (0, last):

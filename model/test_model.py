@@ -8,7 +8,7 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from pcc_model import (COMMIT, COS, FAR_BASE, FAR_CODE, FINGER_BASE, LOOP_A, LOOP_B,
+from pcc_model import (COMMIT, COS, FAR_BASE, FAR_CODE, FINGER_BASE, LOOP_B,
                        OWN_CODE, SIN, TABLE_BASE, Finger, Pcc, Settings, pattern_table)
 
 # taps 10, -20, 30, 40, 50, 60, 70, -128 of tap 0 upwards
