@@ -43,38 +43,53 @@ check() {
   fi
 }
 
+# Pick the parameter sets of each unit
+variants_of() {
+  case $1 in
+    regfile) echo "8 4 12" ;;
+    *) echo "-" ;;
+  esac
+}
+
 for unit in "${units[@]}"; do
+ for fingers in $(variants_of "$unit"); do
   top=tb_$unit
   list=tests/unit/$unit/files.f
   out=$build/$unit
+  parameters=()
+  if [ "$fingers" != "-" ]; then
+    out=$build/$unit/fingers_$fingers
+    parameters=(-GFINGERS="$fingers")
+  fi
   mkdir -p "$out"
-  echo "== $unit"
+  echo "== $unit${parameters:+ ${parameters[*]}}"
 
   # Build and run under Verilator
   if verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-      -Wno-SPECIFYIGN -Wno-ZERODLY --top-module "$top" -Mdir "$out/verilator" \
+      -Wno-SPECIFYIGN -Wno-ZERODLY --top-module "$top" -Mdir "$out/verilator" "${parameters[@]}" \
       -f "$list" "${models[@]}" > "$out/verilator_build.log" 2>&1; then
-    "$out/verilator/V$top" > "$out/verilator.log" 2>&1
-    check "$unit verilator" pass "$out/verilator.log" $?
-    "$out/verilator/V$top" +wrong_expectation > "$out/verilator_wrong.log" 2>&1
-    check "$unit verilator +wrong_expectation" fail "$out/verilator_wrong.log" $?
+    "$out/verilator/V$top" +verilator+seed+7 > "$out/verilator.log" 2>&1
+    check "${unit}${fingers/#-/} verilator" pass "$out/verilator.log" $?
+    "$out/verilator/V$top" +verilator+seed+7 +wrong_expectation > "$out/verilator_wrong.log" 2>&1
+    check "${unit}${fingers/#-/} verilator +wrong_expectation" fail "$out/verilator_wrong.log" $?
   else
-    echo "FAIL $unit verilator build, see $out/verilator_build.log"
+    echo "FAIL ${unit}${fingers/#-/} verilator build, see $out/verilator_build.log"
     failed=1
   fi
 
   # Run under Poppy in four states
   for plusarg in "" "+wrong_expectation"; do
     log=$out/poppy${plusarg:+_wrong}.log
-    poppy sim --threads 1 --build-threads 2 --timescale 1ns/1ps --seed 1 --top "$top" \
+    poppy sim --threads 1 --build-threads 2 --timescale 1ns/1ps --seed 1 --top "$top" "${parameters[@]}" \
       -f "$list" "${models[@]}" $plusarg > "$log" 2>&1
     status=$?
     if [ -z "$plusarg" ]; then
-      check "$unit poppy" pass "$log" $status
+      check "${unit}${fingers/#-/} poppy" pass "$log" $status
     else
-      check "$unit poppy +wrong_expectation" fail "$log" $status
+      check "${unit}${fingers/#-/} poppy +wrong_expectation" fail "$log" $status
     fi
   done
+ done
 done
 
 if [ $failed -ne 0 ]; then

@@ -2,9 +2,10 @@
 
 `timescale 1ns/1ps
 
-module tb_regfile;
+module tb_regfile #(
+  parameter int FINGERS = 8
+);
 
-  localparam int FINGERS = 8;
   localparam int ENGINES = FINGERS / 4;
   localparam real CORE_PERIOD = 6.45;
   localparam logic [31:0] ID_VALUE = 32'h5043_4300 | FINGERS;
@@ -200,14 +201,17 @@ module tb_regfile;
   end
 
   // Watch the held bus
-  // It must be stable for a core period before the core takes it.
+  // It must be stable for a core period before the core takes it. The core
+  // idles in the first state of its enumeration, which is compared by value
+  // because Verilator faults on enumeration items named through a
+  // parameterized instance.
   realtime held_bus_changed = 0;
   always @(dut.request_address or dut.request_wdata or dut.request_size or dut.request_write) begin
     held_bus_changed = $realtime;
   end
 
   always @(posedge clk_core) begin
-    if (core_rst_n && (dut.u_core.state == dut.u_core.IDLE) && dut.u_core.request_sync && dut.u_core.hclk_alive_sync && dut.u_core.request_seen_low) begin
+    if (core_rst_n && (dut.u_core.state == 0) && dut.u_core.request_sync && dut.u_core.hclk_alive_sync && dut.u_core.request_seen_low) begin
       if ($realtime - held_bus_changed < CORE_PERIOD) begin
         fail("held bus changed less than a core period before the core took it");
       end
@@ -225,7 +229,7 @@ module tb_regfile;
       resync_event <= 1'b1;
       resync_request = 1'b0;
     end
-    if (collide && dut.u_core.state == dut.u_core.EXECUTE && dut.u_core.target == dut.u_core.TARGET_STATUS) begin
+    if (collide && dut.u_core.status_clear) begin
       resync_event <= 1'b1;
       collided = 1'b1;
     end
@@ -493,7 +497,10 @@ module tb_regfile;
       fail({label, ": active LOOP_B differs"});
     end
     for (int m = 0; m < FINGERS; m++) begin
-      if (far_enable[m] !== active['h400 + 'h10 * m][0] || far_delay[m*7 +: 7] !== active['h404 + 'h10 * m][6:0]) begin
+      automatic logic [31:0] enable_word = active['h400 + 'h10 * m];
+      automatic logic [31:0] delay_word = active['h404 + 'h10 * m];
+      automatic logic [6:0] delay_now = 7'(far_delay >> (7 * m));
+      if ((far_enable[m] !== enable_word[0]) || (delay_now !== delay_word[6:0])) begin
         fail($sformatf("%s: active far finger %0d differs", label, m));
       end
     end
@@ -563,7 +570,7 @@ module tb_regfile;
     for (int e = 0; e < ENGINES; e++) begin
       table_locked[e] = 1'b0;
     end
-    $display("regfile: hclk period %.3f ns, clk_core %.2f ns", 2.0 * hclk_half, CORE_PERIOD);
+    $display("regfile: %0d fingers, hclk period %.3f ns, clk_core %.2f ns", FINGERS, 2.0 * hclk_half, CORE_PERIOD);
 
     drive_bus();
     #50;
@@ -625,11 +632,13 @@ module tb_regfile;
       write_check('h2000 + 'h600 * e + 'h5FC, $urandom);
       write_check('h2000 + 'h600 * e + 8 * ($urandom % 192) + 4, $urandom);
     end
-    table_locked[1] = 1'b1;
-    write_check('h2600, $urandom);
-    write_check('h2000, $urandom);
-    table_locked[1] = 1'b0;
-    single(read_of('h2600));
+    table_locked[ENGINES - 1] = 1'b1;
+    write_check('h2000 + 'h600 * (ENGINES - 1), $urandom);
+    if (ENGINES > 1) begin
+      write_check('h2000, $urandom);
+    end
+    table_locked[ENGINES - 1] = 1'b0;
+    single(read_of('h2000 + 'h600 * (ENGINES - 1)));
 
     $display("regfile: COMMIT");
     commits_before = commit_count;
@@ -648,12 +657,12 @@ module tb_regfile;
     run(t);
     check_active("after COMMIT");
     if (commit_count != commits_before + 1) fail("COMMIT did not give one commit pulse");
-    if (commit_restart !== 8'h3A) fail($sformatf("commit_restart %h", commit_restart));
-    if ((far_restart_toggle ^ toggles_before) !== 8'hA5) fail("far restart toggles differ");
+    if (commit_restart !== FINGERS'(32'h0C3A)) fail($sformatf("commit_restart %h", commit_restart));
+    if ((far_restart_toggle ^ toggles_before) !== FINGERS'(32'h00A5)) fail("far restart toggles differ");
     if (own_code === 32'h1234_5678) fail("a write after COMMIT was copied");
     single(write_of('h008, 32'h0000_0000));
     check_active("after a second COMMIT");
-    if ((far_restart_toggle ^ toggles_before) !== 8'hA5) fail("far restart toggled without its bit");
+    if ((far_restart_toggle ^ toggles_before) !== FINGERS'(32'h00A5)) fail("far restart toggled without its bit");
 
     $display("regfile: STATUS");
     pulse_resync();
@@ -764,7 +773,7 @@ module tb_regfile;
 
     $display("regfile: both resets during a transfer");
     for (int delay = 0; delay < 6; delay++) begin
-      automatic int address = 'h2600 + 8 * delay;
+      automatic int address = 'h2100 + 'h600 * (ENGINES - 1) + 8 * delay;
       old_value = engine_mirror.exists(address) ? engine_mirror[address] : 32'd0;
       new_value = $urandom;
       single(write_of('h01C, 32'h0700_0101));

@@ -65,6 +65,7 @@ module tb_top;
 
   // Model the front end
   // Each sample edge launches a new sample and toggles the strobe after it.
+  bit fe_enabled = 1'b0;
   int fe_countdown = 4;
   int fe_stretch = 0;
   logic [23:0] launched [int];
@@ -82,7 +83,9 @@ module tb_top;
           #1.5;
           {fe_i, fe_q} = value;
           #6.5;
-          fe_strobe = ~fe_strobe;
+          if (fe_enabled) begin
+            fe_strobe = ~fe_strobe;
+          end
         end
       join_none
     end
@@ -202,6 +205,13 @@ module tb_top;
     rst_n = 1'b1;
     checking = 1;
 
+    $display("top: table access before the first strobe");
+    repeat (40) @(posedge clk_core);
+    expect_write('h2608, 32'hA1B2_C3D4, 1'b0);
+    expect_read('h2608, 32'hA1B2_C3D4);
+    expect_read('h00C, 32'h0000_0000);
+    fe_enabled = 1'b1;
+
     $display("top: start and registers");
     repeat (40) @(posedge clk_core);
     expect_read('h000, 32'h5043_4308);
@@ -236,6 +246,7 @@ module tb_top;
     repeat (100) @(posedge clk_core);
     expect_read('h010, 32'h0000_0000);
     expect_read('h2008, 32'h1122_3344);
+    expect_read('h2608, 32'hA1B2_C3D4);
     repeat (100) @(posedge clk_core);
 
     if (scan_out !== 16'd0) fail("scan_out not tied low");
