@@ -7,9 +7,8 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement
 
 # Sum the negative slack of each clock's endpoints, once an endpoint
-puts [format "%-10s %10s %10s %10s" clock endpoints wns_ns tns_ns]
-foreach clock {clk_core clk_div2 clk_div4 hclk} {
-    set paths [find_timing_paths -path_group $clock -path_delay max -group_path_count 10000000 -endpoint_path_count 1]
+proc slack_row {clock side} {
+    set paths [find_timing_paths -path_group $clock -path_delay $side -group_path_count 10000000 -endpoint_path_count 1]
     set slacks {}
     foreach path $paths {
         set pin [get_full_name [get_property $path endpoint]]
@@ -22,7 +21,12 @@ foreach clock {clk_core clk_div2 clk_div4 hclk} {
         if {$slack < $worst} { set worst $slack }
         if {$slack < 0} { set total [expr {$total + $slack}] }
     }
-    puts [format "%-10s %10d %10.3f %10.3f" $clock [dict size $slacks] $worst $total]
+    puts [format "%-10s %-5s %10d %10.3f %10.3f" $clock $side [dict size $slacks] $worst $total]
+}
+
+puts [format "%-10s %-5s %10s %10s %10s" clock check endpoints wns_ns tns_ns]
+foreach side {max min} {
+    foreach clock {clk_core clk_div2 clk_div4 hclk} { slack_row $clock $side }
 }
 report_wns
 report_tns
@@ -34,3 +38,9 @@ foreach clock {clk_core clk_div2 clk_div4 hclk} {
     report_checks -path_group $clock -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 3
 }
 report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+
+# Show where port delays start: the launch of a divided-clock input and the
+# capture of a divided-clock output
+report_checks -path_delay min -from [get_ports {fe_i[0]}] -format full_clock_expanded
+report_checks -path_delay max -to [get_ports {res_i[0]}] -format full_clock_expanded

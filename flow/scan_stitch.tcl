@@ -42,15 +42,22 @@ foreach inst [$block getInsts] {
 }
 if {$unclocked} { error "scan: $unclocked scan flops are in none of $domains" }
 
-# Find first synchronizer stages: flops whose data comes straight from
-# another domain's register or from a constant
+# Find first synchronizer stages: flops whose data comes straight from a
+# register on the other side of the hclk crossing or from a constant. The
+# divided clocks are synchronous to clk_core and have no synchronizers.
+proc family {clock} { expr {$clock eq "hclk" ? "hclk" : "core"} }
 proc source_inst {iterm} {
     set net [$iterm getNet]
-    if {$net eq "NULL"} { return NULL }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return NULL }
-    return [$driver getInst]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return NULL }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} { return $inst }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
 }
+
 set first_stage {}
 dict for {inst clock} $domain_of {
     set source [source_inst [$inst findITerm D]]
@@ -58,7 +65,7 @@ dict for {inst clock} $domain_of {
     set source_master [[$source getMaster] getName]
     if {[string match sg13g2_tie* $source_master]} {
         dict set first_stage $inst 1
-    } elseif {[dict exists $domain_of $source] && [dict get $domain_of $source] ne $clock} {
+    } elseif {[dict exists $domain_of $source] && [family [dict get $domain_of $source]] ne [family $clock]} {
         dict set first_stage $inst 1
     }
 }
