@@ -171,7 +171,9 @@ if {$low_layer eq "NULL" || $high_layer eq "NULL" ||
     pass "signal layers $low to $high"
 }
 
-# Trace the scan chains from scan_in to scan_out
+# Trace the scan chains from scan_in to scan_out. Only hclk is asynchronous
+# to the others, so only its crossings have synchronizers.
+proc family {clock} { expr {$clock eq "hclk" ? "hclk" : "core"} }
 set domain_of {}
 foreach clock {clk_div2 clk_div4 hclk clk_core} {
     foreach cell [all_registers -clock $clock -edge_triggered -cells] {
@@ -224,6 +226,19 @@ for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr inde
     if {!$length || !$from_in || [dict size $clocks] != 1 || $inversions % 2} {
         fail "chain $index: $length flops, clocks [dict keys $clocks], starts at scan_in $from_in, $inversions inverters"
         continue
+    }
+    # A chain must not end on a first synchronizer stage
+    set ignored 0
+    set source [driver_of [[$last findITerm D] getNet] ignored]
+    if {$source ne "NULL" && ![string match *BTerm* $source]} {
+        set source_inst [$source getInst]
+        set source_name [plain [$source_inst getName]]
+        set last_name [plain [$last getName]]
+        if {[string match sg13g2_tie* [[$source_inst getMaster] getName]] ||
+            ([dict exists $domain_of $source_name] && [family [dict get $domain_of $source_name]] ne [family [dict get $domain_of $last_name]])} {
+            fail "chain $index ends on the first synchronizer stage $last_name"
+            continue
+        }
     }
     incr chains
     incr stitched $length
