@@ -1,10 +1,5 @@
 #!/usr/bin/env bash
 # Unit testbenches of the control units
-#
-# Usage: tests/unit/run.sh [UNIT...]
-# Each unit is built and run under Verilator and under Poppy. Each is then run
-# once more with +wrong_expectation, which must make it fail, so that its
-# checks are known to bite.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -27,6 +22,7 @@ fi
 failed=0
 
 # Report one run and keep its log
+# A run with +wrong_expectation must fail, which shows that the checks bite.
 check() {
   local label=$1 expect=$2 log=$3 status=$4
   local passed=0

@@ -178,8 +178,17 @@ module tb_clkgen;
 
   int div4_scan = 0;
   int div2_scan = 0;
-  always @(posedge clk_div4) if (scan_mode) div4_scan++;
-  always @(posedge clk_div2) if (scan_mode) div2_scan++;
+  always @(posedge clk_div4) begin
+    if (scan_mode) begin
+      div4_scan++;
+    end
+  end
+
+  always @(posedge clk_div2) begin
+    if (scan_mode) begin
+      div2_scan++;
+    end
+  end
 
   always @(posedge clk_div2) begin
     if (monitoring && !scan_mode) begin
