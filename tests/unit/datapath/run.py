@@ -12,17 +12,22 @@ SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.
 SRAM_MODELS = [os.path.join(SRAM, "RM_IHPSG13_1P_512x64_c2_bm_bist.v"),
                os.path.join(SRAM, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
 CLOCKS = "tests/unit/datapath/pcc_unit_clocks.sv"
+WAIVERS = "tests/unit/datapath/lint.vlt"
 
 # testbench top, sources, golden script and parameter sets of each unit
 UNITS = {
     "sample_port": {
         "top": "pcc_sample_port_tb",
+        "module": "pcc_sample_port",
+        "rtl": ["rtl/pcc_sample_port.sv"],
         "files": [CLOCKS, "rtl/pcc_sample_port.sv", "tests/unit/sample_port/pcc_sample_port_tb.sv"],
         "golden": None,
         "fingers": [None],
     },
     "subtractor": {
         "top": "pcc_subtractor_tb",
+        "module": "pcc_subtractor",
+        "rtl": ["rtl/pcc_subtractor.sv"],
         "files": [CLOCKS, "rtl/pcc_sample_port.sv", "rtl/pcc_subtractor.sv",
                   "tests/unit/subtractor/pcc_subtractor_tb.sv"],
         "golden": "tests/unit/subtractor/golden.py",
@@ -30,6 +35,8 @@ UNITS = {
     },
     "delay_line": {
         "top": "pcc_delay_line_tb",
+        "module": "pcc_delay_line",
+        "rtl": ["rtl/pcc_sram_512x64.sv", "rtl/pcc_delay_line.sv"] + SRAM_MODELS,
         "files": [CLOCKS, "rtl/pcc_sram_512x64.sv", "rtl/pcc_delay_line.sv",
                   "tests/unit/delay_line/pcc_delay_line_tb.sv"] + SRAM_MODELS,
         "golden": "tests/unit/delay_line/golden.py",
@@ -37,6 +44,8 @@ UNITS = {
     },
     "despreader_bank": {
         "top": "pcc_despreader_bank_tb",
+        "module": "pcc_despreader_bank",
+        "rtl": ["rtl/pcc_despreader_unit.sv", "rtl/pcc_despreader_bank.sv"],
         "files": [CLOCKS, "rtl/pcc_despreader_unit.sv", "rtl/pcc_despreader_bank.sv",
                   "tests/unit/despreader_bank/pcc_despreader_bank_tb.sv"],
         "golden": "tests/unit/despreader_bank/golden.py",
@@ -58,6 +67,17 @@ def passed(code, lines):
     bench = [line for line in lines if line.startswith("BENCH ")]
     failed = any("%Error" in line or "Assertion failed" in line or "BENCH FAIL" in line for line in lines)
     return code == 0 and not failed and bench and bench[-1] == "BENCH PASS"
+
+
+def lint(unit, fingers, folder):
+    """Lint the unit's own sources with every warning on."""
+    spec = UNITS[unit]
+    command = ["verilator", "--lint-only", "-Wall", "-DFUNCTIONAL", "--top-module", spec["module"], WAIVERS]
+    if fingers is not None:
+        command.append("-GFINGERS=%d" % fingers)
+    code, lines = run(command + spec["rtl"], os.path.join(folder, "lint.log"))
+    findings = [line for line in lines if line.startswith("%")]
+    return code == 0 and not findings, findings
 
 
 def build_verilator(unit, fingers, folder):
@@ -96,6 +116,12 @@ def main():
             name = unit if fingers is None else "%s_f%d" % (unit, fingers)
             folder = os.path.join(BUILD, name)
             os.makedirs(folder, exist_ok=True)
+            clean, findings = lint(unit, fingers, folder)
+            print("%s lint: %s" % (name, "clean" if clean else "%d findings" % len(findings)))
+            if not clean:
+                print("\n".join(findings[:20]))
+                failures.append(name + " lint")
+
             plusargs = []
             if spec["golden"]:
                 command = [sys.executable, spec["golden"], "--output", folder]

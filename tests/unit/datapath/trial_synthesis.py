@@ -109,7 +109,7 @@ def time_unit(unit, folder):
 
 def summarize(unit, fingers, folder):
     stat = open(os.path.join(folder, "stat.txt")).read()
-    cells = re.search(r"(\d+)\s+[\d.E+]+\s+cells", stat) or re.search(r"Number of cells:\s+(\d+)", stat)
+    count = re.search(r"(\d+)\s+[\d.E+]+\s+cells", stat) or re.search(r"Number of cells:\s+(\d+)", stat)
     area = re.search(r"Chip area for (?:top )?module.*?:\s+([\d.]+)", stat)
     timing = open(os.path.join(folder, "timing.log")).read()
     groups = re.split(r"^(register to register|inputs to registers|registers to outputs|after sizing)$",
@@ -120,12 +120,14 @@ def summarize(unit, fingers, folder):
         arrival = re.search(r"([\d.]+)\s+data arrival time", body)
         startpoint = re.search(r"Startpoint: (\S+)", body)
         endpoint = re.search(r"Endpoint: (\S+)", body)
-        depth = len(re.findall(r"/[A-Z]+\d? \(sg13g2_(?!df|buf)\w+\)$", body, flags=re.M)) // 2
+        path = body.split("data arrival time")[0]
+        cells = re.findall(r"\((sg13g2_\w+)\)\s*$", path, flags=re.M)
+        depth = len([cell for cell in cells if not re.match(r"sg13g2_(df|sdf|buf)", cell)])
         if slack:
-            lines.append("  %-22s slack %7s ns, arrival %6s ns, %2d cell arcs, %s -> %s"
+            lines.append("  %-22s slack %7s ns, arrival %6s ns, %2d logic cells, %s -> %s"
                          % (title, slack.group(1), arrival.group(1) if arrival else "?", depth,
                             startpoint.group(1), endpoint.group(1)))
-    print("%s (FINGERS=%s): %s cells, area %s um2" % (unit, fingers, cells.group(1) if cells else "?",
+    print("%s (FINGERS=%s): %s cells, area %s um2" % (unit, fingers, count.group(1) if count else "?",
                                                      area.group(1) if area else "?"))
     sized = re.search(r"after sizing\s+worst slack\s+([-\d.]+)", timing)
     if sized:

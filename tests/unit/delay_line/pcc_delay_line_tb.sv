@@ -101,6 +101,18 @@ module pcc_delay_line_tb #(
     end
   end
 
+  // one memory access per divided cycle at most
+  int accesses = 0;
+
+  always @(posedge clk_div4) begin
+    if (rst_n) begin
+      check($onehot0(dut.bank_enable), "more than one memory enabled in a cycle");
+      if (dut.bank_enable != '0) begin
+        accesses++;
+      end
+    end
+  end
+
   // fingers of the engines: post a request, wait for done, check the symbol
   always @(posedge clk_core) begin
     int current;
@@ -187,6 +199,8 @@ module pcc_delay_line_tb #(
     repeat (40) @(posedge clk_div4);
     #1;
     check(served == request_count, $sformatf("%0d requests served, %0d expected", served, request_count));
+    check(accesses > served, "memory accesses fewer than requests and writes");
+    $display("delay line: %0d memory accesses", accesses);
     $display("delay line: worst start %0d samples for two fetches of every finger", worst_start);
     $display("delay line: %0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
