@@ -525,14 +525,9 @@ module tb_regfile #(
   task automatic write_with_reset(input int address, input logic [31:0] data, input bit hclk_side, input bit core_side, input int delay, output result_t got);
     result_queue.delete();
     request_queue.push_back(write_of(address, data));
-    if (hclk_side) begin
-      repeat (delay) @(posedge hclk);
-      #3.0;
-    end else begin
-      @(posedge hclk);
-      repeat (delay) @(posedge clk_core);
-      #1.0;
-    end
+    @(posedge hclk);
+    repeat (delay) @(posedge clk_core);
+    #1.0;
     if (hclk_side) hresetn = 1'b0;
     if (core_side) rst_n = 1'b0;
     if (!hclk_side) begin
@@ -708,9 +703,10 @@ module tb_regfile #(
     end
 
     $display("regfile: hresetn during a transfer");
-    for (int delay = 0; delay < 10; delay++) begin
-      automatic int address = (delay % 2) ? 'h010 : 'h2000 + 8 * delay;
-      old_value = (delay % 2) ? pending['h010] : (engine_mirror.exists(address) ? engine_mirror[address] : 32'd0);
+    for (int step = 0; step < 90; step++) begin
+      automatic int delay = step / 2;
+      automatic int address = (step % 2) ? 'h010 : 'h2000 + 8 * step;
+      old_value = (step % 2) ? pending['h010] : (engine_mirror.exists(address) ? engine_mirror[address] : 32'd0);
       new_value = $urandom;
       commits_before = commit_count;
       write_with_reset(address, new_value, 1'b1, 1'b0, delay, got);
@@ -723,7 +719,7 @@ module tb_regfile #(
       end else if ((got.rdata !== old_value) && (got.rdata !== new_value)) begin
         fail($sformatf("write cut by hresetn left %h, neither %h nor %h", got.rdata, old_value, new_value));
       end
-      $display("hresetn %0d hclk cycles into a write of %h: %s", delay, address, (got.rdata === new_value) ? "performed" : "dropped");
+      $display("hresetn %0d core cycles into a write of %h: %s", delay, address, (got.rdata === new_value) ? "performed" : "dropped");
       if (address == 'h010) begin
         pending['h010] = got.rdata;
       end else begin
@@ -748,7 +744,7 @@ module tb_regfile #(
     end
 
     $display("regfile: rst_n during a transfer");
-    for (int delay = 0; delay < 24; delay += 2) begin
+    for (int delay = 0; delay < 32; delay++) begin
       write_with_reset('h010, $urandom, 1'b0, 1'b1, delay, got);
       if (got.aborted) fail("rst_n aborted the bus");
       $display("rst_n %0d core cycles into a write: %s", delay, got.error ? "ERROR" : "OKAY before the reset");
@@ -772,7 +768,7 @@ module tb_regfile #(
     end
 
     $display("regfile: both resets during a transfer");
-    for (int delay = 0; delay < 6; delay++) begin
+    for (int delay = 0; delay < 40; delay += 3) begin
       automatic int address = 'h2100 + 'h600 * (ENGINES - 1) + 8 * delay;
       old_value = engine_mirror.exists(address) ? engine_mirror[address] : 32'd0;
       new_value = $urandom;
@@ -784,7 +780,7 @@ module tb_regfile #(
       got = result_queue.pop_front();
       if (got.aborted) fail("first access after both resets was lost");
       if (!got.error && (got.rdata !== old_value) && (got.rdata !== new_value)) fail("first read after both resets gave a torn value");
-      $display("both resets %0d hclk cycles into a table write: first access after them %s", delay, got.error ? "ended with ERROR" : "performed");
+      $display("both resets %0d core cycles into a table write: first access after them %s", delay, got.error ? "ended with ERROR" : "performed");
       repeat (40) @(posedge clk_core);
       reset_model();
       single(read_of('h01C));
