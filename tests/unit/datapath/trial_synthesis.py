@@ -129,7 +129,7 @@ def summarize(unit, fingers, folder):
                             startpoint.group(1), endpoint.group(1)))
     print("%s (FINGERS=%s): %s cells, area %s um2" % (unit, fingers, count.group(1) if count else "?",
                                                      area.group(1) if area else "?"))
-    sized = re.search(r"after sizing\s+worst slack\s+([-\d.]+)", timing)
+    sized = re.search(r"after sizing\s+worst slack(?: max)?\s+([-\d.]+)", timing)
     if sized:
         lines.append("  worst slack after sizing %s ns" % sized.group(1))
     print("\n".join(lines))
