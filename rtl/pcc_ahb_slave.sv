@@ -44,6 +44,10 @@ module pcc_ahb_slave (
   logic        acknowledge_sync;
   logic        core_alive_sync;
   logic        start;
+  logic        selected;
+
+  // Take NONSEQ and SEQ transfers
+  assign selected = hsel && ((htrans == 2'b10) || (htrans == 2'b11));
 
   // Capture the address phase
   // These flops are cleared straight from hresetn so that a transfer in the
@@ -55,8 +59,8 @@ module pcc_ahb_slave (
       captured_size <= 3'd0;
       captured_write <= 1'b0;
     end else if (hready) begin
-      data_phase <= hsel && htrans[1];
-      if (hsel && htrans[1]) begin
+      data_phase <= selected;
+      if (selected) begin
         captured_address <= haddr;
         captured_size <= hsize;
         captured_write <= hwrite;
