@@ -98,10 +98,24 @@ set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
 set_output_delay {*}$ahb_clock -max 10.0 $ahb_outputs
 set_output_delay {*}$ahb_clock -min 0.0 $ahb_outputs
 
-# Scan outputs
-# scan_out carries the chains only in shift, where the shift constraints
-# time it. In this mode it is the copy of one register.
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan ports
+# Here each scan port joins one chain's end or start to an ordinary
+# register. Chain 0 is the hclk chain and the others belong to the core
+# clocks, so they get the budgets of the AHB and the phase ports.
+set_input_delay {*}$ahb_clock -max 10.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$ahb_clock -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay {*}$ahb_clock -max 10.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$ahb_clock -min 0.0 [get_ports {scan_out[0]}]
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 1} {$bit < 16} {incr bit} {
+    lappend core_scan_in "scan_in\[$bit\]"
+    lappend core_scan_out "scan_out\[$bit\]"
+}
+set_input_delay {*}$core_clock -max 3.2 [get_ports $core_scan_in]
+set_input_delay {*}$core_clock -min 0.0 [get_ports $core_scan_in]
+set_output_delay {*}$core_clock -max 3.2 [get_ports $core_scan_out]
+set_output_delay {*}$core_clock -min 0.0 [get_ports $core_scan_out]
 
 # AHB crossing
 # Each access is a four-phase handshake, and address, data and direction
