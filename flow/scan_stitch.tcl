@@ -93,9 +93,10 @@ while {$given < $chain_count} {
 }
 
 # Cut each domain into strips from west to east, one chain each, and walk
-# each strip from south to north
+# each strip from south to north. The hclk chain comes first, because the
+# functional constraints time scan_in[0] and scan_out[0] on hclk.
 set chains {}
-foreach clock $domains {
+foreach clock {hclk clk_div2 clk_div4 clk_core} {
     set share [dict get $shares $clock]
     if {!$share} continue
     set sorted [sorted_by x [dict get $members $clock]]
