@@ -227,6 +227,12 @@ for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr inde
         fail "chain $index: $length flops, clocks [dict keys $clocks], starts at scan_in $from_in, $inversions inverters"
         continue
     }
+    # The constraints time chain 0 on hclk and the others on the core clocks
+    if {($index == 0) != ([dict keys $clocks] eq "hclk")} {
+        fail "chain $index is in [dict keys $clocks], and only chain 0 may be the hclk chain"
+        continue
+    }
+
     # A chain must not end on a first synchronizer stage
     set ignored 0
     set source [driver_of [[$last findITerm D] getNet] ignored]
