@@ -4,11 +4,12 @@
 create_clock -name clk_core -period 6.45 [get_ports clk_core]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 
-# Divided clocks at the divider gates. Each passes one high phase of
-# clk_core every second or fourth cycle, so edges 1, 2 and 5 (or 9) of the
-# master give a 3.225 ns pulse that rises with a clk_core edge.
+# Divided clocks at the divider gates
+# The gate passes one high phase of clk_core in every second cycle, so
+# edges 1, 2 and 5 of the master give a 3.225 ns pulse every 12.9 ns.
 create_generated_clock -name clk_div2 -source [get_ports clk_core] -edges {1 2 5} \
     [get_pins u_clkgen/u_div2_gate/u_cell/GCLK]
+# The same in every fourth cycle, edges 1, 2 and 9, a pulse every 25.8 ns.
 create_generated_clock -name clk_div4 -source [get_ports clk_core] -edges {1 2 9} \
     [get_pins u_clkgen/u_div4_gate/u_cell/GCLK]
 
@@ -23,9 +24,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # Select the pin clocks at the root muxes and keep the divider gates on
 # their enables, as in normal operation.
 set_case_analysis 0 [get_ports scan_mode]
-# Hold the scan enable low for sign-off. The flow sets PCC_SCAN_FREE so that
-# the shift paths through the scan inputs are timed and get hold repair.
 if {![info exists ::env(PCC_SCAN_FREE)]} {
+    # Hold the scan enable low for sign-off. The flow sets PCC_SCAN_FREE so
+    # that the shift paths through the scan inputs are timed and repaired.
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -49,15 +50,15 @@ set fe_data [get_ports {fe_i[*] fe_q[*]}]
 set_input_delay {*}$div4_clock -max 10.3 $fe_data
 set_input_delay {*}$div4_clock -min 0.0 $fe_data
 
-# The front end launches the strobe on the core edge after its sample edge,
-# so it changes only between 6.7 and 10.3 ns after the sample edge and the
-# detector register sees it at the second core edge. The setup check moves
-# to that edge; the hold check stays at the first core edge, where the
-# window opens.
+# Strobe window
 set_input_delay {*}$div4_clock -max 10.3 [get_ports fe_strobe]
 set_input_delay {*}$div4_clock -min 6.7 [get_ports fe_strobe]
-set_multicycle_path -setup 2 -from [get_ports fe_strobe] \
-    -to [get_cells u_clkgen/strobe_sample*]
+
+# The front end launches the strobe on the core edge after its sample edge,
+# so it changes only between 6.7 and 10.3 ns after the sample edge, and the
+# detector register takes it at the second core edge. Move the setup check
+# to that edge and leave the hold check at the first, where the window opens.
+set_multicycle_path -setup 2 -from [get_ports fe_strobe] -to [get_cells u_clkgen/strobe_sample*]
 
 # West, modulator
 set modulator [get_ports {mod_i mod_q mod_valid}]
@@ -118,20 +119,25 @@ set_output_delay {*}$core_clock -max 3.2 [get_ports $core_scan_out]
 set_output_delay {*}$core_clock -min 0.0 [get_ports $core_scan_out]
 
 # AHB crossing
-# Each access is a four-phase handshake, and address, data and direction
-# stay stable until the acknowledge returns, so only the delay between the
-# two sides' registers is bounded and hold is not checked.
 set hclk_side [all_registers -clock hclk]
 set core_side [all_registers -clock {clk_core clk_div2 clk_div4}]
+
+# Each access is a four-phase handshake, and address, data and direction
+# stay stable until the acknowledge returns. Bound the delay from the hclk
+# registers to the core registers to one core period.
 set_max_delay 6.45 -ignore_clock_latency -from $hclk_side -to $core_side
+# Check no hold there, for the same reason.
 set_false_path -hold -from $hclk_side -to $core_side
+# Bound the acknowledge and read data back to hclk the same way.
 set_max_delay 6.45 -ignore_clock_latency -from $core_side -to $hclk_side
+# They are held stable until the request is withdrawn, so no hold check.
 set_false_path -hold -from $core_side -to $hclk_side
 
 # Asynchronous resets
-# rst_n and hresetn are asserted at any time and released through their own
-# synchronizers, so their paths are bounded like the crossing and have no
-# hold check.
 set resets [get_ports {rst_n hresetn}]
+
+# rst_n and hresetn are asserted at any time and released through their own
+# synchronizers. Bound their paths like the crossing.
 set_max_delay 6.45 -ignore_clock_latency -from $resets
+# They have no clock to hold against.
 set_false_path -hold -from $resets

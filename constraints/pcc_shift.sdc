@@ -43,9 +43,11 @@ set_input_delay {*}$scan_clock -max 10.0 $functional_inputs
 set_input_delay {*}$scan_clock -min 0.0 $functional_inputs
 
 # Asynchronous resets
-# In shift the resets pass from their pins through the scan_mode muxes, and
-# the tester changes them only while scan_clk is stopped, so their paths are
-# bounded and have no hold check.
 set resets [get_ports {rst_n hresetn}]
+
+# In shift the resets pass from their pins through the scan_mode muxes, and
+# the tester changes them only while scan_clk is stopped. Bound their paths
+# like those of the functional mode.
 set_max_delay 6.45 -ignore_clock_latency -from $resets
+# They have no clock to hold against.
 set_false_path -hold -from $resets
