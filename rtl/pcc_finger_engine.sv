@@ -152,6 +152,7 @@ module pcc_finger_engine #(
   logic [23:0] gain_i_state [4];
   logic [23:0] gain_q_state [4];
   logic [5:0]  warm_state [4];
+  logic [3:0]  state_write;
 
   // Loop increments waiting for the middle of the window
   logic [3:0]  pending_valid;
@@ -188,6 +189,8 @@ module pcc_finger_engine #(
   logic        e0_carry;
   logic [31:0] e0_theta;
   logic [31:0] e0_freq;
+  logic [31:0] e0_theta_step;
+  logic [31:0] e0_freq_step;
   logic [15:0] e0_rate;
   logic [23:0] e0_gain_i;
   logic [23:0] e0_gain_q;
@@ -205,6 +208,8 @@ module pcc_finger_engine #(
   logic        e1_carry;
   logic [31:0] e1_theta;
   logic [31:0] e1_freq;
+  logic [31:0] e1_theta_step;
+  logic [31:0] e1_freq_step;
   logic [15:0] e1_rate;
   logic [23:0] e1_gain_i;
   logic [23:0] e1_gain_q;
@@ -257,14 +262,10 @@ module pcc_finger_engine #(
   queue_entry_t queue [QUEUE_FIRST:QUEUE_LAST];
   logic signed [11:0] e4_gain_i;
   logic signed [11:0] e4_gain_q;
-  logic signed [18:0] e4_rotate_i_low;
-  logic signed [17:0] e4_rotate_i_high;
-  logic signed [18:0] e4_rotate_q_low;
-  logic signed [17:0] e4_rotate_q_high;
-  logic signed [18:0] e5_rotate_i_low;
-  logic signed [17:0] e5_rotate_i_high;
-  logic signed [18:0] e5_rotate_q_low;
-  logic signed [17:0] e5_rotate_q_high;
+  logic signed [17:0] e4_rotate_low [2][2];
+  logic signed [16:0] e4_rotate_high [2][2];
+  logic signed [17:0] e5_rotate_low [2][2];
+  logic signed [16:0] e5_rotate_high [2][2];
   logic signed [11:0] e5_gain_i;
   logic signed [11:0] e5_gain_q;
   logic signed [12:0] e5_rotated_i;
@@ -273,14 +274,10 @@ module pcc_finger_engine #(
   logic signed [12:0] e6_rotated_q;
   logic signed [11:0] e6_gain_i;
   logic signed [11:0] e6_gain_q;
-  logic signed [20:0] e6_scale_i_low;
-  logic signed [20:0] e6_scale_i_high;
-  logic signed [20:0] e6_scale_q_low;
-  logic signed [20:0] e6_scale_q_high;
-  logic signed [20:0] e7_scale_i_low;
-  logic signed [20:0] e7_scale_i_high;
-  logic signed [20:0] e7_scale_q_low;
-  logic signed [20:0] e7_scale_q_high;
+  logic signed [19:0] e6_scale_low [2][2];
+  logic signed [18:0] e6_scale_high [2][2];
+  logic signed [19:0] e7_scale_low [2][2];
+  logic signed [18:0] e7_scale_high [2][2];
   logic signed [13:0] e7_scaled_i;
   logic signed [13:0] e7_scaled_q;
   logic signed [13:0] e8_scaled_i;
@@ -291,22 +288,18 @@ module pcc_finger_engine #(
   // Correlation path
   logic signed [11:0] residual_held_i;
   logic signed [11:0] residual_held_q;
-  logic signed [19:0] e17_derotate_i_low;
-  logic signed [18:0] e17_derotate_i_high;
-  logic signed [19:0] e17_derotate_q_low;
-  logic signed [18:0] e17_derotate_q_high;
-  logic signed [19:0] e18_derotate_i_low;
-  logic signed [18:0] e18_derotate_i_high;
-  logic signed [19:0] e18_derotate_q_low;
-  logic signed [18:0] e18_derotate_q_high;
+  logic signed [17:0] e17_derotate_low [2][2];
+  logic signed [16:0] e17_derotate_high [2][2];
+  logic signed [17:0] e18_derotate_low [2][2];
+  logic signed [16:0] e18_derotate_high [2][2];
   logic signed [12:0] e18_derotated_i;
   logic signed [12:0] e18_derotated_q;
   logic signed [12:0] e19_derotated_i;
   logic signed [12:0] e19_derotated_q;
-  logic signed [21:0] e19_product_low [6];
-  logic signed [20:0] e19_product_high [6];
-  logic signed [21:0] e20_product_low [6];
-  logic signed [20:0] e20_product_high [6];
+  logic signed [19:0] e19_product_low [3][2][2];
+  logic signed [18:0] e19_product_high [3][2][2];
+  logic signed [19:0] e20_product_low [3][2][2];
+  logic signed [18:0] e20_product_high [3][2][2];
   logic signed [21:0] e20_term [6];
   logic signed [21:0] e21_term [6];
   tag_t        e20_tag;
@@ -327,8 +320,7 @@ module pcc_finger_engine #(
   logic signed [11:0] loop_gain_q;
   logic signed [30:0] multiply_a;
   logic signed [11:0] multiply_b;
-  logic signed [36:0] multiply_low;
-  logic signed [36:0] multiply_high;
+  logic signed [35:0] multiply_part [3];
   logic signed [42:0] multiply_product;
   logic signed [43:0] error_pll;
   logic signed [43:0] error_dll;
@@ -433,13 +425,15 @@ module pcc_finger_engine #(
     gain_q_sum = 26'(signed'(gain_q_state[slot]));
     e0_theta = nco_state[slot] + freq_state[slot];
     e0_freq = freq_state[slot];
+    e0_theta_step = 32'd0;
+    e0_freq_step = 32'd0;
     if (e0_update) begin
       code_step = code_step + 18'(signed'(pending_code[slot]));
       rate_sum = rate_sum + 17'(signed'(pending_rate[slot]));
       gain_i_sum = gain_i_sum + 26'(signed'(pending_gain_i[slot]));
       gain_q_sum = gain_q_sum + 26'(signed'(pending_gain_q[slot]));
-      e0_theta = e0_theta + pending_theta[slot];
-      e0_freq = e0_freq + pending_freq[slot];
+      e0_theta_step = pending_theta[slot];
+      e0_freq_step = pending_freq[slot];
     end
     e0_code_sum = {1'b0, code_state[slot][17:0]} + {2'b00, code_step[16:0]};
     e0_code_low = e0_code_sum[17:0];
@@ -477,6 +471,8 @@ module pcc_finger_engine #(
       e1_carry <= 1'b0;
       e1_theta <= 32'd0;
       e1_freq <= 32'd0;
+      e1_theta_step <= 32'd0;
+      e1_freq_step <= 32'd0;
       e1_rate <= 16'd0;
       e1_gain_i <= 24'd0;
       e1_gain_q <= 24'd0;
@@ -493,6 +489,8 @@ module pcc_finger_engine #(
       e1_carry <= e0_carry;
       e1_theta <= e0_theta;
       e1_freq <= e0_freq;
+      e1_theta_step <= e0_theta_step;
+      e1_freq_step <= e0_freq_step;
       e1_rate <= e0_rate;
       e1_gain_i <= e0_gain_i;
       e1_gain_q <= e0_gain_q;
@@ -546,8 +544,8 @@ module pcc_finger_engine #(
       e2_code <= {e1_code_high_next, e1_code_low};
       e2_symbol_next <= e1_symbol_next;
       e2_advanced <= e1_advanced && !e1_start;
-      e2_theta <= e1_theta;
-      e2_freq <= e1_freq;
+      e2_theta <= e1_theta + e1_theta_step;
+      e2_freq <= e1_freq + e1_freq_step;
       e2_rate <= e1_rate;
       e2_gain_i <= e1_gain_i;
       e2_gain_q <= e1_gain_q;
@@ -556,6 +554,12 @@ module pcc_finger_engine #(
   end
 
   // E2: write the state back
+  always_comb begin
+    for (int f = 0; f < 4; f++) begin
+      state_write[f] = e2_run && (e2_slot == 2'(f));
+    end
+  end
+
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int f = 0; f < 4; f++) begin
@@ -567,14 +571,18 @@ module pcc_finger_engine #(
         gain_q_state[f] <= 24'd0;
         warm_state[f] <= 6'd0;
       end
-    end else if (e2_run) begin
-      code_state[e2_slot] <= e2_code;
-      rate_state[e2_slot] <= e2_rate;
-      nco_state[e2_slot] <= e2_theta;
-      freq_state[e2_slot] <= e2_freq;
-      gain_i_state[e2_slot] <= e2_gain_i;
-      gain_q_state[e2_slot] <= e2_gain_q;
-      warm_state[e2_slot] <= e2_warm;
+    end else begin
+      for (int f = 0; f < 4; f++) begin
+        if (state_write[f]) begin
+          code_state[f] <= e2_code;
+          rate_state[f] <= e2_rate;
+          nco_state[f] <= e2_theta;
+          freq_state[f] <= e2_freq;
+          gain_i_state[f] <= e2_gain_i;
+          gain_q_state[f] <= e2_gain_q;
+          warm_state[f] <= e2_warm;
+        end
+      end
     end
   end
 
@@ -706,54 +714,53 @@ module pcc_finger_engine #(
     end
   end
 
-  // E4: rotate P by the carrier, partial products
+  // E4: rotate P by the carrier, one partial product per register
   always_comb begin
-    logic signed [11:0] prompt_i;
-    logic signed [11:0] prompt_q;
-    logic signed [5:0]  cosine_low;
-    logic signed [4:0]  cosine_high;
-    logic signed [5:0]  sine_low;
-    logic signed [4:0]  sine_high;
-    prompt_i = queue[4].prompt_i;
-    prompt_q = queue[4].prompt_q;
-    cosine_low = {1'b0, queue[4].cosine[4:0]};
-    cosine_high = queue[4].cosine[9:5];
-    sine_low = {1'b0, queue[4].sine[4:0]};
-    sine_high = queue[4].sine[9:5];
-    e4_rotate_i_low = prompt_i * cosine_low - prompt_q * sine_low;
-    e4_rotate_i_high = prompt_i * cosine_high - prompt_q * sine_high;
-    e4_rotate_q_low = prompt_i * sine_low + prompt_q * cosine_low;
-    e4_rotate_q_high = prompt_i * sine_high + prompt_q * cosine_high;
+    logic signed [11:0] prompt [2];
+    logic signed [5:0]  low [2];
+    logic signed [4:0]  high [2];
+    prompt[0] = queue[4].prompt_i;
+    prompt[1] = queue[4].prompt_q;
+    low[0] = {1'b0, queue[4].cosine[4:0]};
+    high[0] = queue[4].cosine[9:5];
+    low[1] = {1'b0, queue[4].sine[4:0]};
+    high[1] = queue[4].sine[9:5];
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        e4_rotate_low[p][c] = prompt[p] * low[c];
+        e4_rotate_high[p][c] = prompt[p] * high[c];
+      end
+    end
   end
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       e4_gain_i <= 12'sd0;
       e4_gain_q <= 12'sd0;
-      e5_rotate_i_low <= 19'sd0;
-      e5_rotate_i_high <= 18'sd0;
-      e5_rotate_q_low <= 19'sd0;
-      e5_rotate_q_high <= 18'sd0;
       e5_gain_i <= 12'sd0;
       e5_gain_q <= 12'sd0;
+      for (int p = 0; p < 2; p++) begin
+        for (int c = 0; c < 2; c++) begin
+          e5_rotate_low[p][c] <= 18'sd0;
+          e5_rotate_high[p][c] <= 17'sd0;
+        end
+      end
     end else begin
       e4_gain_i <= e3_gain_i;
       e4_gain_q <= e3_gain_q;
-      e5_rotate_i_low <= e4_rotate_i_low;
-      e5_rotate_i_high <= e4_rotate_i_high;
-      e5_rotate_q_low <= e4_rotate_q_low;
-      e5_rotate_q_high <= e4_rotate_q_high;
       e5_gain_i <= e4_gain_i;
       e5_gain_q <= e4_gain_q;
+      e5_rotate_low <= e4_rotate_low;
+      e5_rotate_high <= e4_rotate_high;
     end
   end
 
-  // E5: finish the rotation
+  // E5: add the rotation products
   always_comb begin
     logic signed [23:0] full_i;
     logic signed [23:0] full_q;
-    full_i = (24'(e5_rotate_i_high) <<< 5) + 24'(e5_rotate_i_low);
-    full_q = (24'(e5_rotate_q_high) <<< 5) + 24'(e5_rotate_q_low);
+    full_i = (24'(e5_rotate_high[0][0]) <<< 5) - (24'(e5_rotate_high[1][1]) <<< 5) + 24'(e5_rotate_low[0][0]) - 24'(e5_rotate_low[1][1]);
+    full_q = (24'(e5_rotate_high[0][1]) <<< 5) + (24'(e5_rotate_high[1][0]) <<< 5) + 24'(e5_rotate_low[0][1]) + 24'(e5_rotate_low[1][0]);
     e5_rotated_i = 13'(full_i >>> 9);
     e5_rotated_q = 13'(full_q >>> 9);
   end
@@ -772,42 +779,45 @@ module pcc_finger_engine #(
     end
   end
 
-  // E6: scale by the gain, partial products
+  // E6: scale by the gain, one partial product per register
   always_comb begin
-    logic signed [6:0] gain_i_low;
-    logic signed [5:0] gain_i_high;
-    logic signed [6:0] gain_q_low;
-    logic signed [5:0] gain_q_high;
-    gain_i_low = {1'b0, e6_gain_i[5:0]};
-    gain_i_high = e6_gain_i[11:6];
-    gain_q_low = {1'b0, e6_gain_q[5:0]};
-    gain_q_high = e6_gain_q[11:6];
-    e6_scale_i_low = e6_rotated_i * gain_i_low - e6_rotated_q * gain_q_low;
-    e6_scale_i_high = e6_rotated_i * gain_i_high - e6_rotated_q * gain_q_high;
-    e6_scale_q_low = e6_rotated_i * gain_q_low + e6_rotated_q * gain_i_low;
-    e6_scale_q_high = e6_rotated_i * gain_q_high + e6_rotated_q * gain_i_high;
+    logic signed [12:0] rotated [2];
+    logic signed [6:0]  low [2];
+    logic signed [5:0]  high [2];
+    rotated[0] = e6_rotated_i;
+    rotated[1] = e6_rotated_q;
+    low[0] = {1'b0, e6_gain_i[5:0]};
+    high[0] = e6_gain_i[11:6];
+    low[1] = {1'b0, e6_gain_q[5:0]};
+    high[1] = e6_gain_q[11:6];
+    for (int r = 0; r < 2; r++) begin
+      for (int g = 0; g < 2; g++) begin
+        e6_scale_low[r][g] = rotated[r] * low[g];
+        e6_scale_high[r][g] = rotated[r] * high[g];
+      end
+    end
   end
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      e7_scale_i_low <= 21'sd0;
-      e7_scale_i_high <= 21'sd0;
-      e7_scale_q_low <= 21'sd0;
-      e7_scale_q_high <= 21'sd0;
+      for (int r = 0; r < 2; r++) begin
+        for (int g = 0; g < 2; g++) begin
+          e7_scale_low[r][g] <= 20'sd0;
+          e7_scale_high[r][g] <= 19'sd0;
+        end
+      end
     end else begin
-      e7_scale_i_low <= e6_scale_i_low;
-      e7_scale_i_high <= e6_scale_i_high;
-      e7_scale_q_low <= e6_scale_q_low;
-      e7_scale_q_high <= e6_scale_q_high;
+      e7_scale_low <= e6_scale_low;
+      e7_scale_high <= e6_scale_high;
     end
   end
 
-  // E7: finish the scaling
+  // E7: add the gain products
   always_comb begin
     logic signed [27:0] full_i;
     logic signed [27:0] full_q;
-    full_i = (28'(e7_scale_i_high) <<< 6) + 28'(e7_scale_i_low);
-    full_q = (28'(e7_scale_q_high) <<< 6) + 28'(e7_scale_q_low);
+    full_i = (28'(e7_scale_high[0][0]) <<< 6) - (28'(e7_scale_high[1][1]) <<< 6) + 28'(e7_scale_low[0][0]) - 28'(e7_scale_low[1][1]);
+    full_q = (28'(e7_scale_high[0][1]) <<< 6) + (28'(e7_scale_high[1][0]) <<< 6) + 28'(e7_scale_low[0][1]) + 28'(e7_scale_low[1][0]);
     e7_scaled_i = 14'(full_i >>> 10);
     e7_scaled_q = 14'(full_q >>> 10);
   end
@@ -855,42 +865,45 @@ module pcc_finger_engine #(
     end
   end
 
-  // E17: de-rotate the residual, partial products
+  // E17: de-rotate the residual, one partial product per register
   always_comb begin
-    logic signed [5:0] cosine_low;
-    logic signed [4:0] cosine_high;
-    logic signed [5:0] sine_low;
-    logic signed [4:0] sine_high;
-    cosine_low = {1'b0, queue[17].cosine[4:0]};
-    cosine_high = queue[17].cosine[9:5];
-    sine_low = {1'b0, queue[17].sine[4:0]};
-    sine_high = queue[17].sine[9:5];
-    e17_derotate_i_low = residual_held_i * cosine_low + residual_held_q * sine_low;
-    e17_derotate_i_high = residual_held_i * cosine_high + residual_held_q * sine_high;
-    e17_derotate_q_low = residual_held_q * cosine_low - residual_held_i * sine_low;
-    e17_derotate_q_high = residual_held_q * cosine_high - residual_held_i * sine_high;
+    logic signed [11:0] residual [2];
+    logic signed [5:0]  low [2];
+    logic signed [4:0]  high [2];
+    residual[0] = residual_held_i;
+    residual[1] = residual_held_q;
+    low[0] = {1'b0, queue[17].cosine[4:0]};
+    high[0] = queue[17].cosine[9:5];
+    low[1] = {1'b0, queue[17].sine[4:0]};
+    high[1] = queue[17].sine[9:5];
+    for (int r = 0; r < 2; r++) begin
+      for (int c = 0; c < 2; c++) begin
+        e17_derotate_low[r][c] = residual[r] * low[c];
+        e17_derotate_high[r][c] = residual[r] * high[c];
+      end
+    end
   end
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      e18_derotate_i_low <= 20'sd0;
-      e18_derotate_i_high <= 19'sd0;
-      e18_derotate_q_low <= 20'sd0;
-      e18_derotate_q_high <= 19'sd0;
+      for (int r = 0; r < 2; r++) begin
+        for (int c = 0; c < 2; c++) begin
+          e18_derotate_low[r][c] <= 18'sd0;
+          e18_derotate_high[r][c] <= 17'sd0;
+        end
+      end
     end else begin
-      e18_derotate_i_low <= e17_derotate_i_low;
-      e18_derotate_i_high <= e17_derotate_i_high;
-      e18_derotate_q_low <= e17_derotate_q_low;
-      e18_derotate_q_high <= e17_derotate_q_high;
+      e18_derotate_low <= e17_derotate_low;
+      e18_derotate_high <= e17_derotate_high;
     end
   end
 
-  // E18: finish the de-rotation
+  // E18: add the de-rotation products
   always_comb begin
     logic signed [24:0] full_i;
     logic signed [24:0] full_q;
-    full_i = (25'(e18_derotate_i_high) <<< 5) + 25'(e18_derotate_i_low);
-    full_q = (25'(e18_derotate_q_high) <<< 5) + 25'(e18_derotate_q_low);
+    full_i = (25'(e18_derotate_high[0][0]) <<< 5) + (25'(e18_derotate_high[1][1]) <<< 5) + 25'(e18_derotate_low[0][0]) + 25'(e18_derotate_low[1][1]);
+    full_q = (25'(e18_derotate_high[1][0]) <<< 5) - (25'(e18_derotate_high[0][1]) <<< 5) + 25'(e18_derotate_low[1][0]) - 25'(e18_derotate_low[0][1]);
     e18_derotated_i = 13'(full_i >>> 9);
     e18_derotated_q = 13'(full_q >>> 9);
   end
@@ -905,53 +918,59 @@ module pcc_finger_engine #(
     end
   end
 
-  // E19: correlate with the conjugate of E, P and L, partial products
+  // E19: correlate with the conjugate of E, P and L, one partial product per register
   always_comb begin
     logic signed [11:0] replica [3][2];
-    logic signed [6:0]  low_i;
-    logic signed [5:0]  high_i;
-    logic signed [6:0]  low_q;
-    logic signed [5:0]  high_q;
+    logic signed [12:0] derotated [2];
+    logic signed [6:0]  low;
+    logic signed [5:0]  high;
     replica[0][0] = queue[19].early_i;
     replica[0][1] = queue[19].early_q;
     replica[1][0] = queue[19].prompt_i;
     replica[1][1] = queue[19].prompt_q;
     replica[2][0] = queue[19].late_i;
     replica[2][1] = queue[19].late_q;
+    derotated[0] = e19_derotated_i;
+    derotated[1] = e19_derotated_q;
     for (int x = 0; x < 3; x++) begin
-      low_i = {1'b0, replica[x][0][5:0]};
-      high_i = replica[x][0][11:6];
-      low_q = {1'b0, replica[x][1][5:0]};
-      high_q = replica[x][1][11:6];
-      e19_product_low[2*x] = e19_derotated_i * low_i + e19_derotated_q * low_q;
-      e19_product_high[2*x] = e19_derotated_i * high_i + e19_derotated_q * high_q;
-      e19_product_low[2*x+1] = e19_derotated_q * low_i - e19_derotated_i * low_q;
-      e19_product_high[2*x+1] = e19_derotated_q * high_i - e19_derotated_i * high_q;
+      for (int c = 0; c < 2; c++) begin
+        low = {1'b0, replica[x][c][5:0]};
+        high = replica[x][c][11:6];
+        for (int z = 0; z < 2; z++) begin
+          e19_product_low[x][z][c] = derotated[z] * low;
+          e19_product_high[x][z][c] = derotated[z] * high;
+        end
+      end
     end
   end
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       e20_tag <= '0;
-      for (int k = 0; k < 6; k++) begin
-        e20_product_low[k] <= 22'sd0;
-        e20_product_high[k] <= 21'sd0;
+      for (int x = 0; x < 3; x++) begin
+        for (int z = 0; z < 2; z++) begin
+          for (int c = 0; c < 2; c++) begin
+            e20_product_low[x][z][c] <= 20'sd0;
+            e20_product_high[x][z][c] <= 19'sd0;
+          end
+        end
       end
     end else begin
       e20_tag <= '{slot: queue[19].slot, run: queue[19].run, first: queue[19].first, last: queue[19].last};
-      for (int k = 0; k < 6; k++) begin
-        e20_product_low[k] <= e19_product_low[k];
-        e20_product_high[k] <= e19_product_high[k];
-      end
+      e20_product_low <= e19_product_low;
+      e20_product_high <= e19_product_high;
     end
   end
 
-  // E20: finish the correlation terms
+  // E20: add the correlation products
   always_comb begin
-    logic signed [27:0] full;
-    for (int k = 0; k < 6; k++) begin
-      full = (28'(e20_product_high[k]) <<< 6) + 28'(e20_product_low[k]);
-      e20_term[k] = 22'(full >>> 4);
+    logic signed [27:0] full_i;
+    logic signed [27:0] full_q;
+    for (int x = 0; x < 3; x++) begin
+      full_i = (28'(e20_product_high[x][0][0]) <<< 6) + (28'(e20_product_high[x][1][1]) <<< 6) + 28'(e20_product_low[x][0][0]) + 28'(e20_product_low[x][1][1]);
+      full_q = (28'(e20_product_high[x][1][0]) <<< 6) - (28'(e20_product_high[x][0][1]) <<< 6) + 28'(e20_product_low[x][1][0]) - 28'(e20_product_low[x][0][1]);
+      e20_term[2*x] = 22'(full_i >>> 4);
+      e20_term[2*x+1] = 22'(full_q >>> 4);
     end
   end
 
@@ -1041,8 +1060,7 @@ module pcc_finger_engine #(
     endcase
   end
 
-  assign multiply_product = (43'(multiply_high) <<< 6) + 43'(multiply_low);
-  assign loop_write = loop_active && (loop_step == 3'd6);
+  assign loop_write = loop_active && (loop_step == 3'd7);
 
   // Loop step: shift and limit the increments
   always_comb begin
@@ -1073,19 +1091,23 @@ module pcc_finger_engine #(
       loop_step <= 3'd0;
       loop_gain_i <= 12'sd0;
       loop_gain_q <= 12'sd0;
-      multiply_low <= 37'sd0;
-      multiply_high <= 37'sd0;
+      for (int d = 0; d < 3; d++) begin
+        multiply_part[d] <= 36'sd0;
+      end
+      multiply_product <= 43'sd0;
       error_pll <= 44'sd0;
       error_dll <= 44'sd0;
     end else begin
-      multiply_low <= multiply_a * signed'({1'b0, multiply_b[5:0]});
-      multiply_high <= multiply_a * signed'(multiply_b[11:6]);
+      multiply_part[0] <= multiply_a * signed'({1'b0, multiply_b[3:0]});
+      multiply_part[1] <= multiply_a * signed'({1'b0, multiply_b[7:4]});
+      multiply_part[2] <= multiply_a * signed'(multiply_b[11:8]);
+      multiply_product <= (43'(multiply_part[2]) <<< 8) + (43'(multiply_part[1]) <<< 4) + 43'(multiply_part[0]);
       if (e22_tag.last && (e22_tag.slot == 2'd3)) begin
         loop_active <= 1'b1;
         loop_finger <= 2'd0;
         loop_step <= 3'd0;
       end else if (loop_active) begin
-        if (loop_step == 3'd6) begin
+        if (loop_step == 3'd7) begin
           loop_step <= 3'd0;
           loop_finger <= loop_finger + 2'd1;
           loop_active <= loop_finger != 2'd3;
@@ -1098,10 +1120,10 @@ module pcc_finger_engine #(
         loop_gain_q <= gain_q_state[loop_finger][23:12];
       end
       case (loop_step)
-        3'd2: error_pll <= 44'(multiply_product);
-        3'd3: error_pll <= error_pll - 44'(multiply_product);
-        3'd4: error_dll <= 44'(multiply_product);
-        3'd5: error_dll <= error_dll + 44'(multiply_product);
+        3'd3: error_pll <= 44'(multiply_product);
+        3'd4: error_pll <= error_pll - 44'(multiply_product);
+        3'd5: error_dll <= 44'(multiply_product);
+        3'd6: error_dll <= error_dll + 44'(multiply_product);
         default: error_dll <= error_dll;
       endcase
     end
@@ -1350,31 +1372,28 @@ module pcc_finger_engine #(
   end
 
   // Check the single writer of the state arrays
-  logic [1:0] written_slot [3];
-  logic [2:0] written_valid;
+  logic [3:0] written [3];
   logic [3:0] primed_count;
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      written_valid <= 3'd0;
       primed_count <= 4'd0;
       for (int k = 0; k < 3; k++) begin
-        written_slot[k] <= 2'd0;
+        written[k] <= 4'd0;
       end
     end else begin
       if (!primed_count[3]) begin
         primed_count <= primed_count + 4'd1;
       end
-      written_valid <= {written_valid[1:0], e2_run};
-      written_slot[0] <= e2_slot;
-      written_slot[1] <= written_slot[0];
-      written_slot[2] <= written_slot[1];
-      if (e2_run) begin
-        for (int k = 0; k < 3; k++) begin
-          assert (!written_valid[k] || (written_slot[k] != e2_slot))
-            else $error("finger %0d state written twice within one sample period", e2_slot);
-        end
-        assert (e2_slot == 2'(phase - 2'd2))
+      written[0] <= state_write;
+      written[1] <= written[0];
+      written[2] <= written[1];
+      assert ((state_write & (state_write - 4'd1)) == 4'd0)
+        else $error("state of more than one finger written in one cycle");
+      assert ((state_write & (written[0] | written[1] | written[2])) == 4'd0)
+        else $error("finger state written twice within one sample period");
+      if (state_write != 4'd0) begin
+        assert (state_write == (4'd1 << 2'(phase - 2'd2)))
           else $error("state write-back of finger %0d outside its E2 cycle", e2_slot);
       end
       if (primed_count[3]) begin
@@ -1386,13 +1405,6 @@ module pcc_finger_engine #(
           else $error("finger %0d symbol buffer not filled when needed", e2_slot);
       end
     end
-  end
-
-  for (genvar f = 0; f < 4; f++) begin : g_state_check
-    assert property (@(posedge engine_clk) disable iff (!rst_n || !primed_count[3]) $changed(code_state[f]) |-> $past(e2_run && (e2_slot == 2'(f))))
-      else $error("code phase of finger %0d written outside E2", f);
-    assert property (@(posedge engine_clk) disable iff (!rst_n || !primed_count[3]) $changed(gain_i_state[f]) |-> $past(e2_run && (e2_slot == 2'(f))))
-      else $error("gain of finger %0d written outside E2", f);
   end
 
 endmodule

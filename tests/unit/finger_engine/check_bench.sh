@@ -32,12 +32,30 @@ while read -r name edit; do
   fi
 done <<'LIST'
 gain_shift s/e7_scaled_i = 14'(full_i >>> 10);/e7_scaled_i = 14'(full_i >>> 9);/
-pll_sign s/3'd3: error_pll <= error_pll - 44'(multiply_product);/3'd3: error_pll <= error_pll + 44'(multiply_product);/
+pll_sign s/3'd4: error_pll <= error_pll - 44'(multiply_product);/3'd4: error_pll <= error_pll + 44'(multiply_product);/
 dll_saturation s/      return 16'h7fff;/      return 16'h7ffe;/
 delay_range s/finger_error = (held_wdata\[27:0\] < DELAY_MIN)/finger_error = (held_wdata[27:0] < 28'd5)/
 table_half s/assign table_write_mask = held_address\[2\] ?/assign table_write_mask = held_address[3] ?/
-second_writer s/      warm_state\[e2_slot\] <= e2_warm;/      warm_state[e2_slot] <= e2_warm; code_state[e1_slot] <= e2_code;/
+wrong_writer s/      e2_slot <= e1_slot;/      e2_slot <= slot;/
+double_write s/      state_write\[f\] = e2_run \&\& (e2_slot == 2'(f));/      state_write[f] = e2_run \&\& (e2_slot[1] == f[1]);/
+twice_per_period s/      e1_slot <= slot;/      e1_slot <= {slot[1], 1'b0};/
 running_table s/end else if (run_copy != 4'd0) begin/end else if (run_copy == 4'd15) begin/
 accumulator_clear s/        if (e21_tag.first) begin/        if (1'b0) begin/
 LIST
+
+# A delay line that answers too late must trip the buffer check
+rm -rf "$BUILD/obj"
+verilator --binary --timing -j 2 --assert --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+  --top-module finger_engine_tb -Mdir "$BUILD/obj" -o finger_engine_tb \
+  tests/unit/finger_engine/finger_engine_tb.sv rtl/pcc_finger_engine.sv rtl/pcc_nco_table.sv rtl/pcc_sram_64x64.sv \
+  rtl/pcc_clock_gate.sv $PDK_LIB/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $PDK_LIB/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $PDK_LIB/sg13g2_stdcell/verilog/sg13g2_udp.v $PDK_LIB/sg13g2_stdcell/verilog/sg13g2_stdcell.v > "$BUILD/slow_fetch.build.log" 2>&1
+"$BUILD/obj/finger_engine_tb" +data="$BUILD/data" +slow_fetch > "$BUILD/slow_fetch.log" 2>&1
+if grep -q "symbol buffer not filled" "$BUILD/slow_fetch.log"; then
+  echo "check_bench.sh: slow_fetch caught: $(grep -m 1 'symbol buffer' "$BUILD/slow_fetch.log")"
+else
+  echo "check_bench.sh: slow_fetch NOT caught"
+  status=1
+fi
 exit $status

@@ -53,6 +53,7 @@ module finger_engine_tb;
   int          period_index = 0;
   bit          running = 1'b0;
   bit          pauses = 1'b1;
+  bit          fetch_slow = 1'b0;
   int          pause_left = 0;
   int          fetch_age [4];
   int          fetch_wait_limit [4];
@@ -130,7 +131,7 @@ module finger_engine_tb;
             fetch_done[f] <= fetch_toggle[f];
             fetch_data[f] <= symbol_bits(fetch_symbol[f]);
             fetch_age[f] = 0;
-            fetch_wait_limit[f] = $urandom_range(3, 0);
+            fetch_wait_limit[f] = fetch_slow ? 40 : $urandom_range(3, 0);
             fetch_turn = f + 1;
             break;
           end
@@ -245,6 +246,9 @@ module finger_engine_tb;
     end
     if ($test$plusargs("no_pauses")) begin
       pauses = 1'b0;
+    end
+    if ($test$plusargs("slow_fetch")) begin
+      fetch_slow = 1'b1;
     end
     $readmemh({folder, "/settings.hex"}, settings);
     $readmemh({folder, "/ops.hex"}, ops);

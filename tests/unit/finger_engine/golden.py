@@ -256,6 +256,7 @@ def main():
     ops.append((at(6, 25), OP_WRITE, finger_address(0, 0), 0))
     ops.append((at(6, 30), OP_COMMIT, 0, 0))
     finger_setup(at(7, 20), 0)
+    ops.append((at(7, 50), OP_WRITE_ERROR, table_address(0, 63, 1), 0x0BADF00D))
     ops.append((at(8, 20), OP_WRITE, finger_address(0, 0), 1))
     ops.append((at(8, 30), OP_COMMIT, 0, 0))
     ops.append((at(9, 50), OP_COMMIT, 0, 0b1000))
