@@ -60,7 +60,6 @@ module tb_regfile #(
   int errors = 0;
   bit wrong_expectation = 1'b0;
 
-  assign hready = hreadyout;
 
   pcc_reset u_reset (
     .clk_core_root      (clk_core),
@@ -270,6 +269,7 @@ module tb_regfile #(
 
   // Run the AHB master
   typedef struct packed {
+    logic        other;
     logic        write;
     logic [13:0] address;
     logic [2:0]  size;
@@ -292,8 +292,17 @@ module tb_regfile #(
   int        wait_cycles = 0;
   int        hclk_count = 0;
 
+  // Model a second slave
+  // Its transfers have random wait states, during which the next address
+  // phase for this slave is already on the bus with hready low.
+  logic other_ready = 1'b1;
+  logic other_phase;
+  assign other_phase = data_valid && data_transfer.other;
+  assign hready = other_phase ? other_ready : hreadyout;
+
   task automatic drive_bus();
-    hsel = address_valid;
+    other_ready = ($urandom % 3) == 0;
+    hsel = address_valid && !address_transfer.other;
     htrans = address_valid ? 2'b10 : 2'b00;
     haddr = address_valid ? address_transfer.address : 14'(($urandom % 4096) * 4);
     hwrite = address_valid ? address_transfer.write : 1'($urandom);
@@ -303,15 +312,16 @@ module tb_regfile #(
 
   always @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      if (data_valid) begin
+      if (data_valid && !data_transfer.other) begin
         result_queue.push_back('{error: 1'b0, aborted: 1'b1, rdata: '0});
       end
-      if (address_valid) begin
+      if (address_valid && !address_transfer.other) begin
         result_queue.push_back('{error: 1'b0, aborted: 1'b1, rdata: '0});
       end
       while (request_queue.size() > 0) begin
-        void'(request_queue.pop_front());
-        result_queue.push_back('{error: 1'b0, aborted: 1'b1, rdata: '0});
+        if (!request_queue.pop_front().other) begin
+          result_queue.push_back('{error: 1'b0, aborted: 1'b1, rdata: '0});
+        end
       end
       data_valid = 1'b0;
       address_valid = 1'b0;
@@ -319,12 +329,15 @@ module tb_regfile #(
       wait_cycles = 0;
       drive_bus();
     end else begin
-      automatic logic ready_now = hreadyout;
+      automatic logic ready_now = hready;
       automatic logic response_now = hresp;
       automatic logic [31:0] rdata_now = hrdata;
       hclk_count++;
       if ($isunknown({ready_now, response_now})) begin
         fail("hreadyout or hresp unknown");
+      end
+      if (other_phase && (!hreadyout || response_now)) begin
+        fail("response to another slave's transfer");
       end
       if (error_first && !(ready_now && response_now)) begin
         fail("ERROR response not two cycles");
@@ -334,7 +347,7 @@ module tb_regfile #(
       end
       error_first = !ready_now && response_now;
       if (ready_now) begin
-        if (data_valid) begin
+        if (data_valid && !data_transfer.other) begin
           result_queue.push_back('{error: response_now, aborted: 1'b0, rdata: rdata_now});
         end else if (response_now) begin
           fail("hresp with no transfer");
@@ -443,14 +456,19 @@ module tb_regfile #(
   // Run transfers back to back and check each result
   task automatic run(input transfer_t transfers [$]);
     automatic result_t expected [$];
-    automatic int count = transfers.size();
+    automatic int count = 0;
     foreach (transfers[i]) begin
-      expected.push_back(predict(transfers[i]));
+      expected.push_back(transfers[i].other ? result_t'(0) : predict(transfers[i]));
       request_queue.push_back(transfers[i]);
+      count += transfers[i].other ? 0 : 1;
     end
     wait (result_queue.size() >= count);
     foreach (transfers[i]) begin
-      automatic result_t got = result_queue.pop_front();
+      automatic result_t got;
+      if (transfers[i].other) begin
+        continue;
+      end
+      got = result_queue.pop_front();
       if (got.aborted) begin
         fail($sformatf("transfer at %h aborted", transfers[i].address));
       end else if (got.error !== expected[i].error) begin
@@ -462,11 +480,11 @@ module tb_regfile #(
   endtask
 
   function automatic transfer_t write_of(input int address, input logic [31:0] data);
-    return '{write: 1'b1, address: 14'(address), size: 3'd2, wdata: data};
+    return '{other: 1'b0, write: 1'b1, address: 14'(address), size: 3'd2, wdata: data};
   endfunction
 
   function automatic transfer_t read_of(input int address);
-    return '{write: 1'b0, address: 14'(address), size: 3'd2, wdata: 32'd0};
+    return '{other: 1'b0, write: 1'b0, address: 14'(address), size: 3'd2, wdata: 32'd0};
   endfunction
 
   task automatic write_check(input int address, input logic [31:0] data);
@@ -593,14 +611,14 @@ module tb_regfile #(
     t.delete();
     for (int s = 0; s < 8; s++) begin
       if (s != 2) begin
-        t.push_back('{write: 1'b1, address: 14'h010, size: 3'(s), wdata: $urandom});
-        t.push_back('{write: 1'b0, address: 14'h010, size: 3'(s), wdata: 32'd0});
+        t.push_back('{other: 1'b0, write: 1'b1, address: 14'h010, size: 3'(s), wdata: $urandom});
+        t.push_back('{other: 1'b0, write: 1'b0, address: 14'h010, size: 3'(s), wdata: 32'd0});
       end
     end
-    t.push_back('{write: 1'b1, address: 14'h012, size: 3'd2, wdata: $urandom});
-    t.push_back('{write: 1'b0, address: 14'h011, size: 3'd2, wdata: 32'd0});
-    t.push_back('{write: 1'b1, address: 14'h102, size: 3'd2, wdata: $urandom});
-    t.push_back('{write: 1'b1, address: 14'h2000, size: 3'd0, wdata: $urandom});
+    t.push_back('{other: 1'b0, write: 1'b1, address: 14'h012, size: 3'd2, wdata: $urandom});
+    t.push_back('{other: 1'b0, write: 1'b0, address: 14'h011, size: 3'd2, wdata: 32'd0});
+    t.push_back('{other: 1'b0, write: 1'b1, address: 14'h102, size: 3'd2, wdata: $urandom});
+    t.push_back('{other: 1'b0, write: 1'b1, address: 14'h2000, size: 3'd0, wdata: $urandom});
     t.push_back(write_of('h000, $urandom));
     begin
       automatic int unmapped [13] = '{'h004, 'h020, 'h0FC, 'h100 + 'h20 * FINGERS, 'h3FC, 'h408, 'h40C, 'h400 + 'h10 * FINGERS, 'h7FC, 'h800, 'h1FFC, 'h2000 + 'h600 * ENGINES, 'h3FFC};
@@ -680,7 +698,7 @@ module tb_regfile #(
     single(read_of('h00C));
 
     $display("regfile: pipelined random traffic");
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 12; round++) begin
       t.delete();
       for (int i = 0; i < 16; i++) begin
         automatic int choice = $urandom % 6;
@@ -693,7 +711,9 @@ module tb_regfile #(
           4: a = 4 * ($urandom % 4096);
           default: a = 'h000;
         endcase
-        if ($urandom % 2) begin
+        if ($urandom % 4 == 0) begin
+          t.push_back('{other: 1'b1, write: 1'($urandom), address: 14'(a), size: 3'd2, wdata: $urandom});
+        end else if ($urandom % 2) begin
           t.push_back(write_of(a, $urandom));
         end else begin
           t.push_back(read_of(a));
