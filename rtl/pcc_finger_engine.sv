@@ -361,6 +361,8 @@ module pcc_finger_engine #(
   logic        bus_capture;
 
   // Follow the phase counter
+  // The slot is loaded in paused cycles too, so it equals the phase in the
+  // first counted cycle wherever the counter rests.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= 2'd0;
@@ -372,6 +374,8 @@ module pcc_finger_engine #(
   end
 
   // Copy the enables at each window start
+  // The start code phase is taken at the copy, with M - D kept ready in a
+  // register so that only one adder lies between the copy and the code.
   assign copy_instant = advance && (phase == 2'd3) && (engine_sample[6:0] == 7'd127);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -543,7 +547,7 @@ module pcc_finger_engine #(
       e2_last <= e1_last;
       e2_code <= {e1_code_high_next, e1_code_low};
       e2_symbol_next <= e1_symbol_next;
-      e2_advanced <= e1_advanced && !e1_start;
+      e2_advanced <= e1_advanced;
       e2_theta <= e1_theta + e1_theta_step;
       e2_freq <= e1_freq + e1_freq_step;
       e2_rate <= e1_rate;
@@ -607,6 +611,8 @@ module pcc_finger_engine #(
   );
 
   // E2: refill the symbol buffer of the finger in the stage
+  // A fetch cannot be withdrawn, so an answer that arrives after a restart or
+  // after its symbol has passed is dropped unless it is still s or s + 1.
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_wait <= 4'd0;
@@ -701,6 +707,8 @@ module pcc_finger_engine #(
   end
 
   // Queue the replicas and carrier values until the residual returns
+  // The residual of a sample is held from 17 cycles after the sample's E0,
+  // so X is needed at E19 and the carrier at E17.
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = QUEUE_FIRST; k <= QUEUE_LAST; k++) begin
@@ -1158,6 +1166,10 @@ module pcc_finger_engine #(
   end
 
   // Table port: register access or the finger in E0
+  // An access waits until E1 and E2 hold no running finger and is never
+  // taken at a copy, because the next cycle may start a finger in E0. The
+  // tables run on the ungated clock with their enable low in paused cycles,
+  // which holds the read data, and an accepted access still goes through.
   assign tables_free = !e1_run && !e2_run && !copy_instant;
   assign table_accept = (bus_state == BUS_DECODE) && held_table && tables_free;
   assign bus_memory = bus_state == BUS_MEMORY;
