@@ -247,8 +247,8 @@ module pcc_finger_engine #(
   logic        e3_live;
   logic        e3_first;
   logic        e3_last;
-  logic [7:0]  e3_negate_i;
-  logic [7:0]  e3_negate_q;
+  logic [7:0]  e3_negate_i [3];
+  logic [7:0]  e3_negate_q [3];
   logic [9:0]  e3_cosine;
   logic [9:0]  e3_sine;
   logic [11:0] e3_gain_i;
@@ -661,8 +661,10 @@ module pcc_finger_engine #(
       e3_live <= 1'b0;
       e3_first <= 1'b0;
       e3_last <= 1'b0;
-      e3_negate_i <= 8'd0;
-      e3_negate_q <= 8'd0;
+      for (int t = 0; t < 3; t++) begin
+        e3_negate_i[t] <= 8'd0;
+        e3_negate_q[t] <= 8'd0;
+      end
       e3_cosine <= 10'd0;
       e3_sine <= 10'd0;
       e3_gain_i <= 12'd0;
@@ -673,8 +675,10 @@ module pcc_finger_engine #(
       e3_live <= e2_live;
       e3_first <= e2_first;
       e3_last <= e2_last;
-      e3_negate_i <= e2_negate_i;
-      e3_negate_q <= e2_negate_q;
+      for (int t = 0; t < 3; t++) begin
+        e3_negate_i[t] <= e2_negate_i;
+        e3_negate_q[t] <= e2_negate_q;
+      end
       e3_cosine <= e2_cosine;
       e3_sine <= e2_sine;
       e3_gain_i <= e2_gain_i[23:12];
@@ -683,6 +687,8 @@ module pcc_finger_engine #(
   end
 
   // E3: shape the chips with the three tables
+  // Each table has its own copy of the chip signs, so that its adder trees
+  // can sit at its read register and only the sums cross the band.
   always_comb begin
     e3_entry.slot = e3_slot;
     e3_entry.run = e3_run;
@@ -697,12 +703,12 @@ module pcc_finger_engine #(
     e3_entry.late_i = 12'd0;
     e3_entry.late_q = 12'd0;
     if (e3_live) begin
-      e3_entry.early_i = shape(early_word, e3_negate_i);
-      e3_entry.early_q = shape(early_word, e3_negate_q);
-      e3_entry.prompt_i = shape(prompt_word, e3_negate_i);
-      e3_entry.prompt_q = shape(prompt_word, e3_negate_q);
-      e3_entry.late_i = shape(late_word, e3_negate_i);
-      e3_entry.late_q = shape(late_word, e3_negate_q);
+      e3_entry.early_i = shape(early_word, e3_negate_i[0]);
+      e3_entry.early_q = shape(early_word, e3_negate_q[0]);
+      e3_entry.prompt_i = shape(prompt_word, e3_negate_i[1]);
+      e3_entry.prompt_q = shape(prompt_word, e3_negate_q[1]);
+      e3_entry.late_i = shape(late_word, e3_negate_i[2]);
+      e3_entry.late_q = shape(late_word, e3_negate_q[2]);
     end
   end
 
