@@ -66,7 +66,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	FLOW_HOME=$(FLOW_HOME) $(if $(FINGERS),FINGERS=$(FINGERS)) \
 	    $(SYNTH_TOOL) --run-record $(BUILD_DIR)/synth/run.json tools/synth.tcl \
 	    $(RTL_LIST) $(NETLIST) $(BUILD_DIR)/synth 2>&1 | tee $(BUILD_DIR)/synth/synth.log
-	rm -rf $(ORFS_RESULTS)/1_* $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
+	rm -rf $(ORFS_RESULTS)/[1-6]_*
 	$(ORFS) synth
 	touch $@
 
