@@ -73,16 +73,16 @@ for unit in "${units[@]}"; do
     failed=1
   fi
 
-  # Run under Poppy in four states
+  # Run in four states
   for plusarg in "" "+wrong_expectation"; do
-    log=$out/poppy${plusarg:+_wrong}.log
-    poppy sim --threads 1 --build-threads 2 --timescale 1ns/1ps --seed 1 --top "$top" "${parameters[@]}" \
+    log=$out/four_state${plusarg:+_wrong}.log
+    tools/four_state_sim.sh "$top" 1 "${parameters[@]}" \
       -f "$list" "${models[@]}" $plusarg > "$log" 2>&1
     status=$?
     if [ -z "$plusarg" ]; then
-      check "${unit}${fingers/#-/} poppy" pass "$log" $status
+      check "${unit}${fingers/#-/} four-state" pass "$log" $status
     else
-      check "${unit}${fingers/#-/} poppy +wrong_expectation" fail "$log" $status
+      check "${unit}${fingers/#-/} four-state +wrong_expectation" fail "$log" $status
     fi
   done
  done

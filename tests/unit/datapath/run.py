@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Build and run the datapath unit testbenches under Verilator and Poppy"""
+"""Build and run the datapath unit testbenches under Verilator and in four states"""
 
 import argparse
 import os
@@ -94,19 +94,18 @@ def build_verilator(unit, fingers, folder):
     return [os.path.join(folder, "verilator", "V" + spec["top"])]
 
 
-def poppy_command(unit, fingers):
+def four_state_command(unit, fingers):
     spec = UNITS[unit]
-    command = ["poppy", "sim", "--threads", "1", "--build-threads", "2", "-DFUNCTIONAL",
-               "--top", spec["top"]]
+    command = ["tools/four_state_sim.sh", spec["top"], "1", "-DFUNCTIONAL"]
     if fingers is not None:
-        command += ["-G", "FINGERS=%d" % fingers]
+        command += ["-GFINGERS=%d" % fingers]
     return command + spec["files"]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("units", nargs="*", default=sorted(UNITS))
-    parser.add_argument("--simulator", choices=("verilator", "poppy", "both"), default="both")
+    parser.add_argument("--simulator", choices=("verilator", "four_state", "both"), default="both")
     arguments = parser.parse_args()
 
     failures = []
@@ -134,13 +133,13 @@ def main():
                     continue
                 plusargs.append("+vectors=" + folder)
 
-            simulators = ["verilator", "poppy"] if arguments.simulator == "both" else [arguments.simulator]
+            simulators = ["verilator", "four_state"] if arguments.simulator == "both" else [arguments.simulator]
             for simulator in simulators:
                 if simulator == "verilator":
                     print("%s: building with Verilator" % name)
                     base = build_verilator(unit, fingers, folder)
                 else:
-                    base = poppy_command(unit, fingers)
+                    base = four_state_command(unit, fingers)
 
                 # the clean run must pass and the run with a wrong expectation must fail
                 for corrupt in (0, 1):
