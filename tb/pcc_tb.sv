@@ -185,6 +185,7 @@ module pcc_tb;
   int unsigned seed;
   int unsigned random_state;
   int     failures;
+  longint residuals_checked;
   int     fingers;
   int     engines;
   real    timeout_us;
@@ -233,11 +234,10 @@ module pcc_tb;
     cycle = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 6.45;
     front_end.period_ns = period_ns;
-  end
-
-  always begin
-    #(period_ns / 2.0);
-    clk_core = ~clk_core;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
   end
 
   // hclk starts off the core edges, and the ratio keeps the phase drifting
@@ -249,9 +249,11 @@ module pcc_tb;
     end
   end
 
-  always begin
-    #(20.0);
-    scan_clk = ~scan_clk;
+  initial begin
+    forever begin
+      #(20.0);
+      scan_clk = ~scan_clk;
+    end
   end
 
   // Count core edges at the falling edge, so that every process reads the
@@ -306,7 +308,6 @@ module pcc_tb;
   int     res_mode;
   longint identity_from;
   longint identity_until;
-  longint residuals_checked;
   int     residual_mismatches;
 
   // case contents
