@@ -26,8 +26,6 @@ done
 
 period_ns=6.45
 build=build/bench
-logs=$build/logs
-mkdir -p "$logs"
 
 if [ -z "${PDK_ROOT:-}" ]; then
   echo "PDK_ROOT is not set"
@@ -37,6 +35,9 @@ if [ ! -f "$rtl_list" ]; then
   echo "no RTL file list at $rtl_list"
   exit 2
 fi
+
+logs=$build/logs/$simulator
+mkdir -p "$logs"
 
 # file list: kit models, RTL, bench
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

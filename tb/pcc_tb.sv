@@ -182,6 +182,7 @@ module pcc_tb;
   string  case_root;
   bit     trace_dsp;
   int     max_failures;
+  real    trace_until_ns;
   int unsigned seed;
   int unsigned random_state;
   int     failures;
@@ -378,6 +379,7 @@ module pcc_tb;
     ref_windows = 0;
     failures = 0;
     max_failures = MAX_FAILURES;
+    trace_until_ns = 0.0;
     case_samples = 0;
     window_low = -1;
     window_high = -2;
@@ -607,6 +609,9 @@ module pcc_tb;
 
   always @(negedge clk_core) begin
     bit edge_seen;
+    if ($realtime < trace_until_ns)
+      $display("%0.1f ns cycle %0d rst_n %b phase_west %b res_valid %b dsp_valid %b edges %0d",
+               $realtime, cycle, rst_n, phase_west, res_valid, dsp_valid, div4_edges);
     if (armed) begin
       if (rst_n !== 1'b1) begin
         reset_low_cycles++;
@@ -1581,6 +1586,7 @@ module pcc_tb;
     if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
     trace_dsp = $test$plusargs("trace_dsp");
     if (!$value$plusargs("max_failures=%d", max_failures)) max_failures = MAX_FAILURES;
+    if (!$value$plusargs("trace_until_ns=%f", trace_until_ns)) trace_until_ns = 0.0;
     if (!$value$plusargs("timeout_us=%f", timeout_us)) timeout_us = 3000.0;
     random_state = seed * 32'h9e37_79b9 + 1;
     fork
