@@ -300,11 +300,16 @@ module pcc_finger_engine #(
   logic signed [18:0] e19_product_high [3][2][2];
   logic signed [19:0] e20_product_low [3][2][2];
   logic signed [18:0] e20_product_high [3][2][2];
-  logic signed [21:0] e20_term [6];
+  logic signed [19:0] e20_pair_high [6];
+  logic signed [20:0] e20_pair_low [6];
+  logic signed [19:0] e21_pair_high [6];
+  logic signed [20:0] e21_pair_low [6];
   logic signed [21:0] e21_term [6];
+  logic signed [21:0] e22_term [6];
   tag_t        e20_tag;
   tag_t        e21_tag;
   tag_t        e22_tag;
+  tag_t        e23_tag;
   logic [29:0] accumulator [4][6];
 
   // Loop step
@@ -976,15 +981,13 @@ module pcc_finger_engine #(
     end
   end
 
-  // E20: add the correlation products
+  // E20: add the high and the low correlation products in pairs
   always_comb begin
-    logic signed [27:0] full_i;
-    logic signed [27:0] full_q;
     for (int x = 0; x < 3; x++) begin
-      full_i = (28'(e20_product_high[x][0][0]) <<< 6) + (28'(e20_product_high[x][1][1]) <<< 6) + 28'(e20_product_low[x][0][0]) + 28'(e20_product_low[x][1][1]);
-      full_q = (28'(e20_product_high[x][1][0]) <<< 6) - (28'(e20_product_high[x][0][1]) <<< 6) + 28'(e20_product_low[x][1][0]) - 28'(e20_product_low[x][0][1]);
-      e20_term[2*x] = 22'(full_i >>> 4);
-      e20_term[2*x+1] = 22'(full_q >>> 4);
+      e20_pair_high[2*x] = 20'(e20_product_high[x][0][0]) + 20'(e20_product_high[x][1][1]);
+      e20_pair_low[2*x] = 21'(e20_product_low[x][0][0]) + 21'(e20_product_low[x][1][1]);
+      e20_pair_high[2*x+1] = 20'(e20_product_high[x][1][0]) - 20'(e20_product_high[x][0][1]);
+      e20_pair_low[2*x+1] = 21'(e20_product_low[x][1][0]) - 21'(e20_product_low[x][0][1]);
     end
   end
 
@@ -992,38 +995,59 @@ module pcc_finger_engine #(
     if (!rst_n) begin
       e21_tag <= '0;
       for (int k = 0; k < 6; k++) begin
-        e21_term[k] <= 22'sd0;
+        e21_pair_high[k] <= 20'sd0;
+        e21_pair_low[k] <= 21'sd0;
       end
     end else begin
       e21_tag <= e20_tag;
-      for (int k = 0; k < 6; k++) begin
-        e21_term[k] <= e20_term[k];
-      end
+      e21_pair_high <= e20_pair_high;
+      e21_pair_low <= e20_pair_low;
     end
   end
 
-  // E21: accumulate, restarting at the first sample of each window
+  // E21: join the pairs and drop four fraction bits
+  always_comb begin
+    logic signed [27:0] full;
+    for (int k = 0; k < 6; k++) begin
+      full = (28'(e21_pair_high[k]) <<< 6) + 28'(e21_pair_low[k]);
+      e21_term[k] = 22'(full >>> 4);
+    end
+  end
+
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       e22_tag <= '0;
+      for (int k = 0; k < 6; k++) begin
+        e22_term[k] <= 22'sd0;
+      end
+    end else begin
+      e22_tag <= e21_tag;
+      e22_term <= e21_term;
+    end
+  end
+
+  // E22: accumulate, restarting at the first sample of each window
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e23_tag <= '0;
       for (int f = 0; f < 4; f++) begin
         for (int k = 0; k < 6; k++) begin
           accumulator[f][k] <= 30'd0;
         end
       end
     end else begin
-      e22_tag <= e21_tag;
+      e23_tag <= e22_tag;
       for (int k = 0; k < 6; k++) begin
-        if (e21_tag.first) begin
-          accumulator[e21_tag.slot][k] <= 30'(e21_term[k]);
+        if (e22_tag.first) begin
+          accumulator[e22_tag.slot][k] <= 30'(e22_term[k]);
         end else begin
-          accumulator[e21_tag.slot][k] <= accumulator[e21_tag.slot][k] + 30'(e21_term[k]);
+          accumulator[e22_tag.slot][k] <= accumulator[e22_tag.slot][k] + 30'(e22_term[k]);
         end
       end
     end
   end
 
-  // E22: keep the window's sums for the loop step
+  // E23: keep the window's sums for the loop step
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_ran <= 4'd0;
@@ -1034,12 +1058,12 @@ module pcc_finger_engine #(
         snapshot_difference_q[f] <= 31'd0;
       end
     end else begin
-      if (e22_tag.last && e22_tag.run) begin
-        snapshot_prompt_i[e22_tag.slot] <= accumulator[e22_tag.slot][2];
-        snapshot_prompt_q[e22_tag.slot] <= accumulator[e22_tag.slot][3];
-        snapshot_difference_i[e22_tag.slot] <= 31'(signed'(accumulator[e22_tag.slot][0])) - 31'(signed'(accumulator[e22_tag.slot][4]));
-        snapshot_difference_q[e22_tag.slot] <= 31'(signed'(accumulator[e22_tag.slot][1])) - 31'(signed'(accumulator[e22_tag.slot][5]));
-        loop_ran[e22_tag.slot] <= 1'b1;
+      if (e23_tag.last && e23_tag.run) begin
+        snapshot_prompt_i[e23_tag.slot] <= accumulator[e23_tag.slot][2];
+        snapshot_prompt_q[e23_tag.slot] <= accumulator[e23_tag.slot][3];
+        snapshot_difference_i[e23_tag.slot] <= 31'(signed'(accumulator[e23_tag.slot][0])) - 31'(signed'(accumulator[e23_tag.slot][4]));
+        snapshot_difference_q[e23_tag.slot] <= 31'(signed'(accumulator[e23_tag.slot][1])) - 31'(signed'(accumulator[e23_tag.slot][5]));
+        loop_ran[e23_tag.slot] <= 1'b1;
       end else if (loop_write) begin
         loop_ran[loop_finger] <= 1'b0;
       end
@@ -1116,7 +1140,7 @@ module pcc_finger_engine #(
       multiply_part[1] <= multiply_a * signed'({1'b0, multiply_b[7:4]});
       multiply_part[2] <= multiply_a * signed'(multiply_b[11:8]);
       multiply_product <= (43'(multiply_part[2]) <<< 8) + (43'(multiply_part[1]) <<< 4) + 43'(multiply_part[0]);
-      if (e22_tag.last && (e22_tag.slot == 2'd3)) begin
+      if (e23_tag.last && (e23_tag.slot == 2'd3)) begin
         loop_active <= 1'b1;
         loop_finger <= 2'd0;
         loop_step <= 3'd0;

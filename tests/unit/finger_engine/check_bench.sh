@@ -40,7 +40,8 @@ wrong_writer s/      e2_slot <= e1_slot;/      e2_slot <= slot;/
 double_write s/      state_write\[f\] = e2_run \&\& (e2_slot == 2'(f));/      state_write[f] = e2_run \&\& (e2_slot[1] == f[1]);/
 twice_per_period s/      e1_slot <= slot;/      e1_slot <= {slot[1], 1'b0};/
 running_table s/end else if (run_copy != 4'd0) begin/end else if (run_copy == 4'd15) begin/
-accumulator_clear s/        if (e21_tag.first) begin/        if (1'b0) begin/
+accumulator_clear s/        if (e22_tag.first) begin/        if (1'b0) begin/
+correlation_pair s/      e20_pair_low\[2\*x+1\] = 21'(e20_product_low\[x\]\[1\]\[0\]) - /      e20_pair_low[2*x+1] = 21'(e20_product_low[x][1][0]) + /
 LIST
 
 # A delay line that answers too late must trip the buffer check
