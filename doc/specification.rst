@@ -413,10 +413,13 @@ synchronized.
 Floorplan
 ---------
 
-The die is 2,760 x 1,840 um (5.08 mm2, 1.5:1) with the core 30 um inside it.
-With 1.8 mm2 of cells (estimate) and 1.204 mm2 of macros the core of 4.81 mm2
-is at 62.5% utilization, counted as cells and macros over the core. The
-outline follows from the measured cell area at RTL freeze.
+The die is 3,060 x 2,040 um (6.24 mm2, 1.5:1) with the core 30 um inside it,
+which leaves a core of 2,999.5 x 1,976.9 um (5.93 mm2) on the cell rows.
+Utilization is counted as cells and macros over the core. The outline follows
+the measured cell area, which was 2.30 mm2 after placement with scan and
+repair. Allowing about 8% more for the clock tree, hold repair and repair
+after routing gives 2.48 mm2 of cells, which with the 1.204 mm2 of macros
+fills 62% of this core, under the 63% target. The placed design is at 59.1%.
 
 ::
 
@@ -434,8 +437,9 @@ outline follows from the measured cell area at RTL freeze.
               AHB-Lite, clk_core, hclk, scan_clk, rst_n, hresetn, scan_
 
 Every macro lies with its long side west to east, so none walls off the
-flow. The macros stand in three columns with 60 um gaps, at x = 113, 958 and
-1,802 um in the core. The two delay-line rows face each other across the
+flow. The macros stand in three columns with 100 um gaps, at x = 223.04,
+1,107.52 and 1,992 um in the core, with margins of 223 um to the west and
+east. The two delay-line rows face each other across the
 channel, which holds the packer, the fetch port and the output multiplexer.
 North-south traffic uses Metal2 and Metal4 in the two gaps and the side
 margins, because Metal5 runs west to east and the macros block Metal1 to

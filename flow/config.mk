@@ -29,8 +29,8 @@ export SLOW_LIB_FILES = $(SRAM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADD
 export FAST_LIB_FILES = $(SRAM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
 # Floorplan
-export DIE_AREA = 0 0 2760 1840
-export CORE_AREA = 30 30 2730 1810
+export DIE_AREA = 0 0 3060 2040
+export CORE_AREA = 30 30 3030 2010
 export MAKE_TRACKS = $(PCC_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(PCC_FLOW)/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2

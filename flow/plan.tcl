@@ -7,14 +7,22 @@ set ::plan_core_x [expr {[$core xMin] / double($dbu)}]
 set ::plan_core_y [expr {[$core yMin] / double($dbu)}]
 set ::plan_core_top [expr {[$core yMax] / double($dbu)}]
 
-# Columns of the west, centre and east macros, from the core's west edge
-set ::plan_columns {113.0 958.0 1802.0}
-
 set bank_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 set table_master [[ord::get_db] findMaster RM_IHPSG13_1P_64x64_c2_bm_bist]
 set ::plan_macro_width [expr {[$bank_master getWidth] / double($dbu)}]
 set ::plan_bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set ::plan_table_height [expr {[$table_master getHeight] / double($dbu)}]
+
+# Columns of the west, centre and east macros, from the core's west edge.
+# Two gaps of 100 um carry the north-south wires between the columns, and
+# the rest of the width is shared equally by the west and east margins.
+set ::plan_gap 100.0
+set core_width [expr {[$core dx] / double($dbu)}]
+set side_margin [expr {($core_width - 3 * $::plan_macro_width - 2 * $::plan_gap) / 2.0}]
+set ::plan_columns {}
+for {set column 0} {$column < 3} {incr column} {
+    lappend ::plan_columns [expr {$side_margin + $column * ($::plan_macro_width + $::plan_gap)}]
+}
 
 # Rows from the north: delay line, channel, delay line, engine 0's tables
 set top_margin 20.0

@@ -60,7 +60,7 @@ set line [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f
 if {$utilization > 63.0} { fail "$line, over 63%" } else { pass $line }
 
 # Check each macro's row, column and orientation
-set columns {113.0 958.0 1802.0}
+set columns {223.04 1107.52 1992.0}
 set kinds {early 0 prompt 1 late 2}
 set engine_orient {0 R0 1 MX 2 R0}
 set core_x [lindex $core_um 0]
