@@ -38,6 +38,12 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 0.010 [all_outputs]
 
+# Memory read data
+# The memories' Liberty limits the read data pins to 6.4e-14 pF, which no
+# load meets, while their delay tables run to 0.064 pF. Hold these pins to
+# the end of the tables instead.
+set_max_capacitance 0.064 [get_pins {*/u_macro/A_DOUT[*]}]
+
 # Port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]

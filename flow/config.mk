@@ -14,12 +14,18 @@ export PCC_SDC = $(SDC_FILE)
 export PCC_SCAN_FREE = 1
 
 # Macros
+# The memories' timing views are read from run-time copies in the build
+# folder, in which the read data's capacitance limit of 6.4e-14 pF is raised
+# to the 0.064 pF that ends the delay tables. No cell meets the printed
+# limit, so repair would chase every read-data net. The constraints hold
+# those pins to 0.064 pF instead.
 SRAM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+SRAM_VIEWS ?= $(WORK_HOME)/lib
 SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
-export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
-export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
-export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_VIEWS)/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_VIEWS)/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_VIEWS)/$(m)_typ_1p20V_25C.lib)
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 

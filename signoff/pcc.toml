@@ -22,6 +22,11 @@ sdc = ["constraints/pcc_func.sdc"]
 name = "shift"
 sdc = ["constraints/pcc_shift.sdc"]
 
+# Memory pins with a limit that no cell meets
+[[timing.macro_pin]]
+name = ["u_delay_line/g_bank[*].u_bank/u_macro/A_DOUT[*]", "g_engine[*].u_engine/u_table_*/u_macro/A_DOUT[*]"]
+reason = "the memories' Liberty gives the read data 6.4e-14 pF of max_capacitance in a pF library, below any wire, while its delay tables run to 0.064 pF; both SDCs hold these pins to 0.064 pF"
+
 # Scan added by the flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
