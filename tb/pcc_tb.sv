@@ -896,6 +896,9 @@ module pcc_tb;
 
   task automatic case_checks(bit figure);
     int missing;
+    ahb.claim();
+    expect_read(STATUS, 32'h2, "STATUS at the end of the case");
+    ahb.release_bus();
     if (!config_done) fail($sformatf("config stopped at line %0d of %0d", config_position, case_config_lines));
     if (residuals_checked != case_samples - case_first_check)
       fail($sformatf("%0d residuals compared, expected %0d", residuals_checked, case_samples - case_first_check));
@@ -1024,18 +1027,19 @@ module pcc_tb;
       $display("rst_n alone at sample %0d during config line %0d", dut_sample, config_position);
       core_reset_pulse();
     end else begin
+      // the reset falls within 40 ns of the address phase, long before any acknowledge
       ahb.claim();
       $display("rst_n alone at sample %0d during a write of OWN_CODE", dut_sample);
       fork
         ahb.write(OWN_CODE, 32'h5a5a_0003, result);
         begin
-          wait_hclk(random_range(1, 3));
-          #(random_range(1, 19) * 1.0);
+          wait_hclk(random_range(0, 1));
+          #(random_range(2, 19) * 1.0);
           core_reset_pulse();
         end
       join
       ahb.release_bus();
-      if (result != ERROR && result != OKAY) fail($sformatf("write cut by rst_n ended %s", result_name(result)));
+      if (result != ERROR) fail($sformatf("write in flight when rst_n fell ended %s, expected ERROR", result_name(result)));
     end
     while (ahb.busy) @(posedge hclk);
     wait_core(24);
