@@ -81,3 +81,6 @@ foreach left [lrange $::plan_columns 0 1] right [lrange $::plan_columns 1 2] {
     $blockage setMaxDensity $gap_density
     puts [format "macros: gap %.2f to %.2f at most %.0f%% full" $gap_west $gap_east $gap_density]
 }
+
+# Fix the clock roots under the clock pins
+source [file join [file dirname [info script]] clock_roots.tcl]
