@@ -347,7 +347,6 @@ module pcc_tb;
   longint      ref_queue_sample [16][64];
   int          ref_head [16];
   int          ref_tail [16];
-  longint      ref_windows;
 
   initial begin
     armed = 0;
@@ -376,7 +375,6 @@ module pcc_tb;
     window_power = 0.0;
     window_count = 0;
     dsp_received = 0;
-    ref_windows = 0;
     failures = 0;
     max_failures = MAX_FAILURES;
     trace_until_ns = 0.0;
@@ -463,7 +461,6 @@ module pcc_tb;
   task automatic reference_step(longint n, logic [11:0] got_i, logic [11:0] got_q);
     int p;
     int chip [3];
-    longint value;
     for (int m = 0; m < 16; m++) begin
       if (!ref_active[m] || n < ref_start[m]) continue;
       p = int'((n - ref_delay[m]) % 128);
@@ -487,7 +484,6 @@ module pcc_tb;
           ref_queue_sample[m][ref_tail[m] % 64] = n;
           ref_tail[m]++;
         end
-        ref_windows++;
       end
       // every result leaves within 64 clk_div2 cycles of its window end
       if (ref_head[m] != ref_tail[m] && n > ref_queue_sample[m][ref_head[m] % 64] + 34)
@@ -895,20 +891,15 @@ module pcc_tb;
   endtask
 
   task automatic case_checks(bit figure);
-    int missing;
     ahb.claim();
     expect_read(STATUS, 32'h2, "STATUS at the end of the case");
     ahb.release_bus();
     if (!config_done) fail($sformatf("config stopped at line %0d of %0d", config_position, case_config_lines));
     if (residuals_checked != case_samples - case_first_check)
       fail($sformatf("%0d residuals compared, expected %0d", residuals_checked, case_samples - case_first_check));
-    missing = 0;
-    for (int f = 0; f < 16; f++) begin
-      if (dsp_next[f] != dsp_count[f]) begin
+    for (int f = 0; f < 16; f++)
+      if (dsp_next[f] != dsp_count[f])
         fail($sformatf("finger %0d gave %0d of its %0d despread results", f, dsp_next[f], dsp_count[f]));
-        missing++;
-      end
-    end
     $display("despread results received %0d, expected %0d", dsp_received, case_dsp_lines);
     if (window_high >= window_low) begin
       real mean;
@@ -1227,7 +1218,6 @@ module pcc_tb;
     int swap;
     int low;
     int high;
-    logic [31:0] data;
 
     initial_reset();
     begin_case(name);
@@ -1310,7 +1300,6 @@ module pcc_tb;
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] value;
-    int result;
     longint window_start;
     longint read_start;
     longint read_end;
