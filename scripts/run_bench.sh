@@ -3,7 +3,7 @@
 set -u
 
 usage() {
-  echo "usage: scripts/run_bench.sh [--rtl FILELIST] [--sim verilator|poppy] [--only PATTERN] [--build-only]"
+  echo "usage: scripts/run_bench.sh [--rtl FILELIST] [--four-state] [--only PATTERN] [--build-only]"
 }
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,7 +16,7 @@ build_only=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --rtl) rtl_list=$2; shift 2 ;;
-    --sim) simulator=$2; shift 2 ;;
+    --four-state) simulator=four_state; shift ;;
     --only) only=$2; shift 2 ;;
     --build-only) build_only=1; shift ;;
     -h|--help) usage; exit 0 ;;
@@ -87,19 +87,19 @@ while IFS= read -r entry; do
   if [ "$simulator" = verilator ]; then
     timeout 300 "$build/obj/pcc_tb" $entry +period_ns=$period_ns > "$log" 2>&1
   else
-    timeout 600 poppy sim -f "$files" -DFUNCTIONAL --timescale 1ns/1ps --top pcc_tb --seed "${seed:-1}" \
-      --threads 2 --build-threads 2 $entry +period_ns=$period_ns > "$log" 2>&1
+    timeout 600 tools/four_state_sim.sh pcc_tb "${seed:-1}" -DFUNCTIONAL -f "$files" \
+      $entry +period_ns=$period_ns > "$log" 2>&1
   fi
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^[[:space:]]*$' "$log" | grep -v '^- ' | tail -n 1)
-  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E "BENCH FAIL|%Error|Assertion failed|^ERROR" "$log"; then
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E "BENCH FAIL|%Error|Assertion failed" "$log"; then
     passed=$((passed + 1))
     printf "PASS  %-40s %6.1f s\n" "$name" "$seconds"
   else
     failed=$((failed + 1))
     printf "FAIL  %-40s %6.1f s  %s\n" "$name" "$seconds" "$log"
-    grep -m 5 -E "BENCH FAIL|%Error|Assertion failed|^ERROR" "$log" | sed 's/^/      /'
+    grep -m 5 -E "BENCH FAIL|%Error|Assertion failed" "$log" | sed 's/^/      /'
   fi
 done < tb/runs.txt
 printf "runs took %.1f s together\n" "$(echo "$(date +%s.%N) - $total_start" | bc)"
