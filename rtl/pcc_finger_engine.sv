@@ -110,11 +110,22 @@ module pcc_finger_engine #(
   endfunction
 
   // Sum eight taps with the chip signs
-  function automatic logic [11:0] shape(input logic [63:0] word, input logic [7:0] negate);
+  // The ones that complete each negated tap come in as one count.
+  function automatic logic [11:0] shape(input logic [63:0] word, input logic [7:0] negate, input logic [3:0] count);
     logic signed [11:0] total;
-    total = 12'sd0;
+    total = 12'(count);
     for (int t = 0; t < 8; t++) begin
-      total = total + 12'(signed'(word[8*t +: 8] ^ {8{negate[t]}})) + 12'(negate[t]);
+      total = total + 12'(signed'(word[8*t +: 8] ^ {8{negate[t]}}));
+    end
+    return total;
+  endfunction
+
+  // Count the negated chips
+  function automatic logic [3:0] ones(input logic [7:0] negate);
+    logic [3:0] total;
+    total = 4'd0;
+    for (int t = 0; t < 8; t++) begin
+      total = total + 4'(negate[t]);
     end
     return total;
   endfunction
@@ -249,6 +260,11 @@ module pcc_finger_engine #(
   logic        e3_last;
   logic [7:0]  e3_negate_i [3];
   logic [7:0]  e3_negate_q [3];
+  logic [3:0]  e3_count_i [3];
+  logic [3:0]  e3_count_q [3];
+  logic        read_fresh;
+  logic [11:0] shape_fresh [6];
+  logic [11:0] shape_held [6];
   logic [9:0]  e3_cosine;
   logic [9:0]  e3_sine;
   logic [11:0] e3_gain_i;
@@ -363,7 +379,6 @@ module pcc_finger_engine #(
   logic        tables_free;
   logic        table_accept;
   logic        bus_memory;
-  logic        bus_capture;
 
   // Follow the phase counter
   // The slot is loaded in paused cycles too, so it equals the phase in the
@@ -669,6 +684,8 @@ module pcc_finger_engine #(
       for (int t = 0; t < 3; t++) begin
         e3_negate_i[t] <= 8'd0;
         e3_negate_q[t] <= 8'd0;
+        e3_count_i[t] <= 4'd0;
+        e3_count_q[t] <= 4'd0;
       end
       e3_cosine <= 10'd0;
       e3_sine <= 10'd0;
@@ -683,6 +700,8 @@ module pcc_finger_engine #(
       for (int t = 0; t < 3; t++) begin
         e3_negate_i[t] <= e2_negate_i;
         e3_negate_q[t] <= e2_negate_q;
+        e3_count_i[t] <= ones(e2_negate_i);
+        e3_count_q[t] <= ones(e2_negate_q);
       end
       e3_cosine <= e2_cosine;
       e3_sine <= e2_sine;
@@ -694,6 +713,32 @@ module pcc_finger_engine #(
   // E3: shape the chips with the three tables
   // Each table has its own copy of the chip signs, so that its adder trees
   // can sit at its read register and only the sums cross the band.
+  always_comb begin
+    shape_fresh[0] = shape(early_word, e3_negate_i[0], e3_count_i[0]);
+    shape_fresh[1] = shape(early_word, e3_negate_q[0], e3_count_q[0]);
+    shape_fresh[2] = shape(prompt_word, e3_negate_i[1], e3_count_i[1]);
+    shape_fresh[3] = shape(prompt_word, e3_negate_q[1], e3_count_q[1]);
+    shape_fresh[4] = shape(late_word, e3_negate_i[2], e3_count_i[2]);
+    shape_fresh[5] = shape(late_word, e3_negate_q[2], e3_count_q[2]);
+  end
+
+  // Keep the sums of the first E3 cycle
+  // The read registers load every cycle, and the read of the next finger
+  // lands in them one cycle into E3, so a paused E3 takes the kept sums.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_fresh <= 1'b0;
+      for (int k = 0; k < 6; k++) begin
+        shape_held[k] <= 12'd0;
+      end
+    end else begin
+      read_fresh <= advance;
+      if (read_fresh) begin
+        shape_held <= shape_fresh;
+      end
+    end
+  end
+
   always_comb begin
     e3_entry.slot = e3_slot;
     e3_entry.run = e3_run;
@@ -707,13 +752,20 @@ module pcc_finger_engine #(
     e3_entry.prompt_q = 12'd0;
     e3_entry.late_i = 12'd0;
     e3_entry.late_q = 12'd0;
-    if (e3_live) begin
-      e3_entry.early_i = shape(early_word, e3_negate_i[0]);
-      e3_entry.early_q = shape(early_word, e3_negate_q[0]);
-      e3_entry.prompt_i = shape(prompt_word, e3_negate_i[1]);
-      e3_entry.prompt_q = shape(prompt_word, e3_negate_q[1]);
-      e3_entry.late_i = shape(late_word, e3_negate_i[2]);
-      e3_entry.late_q = shape(late_word, e3_negate_q[2]);
+    if (e3_live && read_fresh) begin
+      e3_entry.early_i = shape_fresh[0];
+      e3_entry.early_q = shape_fresh[1];
+      e3_entry.prompt_i = shape_fresh[2];
+      e3_entry.prompt_q = shape_fresh[3];
+      e3_entry.late_i = shape_fresh[4];
+      e3_entry.late_q = shape_fresh[5];
+    end else if (e3_live) begin
+      e3_entry.early_i = shape_held[0];
+      e3_entry.early_q = shape_held[1];
+      e3_entry.prompt_i = shape_held[2];
+      e3_entry.prompt_q = shape_held[3];
+      e3_entry.late_i = shape_held[4];
+      e3_entry.late_q = shape_held[5];
     end
   end
 
@@ -1203,7 +1255,6 @@ module pcc_finger_engine #(
   assign tables_free = !e1_run && !e2_run && !copy_instant;
   assign table_accept = (bus_state == BUS_DECODE) && held_table && tables_free;
   assign bus_memory = bus_state == BUS_MEMORY;
-  assign bus_capture = bus_state == BUS_CAPTURE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1262,21 +1313,18 @@ module pcc_finger_engine #(
   );
 
   // Capture the read words at the macro pins
+  // The read data arrives late in the cycle, so these registers load every
+  // cycle with nothing in front of them. A table's output holds while its
+  // enable is low, which keeps a bus read until the answer takes it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       early_word <= 64'd0;
       prompt_word <= 64'd0;
       late_word <= 64'd0;
     end else begin
-      if ((advance && e2_live) || (bus_capture && (held_table_index == 2'd0))) begin
-        early_word <= early_read;
-      end
-      if ((advance && e2_live) || (bus_capture && (held_table_index == 2'd1))) begin
-        prompt_word <= prompt_read;
-      end
-      if ((advance && e2_live) || (bus_capture && (held_table_index == 2'd2))) begin
-        late_word <= late_read;
-      end
+      early_word <= early_read;
+      prompt_word <= prompt_read;
+      late_word <= late_read;
     end
   end
 

@@ -42,6 +42,7 @@ twice_per_period s/      e1_slot <= slot;/      e1_slot <= {slot[1], 1'b0};/
 running_table s/end else if (run_copy != 4'd0) begin/end else if (run_copy == 4'd15) begin/
 accumulator_clear s/        if (e22_tag.first) begin/        if (1'b0) begin/
 correlation_pair s/      e20_pair_low\[2\*x+1\] = 21'(e20_product_low\[x\]\[1\]\[0\]) - /      e20_pair_low[2*x+1] = 21'(e20_product_low[x][1][0]) + /
+paused_read s/    if (e3_live \&\& read_fresh) begin/    if (e3_live) begin/
 LIST
 
 # A delay line that answers too late must trip the buffer check
