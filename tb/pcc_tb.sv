@@ -775,7 +775,7 @@ module pcc_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // sample timing helpers
+  // sample timing
 
   task automatic wait_sample(longint n);
     while (dut_sample < n) @(posedge hclk);
@@ -849,7 +849,7 @@ module pcc_tb;
   bit config_done;
   int config_position;
 
-  // Issue the case's AHB writes at their samples.
+  // Send the case's AHB writes at their samples.
   task automatic config_sequencer();
     logic [23:0] sample;
     logic [7:0]  op;
@@ -1197,7 +1197,7 @@ module pcc_tb;
       else if (data !== old && data !== value)
         fail($sformatf("rst_n %0d core cycles into a table write: row reads 0x%08h, neither 0x%08h nor 0x%08h", step, data, old, value));
       else if (step < 0 && data === value)
-        fail($sformatf("table write issued %0d core cycles after rst_n fell was performed", -step));
+        fail($sformatf("table write started %0d core cycles after rst_n fell was performed", -step));
       else if (write_result == ERROR && data === value)
         late_effects++;
       expect_read(row_high, 32'h2222_0000, "other half of the row after rst_n");
