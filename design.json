@@ -72,7 +72,9 @@
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=sweep +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=strobe +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=ahb +seed=11"
+      "+test=ahb +seed=11",
+      "+test=ahb +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=strobe +seed=9 +case=workload"
     ],
     "timescale": "1ns/1ps"
   },

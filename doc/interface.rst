@@ -142,6 +142,8 @@ captures the sample launched at one sample edge on the next. ``phase_west``
 and ``phase_east`` are high in the core cycle before each clk_div4 rising
 edge, so that you can see the phase at the boundary.
 
+Every clk_div4 rising edge is also a clk_div2 rising edge.
+
 After reset the divided clocks stay stopped until the first change of
 ``fe_strobe``. If that change follows the front end's sample edge E, the
 first clk_div4 rising edge is at E + 4 core cycles. The divided domains leave
@@ -204,8 +206,9 @@ nothing. An access inserts wait states until the core side has performed it.
    * - 0x0008
      - COMMIT
      - WO
-     - 
-     - bits 11:0 restart own fingers, bits 27:16 restart far fingers
+     - 0
+     - bits 11:0 restart own fingers, bits 27:16 restart far fingers; reads
+       return 0
    * - 0x000C
      - STATUS
      - RO, W1C
@@ -319,7 +322,7 @@ after its acknowledge. You must therefore write COMMIT well inside a window
 if you need to know the exact window in which fingers start.
 
 F_GAIN_NOW and F_CODE_NOW show the finger's state at some sample within four
-samples of the read.
+samples of the read. They read 0 while the finger does not run.
 
 Table access
 ~~~~~~~~~~~~
@@ -353,6 +356,13 @@ Requests that meet
    * - Access when hresetn falls during it
      - The core performs the whole access or none of it. The bus is reset
        with the slave.
+   * - Access cut by rst_n
+     - ERROR. A register write leaves nothing behind, because the reset
+       clears the register. A table write may have taken effect, because
+       the tables keep their contents through rst_n.
+   * - First access after both resets end together
+     - OKAY with its effect, or ERROR with none, depending on how the two
+       clocks fall. It never hangs and never has a partial effect.
    * - First access after hresetn rises
      - Captured, held with HREADYOUT low until the slave has left reset, then
        performed.

@@ -272,9 +272,15 @@ module pcc_tb;
     repeat (cycles) @(posedge hclk);
   endtask
 
-  // Both resets from time zero at their minimum lengths; hresetn is released
-  // on an hclk edge, rst_n with it.
+  // Both resets at their minimum lengths; hresetn is released on an hclk
+  // edge, rst_n with it.
+  // Start both high and pull them low at once, because a reset that is low
+  // from time zero gives the simulator no falling edge, and from a random
+  // start the asynchronous resets would then not act until a clock runs.
   task automatic initial_reset();
+    rst_n = 1;
+    hresetn = 1;
+    #(0.5);
     rst_n = 0;
     hresetn = 0;
     armed = 0;
