@@ -419,13 +419,13 @@ Utilization is counted as cells and macros over the core. The outline follows
 the measured cell area, which was 2.30 mm2 after placement with scan and
 repair. Allowing about 8% more for the clock tree, hold repair and repair
 after routing gives 2.48 mm2 of cells, which with the 1.204 mm2 of macros
-fills 62% of this core, under the 63% target. The placed design is at 59.1%.
+fills 62% of this core, under the 63% target. The placed design is at 59.2%.
 
 ::
 
    north  +-----------------------------------------------------------+
           | DL0 R0              DL1 R0              DL2 R0            |
-          |        delay-line channel, 100 um, pins of both rows      |
+          |        delay-line channel, 140 um, pins of both rows      |
           | DL3 MX              DL4 MX              DL5 MX            |
           | E0 R0 (pins down)   P0 R0               L0 R0             |
     west  |               engine 0 band                               |  east
@@ -441,6 +441,11 @@ flow. The macros stand in three columns with 100 um gaps, at x = 223.04,
 1,107.52 and 1,992 um in the core, with margins of 223 um to the west and
 east. The two delay-line rows face each other across the
 channel, which holds the packer, the fetch port and the output multiplexer.
+At 140 um the channel has the horizontal tracks for the read data of all six
+banks. The south band below engine 1's tables is 80 um tall. It holds the AHB
+slave, the resets and the clock roots, and is kept that small so that engine
+1's logic stays above its tables and its table words do not cross the
+table row through the gaps.
 North-south traffic uses Metal2 and Metal4 in the two gaps and the side
 margins, because Metal5 runs west to east and the macros block Metal1 to
 Metal4.

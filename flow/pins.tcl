@@ -20,7 +20,7 @@ proc pin_region {edge low high patterns} {
 }
 
 set channel_low $::plan_channel_low
-set channel_high [expr {$::plan_channel_low + 100.0}]
+set channel_high [expr {$::plan_channel_low + $::plan_channel}]
 set summer $::plan_summer
 
 # West, modulator at the channel, front end at the summer band

@@ -26,15 +26,15 @@ for {set column 0} {$column < 3} {incr column} {
 
 # Rows from the north: delay line, channel, delay line, engine 0's tables
 set top_margin 20.0
-set channel 100.0
+set ::plan_channel 140.0
 set table_gap 20.0
 set ::plan_top_row [expr {$::plan_core_top - $top_margin - $::plan_bank_height}]
-set ::plan_channel_low [expr {$::plan_top_row - $channel}]
+set ::plan_channel_low [expr {$::plan_top_row - $::plan_channel}]
 set ::plan_lower_row [expr {$::plan_channel_low - $::plan_bank_height}]
 set ::plan_engine0_row [expr {$::plan_lower_row - $table_gap - $::plan_table_height}]
 
 # Rows from the south: the band of register file and clock roots, engine 1
-set ::plan_south_band 160.0
+set ::plan_south_band 80.0
 set ::plan_engine1_row [expr {$::plan_core_y + $::plan_south_band}]
 
 # The summer band lies midway between the engine bands, and a third

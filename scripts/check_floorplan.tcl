@@ -94,7 +94,7 @@ dict for {row heights} $rows {
     if {[llength [lsort -unique $heights]] != 1} { fail "macros of $row stand at $heights" }
 }
 set channel [expr {[lindex [dict get $rows bank0] 0] - [lindex [dict get $rows bank1] 0] - 191.34}]
-if {abs($channel - 100.0) > 0.5} { fail [format "delay-line channel %.2f um, planned 100" $channel] } else { pass [format "delay-line channel %.2f um" $channel] }
+if {abs($channel - 140.0) > 0.5} { fail [format "delay-line channel %.2f um, planned 140" $channel] } else { pass [format "delay-line channel %.2f um" $channel] }
 
 # Keep cells off the macros' halos
 set hard {}
