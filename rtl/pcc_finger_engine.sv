@@ -339,6 +339,10 @@ module pcc_finger_engine #(
   logic [2:0]  loop_step;
   logic signed [11:0] loop_gain_i;
   logic signed [11:0] loop_gain_q;
+  logic signed [29:0] loop_prompt_i;
+  logic signed [29:0] loop_prompt_q;
+  logic signed [30:0] loop_difference_i;
+  logic signed [30:0] loop_difference_q;
   logic signed [30:0] multiply_a;
   logic signed [11:0] multiply_b;
   logic signed [35:0] multiply_part [3];
@@ -1128,19 +1132,19 @@ module pcc_finger_engine #(
     multiply_b = 12'sd0;
     case (loop_step)
       3'd1: begin
-        multiply_a = 31'(signed'(snapshot_prompt_q[loop_finger]));
+        multiply_a = 31'(loop_prompt_q);
         multiply_b = loop_gain_i;
       end
       3'd2: begin
-        multiply_a = 31'(signed'(snapshot_prompt_i[loop_finger]));
+        multiply_a = 31'(loop_prompt_i);
         multiply_b = loop_gain_q;
       end
       3'd3: begin
-        multiply_a = snapshot_difference_i[loop_finger];
+        multiply_a = loop_difference_i;
         multiply_b = loop_gain_i;
       end
       3'd4: begin
-        multiply_a = snapshot_difference_q[loop_finger];
+        multiply_a = loop_difference_q;
         multiply_b = loop_gain_q;
       end
       default: begin
@@ -1181,6 +1185,10 @@ module pcc_finger_engine #(
       loop_step <= 3'd0;
       loop_gain_i <= 12'sd0;
       loop_gain_q <= 12'sd0;
+      loop_prompt_i <= 30'sd0;
+      loop_prompt_q <= 30'sd0;
+      loop_difference_i <= 31'sd0;
+      loop_difference_q <= 31'sd0;
       for (int d = 0; d < 3; d++) begin
         multiply_part[d] <= 36'sd0;
       end
@@ -1208,6 +1216,10 @@ module pcc_finger_engine #(
       if (loop_step == 3'd0) begin
         loop_gain_i <= gain_i_state[loop_finger][23:12];
         loop_gain_q <= gain_q_state[loop_finger][23:12];
+        loop_prompt_i <= snapshot_prompt_i[loop_finger];
+        loop_prompt_q <= snapshot_prompt_q[loop_finger];
+        loop_difference_i <= snapshot_difference_i[loop_finger];
+        loop_difference_q <= snapshot_difference_q[loop_finger];
       end
       case (loop_step)
         3'd3: error_pll <= 44'(multiply_product);
