@@ -322,7 +322,8 @@ after its acknowledge. You must therefore write COMMIT well inside a window
 if you need to know the exact window in which fingers start.
 
 F_GAIN_NOW and F_CODE_NOW show the finger's state at some sample within four
-samples of the read. They read 0 while the finger does not run.
+samples of the read. A finger that stops keeps its state, and they go on
+showing it.
 
 Table access
 ~~~~~~~~~~~~
