@@ -30,6 +30,33 @@ while {[llength $delays] < 16} {
 if {[llength $delays]} { set_dont_touch [get_cells hclk_balance*] }
 puts "post cts: [llength $delays] delay cells at the hclk root"
 
+# Hold each coefficient table's clock close to its read registers. From
+# this stage's wire estimate to the routed and extracted tree, one table's
+# lead over its read registers grew by 0.2 ns, so a table that leads its
+# latest read register by more than 0.1 ns here gets buffers on its clock
+# pin until it does not.
+set lead_target 0.1
+foreach table [get_cells -filter "ref_name =~ RM_IHPSG13_1P_64x64*" *] {
+    set name [get_full_name $table]
+    set clock_pin [get_pins $name/A_CLK]
+    set registers {}
+    foreach pin [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat] {
+        lappend registers {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+    }
+    set added 0
+    while 1 {
+        set latest 0.0
+        foreach register $registers { set latest [expr {max($latest, [get_property $register arrival_max_rise])}] }
+        set lead [expr {$latest - [get_property $clock_pin arrival_max_rise]}]
+        if {$lead <= $lead_target || $added >= 6} break
+        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $clock_pin -buffer_name table_clock -net_name table_clock
+        estimate_parasitics -placement
+        incr added
+    }
+    puts [format "post cts: %s leads its read registers by %.3f ns after %d buffers" $name $lead $added]
+}
+if {[llength [get_cells -quiet table_clock*]]} { set_dont_touch [get_cells table_clock*] }
+
 # Read the constraints again so that port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(PCC_SDC)
