@@ -24,7 +24,14 @@ set parasitics [expr {[info exists ::env(PCC_PARASITICS)] ? $::env(PCC_PARASITIC
 source $::env(PCC_RC)
 switch -glob -- $parasitics {
     placement { estimate_parasitics -placement }
-    extract { extract_parasitics -ext_model_file $::env(PCC_RCX) }
+    extract {
+        # Pass the extraction through a SPEF, since some tools annotate the
+        # timer only from a SPEF that is read back
+        extract_parasitics -ext_model_file $::env(PCC_RCX)
+        set spef [file join [file dirname $layout] "[file rootname [file tail $layout]].$::env(PCC_CORNER).spef"]
+        write_spef $spef
+        read_spef $spef
+    }
     *.spef { read_spef $parasitics }
     default { error "no way to get parasitics from '$parasitics'" }
 }
