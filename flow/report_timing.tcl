@@ -2,9 +2,16 @@
 
 foreach lib $::env(PCC_LIBS) { read_liberty $lib }
 read_db $::env(PCC_ODB)
+# Time a routed layout from its extraction, against the built tree
+if {[info exists ::env(PCC_SPEF)]} { set ::clock_tree_built 1 }
 read_sdc $::env(PCC_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(PCC_SPEF)]} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(PCC_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # Sum the negative slack of each clock's endpoints, once an endpoint
 proc slack_row {clock side} {
