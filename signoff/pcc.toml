@@ -22,6 +22,36 @@ sdc = ["constraints/pcc_func.sdc"]
 name = "shift"
 sdc = ["constraints/pcc_shift.sdc"]
 
+# Port budgets that the specification leaves to the constraints
+# phase outputs: half a core period, the neighbour keeps the other half
+[[timing.port]]
+name = ["phase_west", "phase_east"]
+modes = ["func"]
+output_ns = [0.0, 3.2]
+
+# scan ports in func: each joins a chain end to an ordinary register; chain 0
+# has the AHB budget on hclk and the others the phase ports' on clk_core
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.2]
+
+# shift: the tester drives and strobes every port on scan_clk
+[[timing.port]]
+name = ["scan_in*", "fe_*", "mod_*", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*", "phase_*", "res_*", "dsp_*", "hrdata*", "hreadyout", "hresp"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
 # Memory pins with a limit that no cell meets
 [[timing.macro_pin]]
 name = ["u_delay_line/g_bank[*].u_bank/u_macro/A_DOUT[*]", "g_engine[*].u_engine/u_table_*/u_macro/A_DOUT[*]"]
@@ -43,3 +73,8 @@ reason = "asynchronous reset pins, asserted at once and released through a synch
 
 [power]
 workload = "test=workload"
+
+# Mutants
+[[mutants.keep]]
+module = "pcc_clock_gate"
+reason = "the kit's clock gate model orders the gated clock after its source clock, which the registers on both sides of a gated domain rely on in simulation"
