@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run of the layout flow that decided something. The record
+named in the first column gives its cause, fix and report lines. WNS and
+TNS are setup at the slow corner, where a WNS of 0.00 means that no
+endpoint fails and a positive one is the worst slack. Hold is the worst
+hold slack, and overflow counts global-route tracks over the adjusted
+capacity. Area is cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - cts-skew-bound, bound 0.4 ns
+     - clock tree
+     - 0.00
+     - 0.00
+     - +0.18 (slow)
+     - not routed
+     - not routed
+     - 60.4%
+   * - cts-skew-bound, bound 0.3 ns, hclk balanced
+     - clock tree
+     - 0.00
+     - 0.00
+     - +0.18 (slow)
+     - not routed
+     - not routed
+     - 59.7%
+   * - grt-bands, south band 160 um
+     - global route
+     - +0.14
+     - 0.00
+     - +0.10 margin met
+     - 499 tracks on 387 edges
+     - not routed
+     - 59.8%
+   * - grt-bands, south band 80 um
+     - global route
+     - +0.37
+     - 0.00
+     - +0.10 margin met
+     - 6 tracks on 6 edges
+     - not routed
+     - 60.2%
+   * - route-clock-drift, bound 0.3 ns
+     - GDS
+     - +0.39
+     - 0.00
+     - not measured
+     - 33 tracks on 33 edges
+     - 0
+     - 60.4%
+   * - route-clock-drift, bound 0.2 ns
+     - GDS
+     - +0.22
+     - 0.00
+     - not measured
+     - 31 tracks on 31 edges
+     - 0
+     - 60.6%
+   * - route-clock-drift, table clocks buffered
+     - GDS
+     - +0.09
+     - 0.00
+     - +0.16 (slow), +0.06 (fast)
+     - 32 tracks on 31 edges
+     - 0
+     - 60.8%
