@@ -419,7 +419,8 @@ Utilization is counted as cells and macros over the core. The outline follows
 the measured cell area, which was 2.30 mm2 after placement with scan and
 repair. Allowing about 8% more for the clock tree, hold repair and repair
 after routing gives 2.48 mm2 of cells, which with the 1.204 mm2 of macros
-fills 62% of this core, under the 63% target. The placed design is at 59.2%.
+fills 62% of this core, under the 63% target. The placed design is at 59.2%,
+and the routed design with its clock tree and repair at 60.8%.
 
 ::
 
