@@ -1,0 +1,120 @@
+# Equivalence of the flow's netlists with the RTL
+
+EQUIV_TOOL = eqcheck
+EQUIV_THREADS = 8
+EQUIV_WALL = 2400
+HINT_THREADS = 4
+
+# eqcheck refuses paths through a symbolic link, and build/ is one
+EQUIV_DIR := $(shell realpath -m build/equiv)
+
+# Stage to prove, by default the most advanced one present
+LAYOUT_ODB_place = 3_place.odb
+LAYOUT_ODB_cts = 4_cts.odb
+LAYOUT_ODB_route = 5_route.odb
+LAYOUT_ODB_final = 6_final.odb
+EQUIV_STAGE ?= $(firstword $(foreach stage,final route cts place,\
+    $(if $(wildcard $(ORFS_RESULTS)/$(LAYOUT_ODB_$(stage))),$(stage))) synth)
+EQUIV_NETLIST ?= $(if $(filter synth,$(EQUIV_STAGE)),$(NETLIST),$(EQUIV_DIR)/layout/$(EQUIV_STAGE).v)
+EQUIV_NAME = $(if $(filter command line,$(origin EQUIV_NETLIST)),custom,$(EQUIV_STAGE))
+
+PHYSICAL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 \
+    sg13g2_decap_4 sg13g2_decap_8 sg13g2_antennanp
+SCAN_OUTPUTS = scan_out
+EQUIV_SOURCES = $(RTL_LIST) $(RTL_SOURCES) tools/synth.tcl tools/synth_stages.tcl constraints/pcc_func.sdc
+
+# Rewrite the checksum of the sources only when their content changes
+$(EQUIV_DIR)/stamps/rtl.sum: FORCE
+	@mkdir -p $(dir $@)
+	@test -f $(RTL_LIST) || { echo "equiv: no file list $(RTL_LIST)"; exit 1; }
+	@sha256sum $(EQUIV_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "equiv: sources changed"; fi
+
+# Synthesize again for the stages that guide the search
+# The stages leave the netlist as it is, so this run's netlist matches the
+# flow's whenever both come from the same sources.
+$(EQUIV_DIR)/stages/ladder.txt: $(EQUIV_DIR)/stamps/rtl.sum
+	@echo "equiv: synthesis for the stages on $(HINT_THREADS) threads"
+	rm -rf $(EQUIV_DIR)/stages $(EQUIV_DIR)/hints
+	mkdir -p $(EQUIV_DIR)/hints
+	FLOW_HOME=$(FLOW_HOME) HINT_THREADS=$(HINT_THREADS) $(if $(FINGERS),FINGERS=$(FINGERS)) \
+	    $(SYNTH_TOOL) --run-record $(EQUIV_DIR)/hints/run.json tools/synth_stages.tcl \
+	    $(RTL_LIST) $(EQUIV_DIR)/hints/pcc.v $(EQUIV_DIR)/hints $(EQUIV_DIR)/stages \
+	    > $(EQUIV_DIR)/hints/synth.log 2>&1 || { tail -20 $(EQUIV_DIR)/hints/synth.log; exit 1; }
+	@if cmp -s $(EQUIV_DIR)/hints/pcc.v $(NETLIST); then \
+	    echo "equiv: the stages run matches $(NETLIST)"; \
+	else echo "equiv: note that the stages run differs from $(NETLIST), so the stages guide less"; fi
+
+# Write the reference from the RTL
+$(EQUIV_DIR)/ref/pcc.v: $(EQUIV_DIR)/stamps/rtl.sum
+	@echo "equiv: reference from $(RTL_LIST)"
+	@mkdir -p $(dir $@)
+	$(SYNTH_TOOL) ref --top pcc $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	    $(if $(FINGERS),-G FINGERS=$(FINGERS)) $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) \
+	    --threads $(HINT_THREADS) --findings $(EQUIV_DIR)/ref/pcc.findings -o $@ $(RTL_SOURCES) \
+	    > $(EQUIV_DIR)/ref/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref/ref.log; exit 1; }
+
+# Write the netlist of a layout stage
+$(EQUIV_DIR)/layout/%.v: FORCE
+	@test -f $(ORFS_RESULTS)/$(LAYOUT_ODB_$*) || { echo "equiv: no layout $(ORFS_RESULTS)/$(LAYOUT_ODB_$*)"; exit 1; }
+	@mkdir -p $(dir $@)
+	PCC_ODB=$(ORFS_RESULTS)/$(LAYOUT_ODB_$*) PCC_NETLIST=$@ PCC_PHYSICAL_CELLS="$(PHYSICAL_CELLS)" \
+	    $(PNR_TOOL) -threads $(HINT_THREADS) -exit scripts/write_netlist.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
+
+# Copy the netlist without its scan outputs
+$(EQUIV_DIR)/netlist/$(EQUIV_NAME).v: $(EQUIV_NETLIST) FORCE
+	@mkdir -p $(dir $@)
+	python3 scripts/remove_port.py $< $@ $(foreach port,$(SCAN_OUTPUTS),--port $(port))
+
+# Check that the netlist was synthesized from these sources
+# A netlist of older RTL fails here at once, rather than after a long search.
+$(EQUIV_DIR)/stamps/current: $(EQUIV_DIR)/stamps/rtl.sum FORCE
+	@for source in $(RTL_SOURCES); do \
+	    hash=$$(sha256sum < $$source | cut -d' ' -f1); \
+	    grep -q "^$$hash " $(STAMPS)/synth.sum || { \
+	        echo "equiv: $$source differs from the RTL that $(NETLIST) was synthesized from; run make synth"; exit 1; }; \
+	done
+	@touch $@
+
+# Write the job
+# Reads past the end of an array give x in the reference, and the netlist
+# may hold any value there, so x of the reference is taken as don't-care.
+# That needs free registers, so registers are matched from the reset on.
+# The divided and engine clocks come from clock gate cells, which are read
+# as enables of the three input clocks.
+$(EQUIV_DIR)/$(EQUIV_NAME).yaml: $(EQUIV_DIR)/ref/pcc.v FORCE
+	@golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/ref/pcc.findings; then golden_x=dont_care; fi; \
+	{ echo "input_paths:"; \
+	  echo "  - ['ref/pcc.v', 'ref/pcc.v.boxes']"; \
+	  echo "  - ['netlist/$(EQUIV_NAME).v', 'ref/pcc.v.boxes']"; \
+	  echo "verilog_design1_top: 'pcc'"; \
+	  echo "verilog_design2_top: 'pcc'"; \
+	  libs=$$(printf "'%s', " $(SLOW_LIBS)); echo "liberty_files: [$${libs%, }]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$golden_x"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_core', 'hclk', 'scan_clk']"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "reset: {rst_n: 0, hresetn: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['stages']"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL)"; \
+	  echo "report_json: '$(EQUIV_NAME).json'"; \
+	  echo "log_file: '$(EQUIV_NAME).log'"; } > $@
+
+# Prove the netlist
+# Only exit 0 is a pass. Exit 2 is no answer, which can hide a real fault.
+$(EQUIV_DIR)/$(EQUIV_NAME).pass: $(EQUIV_DIR)/$(EQUIV_NAME).yaml $(EQUIV_DIR)/netlist/$(EQUIV_NAME).v \
+    $(EQUIV_DIR)/stages/ladder.txt $(EQUIV_DIR)/stamps/current FORCE
+	@rm -f $@
+	@echo "equiv: proving $(EQUIV_NETLIST) ($(EQUIV_NAME)) against $(RTL_LIST) on $(EQUIV_THREADS) threads"
+	@cd $(EQUIV_DIR) && start=$$(date +%s) && status=0 && \
+	    { $(EQUIV_TOOL) --config $(EQUIV_NAME).yaml > $(EQUIV_NAME).out 2>&1 || status=$$?; } && \
+	    grep -v 'search is at work' $(EQUIV_NAME).out | tail -12 && \
+	    echo "equiv: $(EQUIV_TOOL) exit $$status after $$(( $$(date +%s) - start )) s" && \
+	    test $$status -eq 0
+	@touch $@
