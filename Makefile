@@ -4,6 +4,7 @@ BUILD ?= build/flow
 RTL_LIST ?= rtl/files.f
 
 include tools/flow.mk
+include tools/equiv.mk
 
 .PHONY: synth floorplan place cts route detailed-route picture check-floorplan cts-checks layout-checks congestion-picture final-timing versions
 
@@ -26,3 +27,7 @@ check-floorplan: $(BUILD_DIR)/check_floorplan.log
 congestion-picture: $(BUILD_DIR)/congestion.png
 
 final-timing: $(BUILD_DIR)/final_timing_slow.txt $(BUILD_DIR)/final_timing_fast.txt
+
+.PHONY: equiv
+
+equiv: $(EQUIV_DIR)/$(EQUIV_NAME).pass
