@@ -131,11 +131,16 @@ module pcc_finger_engine #(
   endfunction
 
   logic engine_clk;
+  logic engine_gate_enable;
 
   // Gate the pipeline with the sample clock enable
+  // The gate also opens in reset, so that every register behind it is cleared
+  // from any start state. Only idle entries are in the pipeline then.
+  assign engine_gate_enable = advance || !rst_n;
+
   pcc_clock_gate u_engine_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (engine_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (engine_clk)
   );
@@ -176,6 +181,7 @@ module pcc_finger_engine #(
 
   // Window copy of the enables
   logic [3:0]  run_copy;
+  logic [3:0]  ran;
   logic [3:0]  start_flag;
   logic [3:0]  restart_pending;
   logic [27:0] start_code [4];
@@ -406,6 +412,7 @@ module pcc_finger_engine #(
     if (!rst_n) begin
       next_window_symbol <= 17'd0;
       run_copy <= 4'd0;
+      ran <= 4'd0;
       start_flag <= 4'd0;
       restart_pending <= 4'd0;
       for (int f = 0; f < 4; f++) begin
@@ -423,6 +430,9 @@ module pcc_finger_engine #(
         restart_pending[f] <= (commit && commit_restart[f]) || (restart_pending[f] && !copy_instant);
       end
       if (copy_instant) begin
+        // Mark the fingers that have run, since their state arrays are only
+        // clocked while samples advance and are shown to the bus after that.
+        ran <= ran | (enable_active & (~run_copy | restart_pending));
         run_copy <= enable_active;
         start_flag <= enable_active & (~run_copy | restart_pending);
         for (int f = 0; f < 4; f++) begin
@@ -634,9 +644,34 @@ module pcc_finger_engine #(
     .sine   (e2_sine)
   );
 
+  logic       fetch_answered;
+  logic       fetch_keep;
+  logic [1:0] valid_next;
+  logic       fetch_still_waiting;
+  logic       post_current;
+  logic       post_next;
+
   // E2: refill the symbol buffer of the finger in the stage
   // A fetch cannot be withdrawn, so an answer that arrives after a restart or
   // after its symbol has passed is dropped unless it is still s or s + 1.
+  always_comb begin
+    fetch_answered = fetch_wait[e2_slot] && (fetch_toggle[e2_slot] == fetch_done[e2_slot]);
+    fetch_keep = fetch_answered && ((fetch_symbol[e2_slot] == e2_symbol) || (fetch_symbol[e2_slot] == e2_symbol_next));
+    valid_next = buffer_valid[e2_slot];
+    if (e2_start) begin
+      valid_next = 2'd0;
+    end
+    if (e2_advanced) begin
+      valid_next[!e2_symbol[0]] = 1'b0;
+    end
+    if (fetch_keep) begin
+      valid_next[fetch_symbol[e2_slot][0]] = 1'b1;
+    end
+    fetch_still_waiting = fetch_wait[e2_slot] && !fetch_answered;
+    post_current = !fetch_still_waiting && !valid_next[e2_symbol[0]];
+    post_next = !fetch_still_waiting && !post_current && !valid_next[e2_symbol_next[0]];
+  end
+
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_wait <= 4'd0;
@@ -648,33 +683,18 @@ module pcc_finger_engine #(
         buffer_data[f][1] <= 2'd0;
       end
     end else if (e2_run) begin
-      logic [1:0] valid;
-      logic       answered;
-      logic       waiting;
-      valid = buffer_valid[e2_slot];
-      if (e2_start) begin
-        valid = 2'd0;
-      end
-      if (e2_advanced) begin
-        valid[!e2_symbol[0]] = 1'b0;
-      end
-      answered = fetch_wait[e2_slot] && (fetch_toggle[e2_slot] == fetch_done[e2_slot]);
-      waiting = fetch_wait[e2_slot] && !answered;
-      if (answered && ((fetch_symbol[e2_slot] == e2_symbol) || (fetch_symbol[e2_slot] == e2_symbol_next))) begin
-        valid[fetch_symbol[e2_slot][0]] = 1'b1;
+      if (fetch_keep) begin
         buffer_data[e2_slot][fetch_symbol[e2_slot][0]] <= fetch_data[e2_slot];
       end
-      if (!waiting && !valid[e2_symbol[0]]) begin
+      if (post_current) begin
         fetch_symbol[e2_slot] <= e2_symbol;
         fetch_toggle[e2_slot] <= !fetch_toggle[e2_slot];
-        waiting = 1'b1;
-      end else if (!waiting && !valid[e2_symbol_next[0]]) begin
+      end else if (post_next) begin
         fetch_symbol[e2_slot] <= e2_symbol_next;
         fetch_toggle[e2_slot] <= !fetch_toggle[e2_slot];
-        waiting = 1'b1;
       end
-      fetch_wait[e2_slot] <= waiting;
-      buffer_valid[e2_slot] <= valid;
+      fetch_wait[e2_slot] <= fetch_still_waiting || post_current || post_next;
+      buffer_valid[e2_slot] <= valid_next;
     end
   end
 
@@ -1356,11 +1376,11 @@ module pcc_finger_engine #(
       3'd4: finger_rdata = phase_pending[held_finger];
       3'd5: finger_rdata = {16'd0, rate_pending[held_finger]};
       3'd6: begin
-        finger_rdata = {gain_q_state[held_finger][23:8], gain_i_state[held_finger][23:8]};
+        finger_rdata = ran[held_finger] ? {gain_q_state[held_finger][23:8], gain_i_state[held_finger][23:8]} : 32'd0;
         finger_error = held_write;
       end
       default: begin
-        finger_rdata = {4'd0, code_state[held_finger][39:12]};
+        finger_rdata = ran[held_finger] ? {4'd0, code_state[held_finger][39:12]} : 32'd0;
         finger_error = held_write;
       end
     endcase
@@ -1498,7 +1518,7 @@ module pcc_finger_engine #(
         assert (state_write == (4'd1 << 2'(phase - 2'd2)))
           else $error("state write-back of finger %0d outside its E2 cycle", e2_slot);
       end
-      if (primed_count[3]) begin
+      if (primed_count[3] && queue[8].run) begin
         assert (queue[8].slot == phase)
           else $error("finger %0d reaches E8 in phase %0d", queue[8].slot, phase);
       end
