@@ -77,17 +77,18 @@ module pcc_delay_line #(
 
   assign open = (toggle_hold ^ fetch_done) & ~in_flight;
 
+  logic [3:0] candidate [FINGERS];
+
+  for (genvar step = 0; step < FINGERS; step++) begin : g_candidate
+    assign candidate[step] = (int'(pointer) + step >= FINGERS) ? 4'(int'(pointer) + step - FINGERS) : 4'(int'(pointer) + step);
+  end
+
   always_comb begin
     grant = pointer;
     grant_valid = 1'b0;
     for (int step = FINGERS - 1; step >= 0; step--) begin
-      int candidate;
-      candidate = int'(pointer) + step;
-      if (candidate >= FINGERS) begin
-        candidate = candidate - FINGERS;
-      end
-      if (open[candidate]) begin
-        grant = 4'(candidate);
+      if (open[candidate[step]]) begin
+        grant = candidate[step];
         grant_valid = 1'b1;
       end
     end
@@ -200,6 +201,7 @@ module pcc_delay_line #(
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic [63:0] read_data;
+    logic [63:0] captured;
 
     pcc_sram_512x64 u_bank (
       .clk        (clk),
@@ -214,11 +216,13 @@ module pcc_delay_line #(
     // Capture the read data at the macro because the read takes 6.42 ns at slow.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        bank_data[bank] <= 64'd0;
+        captured <= 64'd0;
       end else begin
-        bank_data[bank] <= read_data;
+        captured <= read_data;
       end
     end
+
+    assign bank_data[bank] = captured;
   end
 
   // select the symbol and answer the finger

@@ -95,18 +95,19 @@ module pcc_despreader_unit (
   assign sample_i = 20'(signed'(step_residual_i));
   assign sample_q = 20'(signed'(step_residual_q));
 
+  logic [19:0] base_i [3];
+  logic [19:0] base_q [3];
+
   always_comb begin
     for (int tap = 0; tap < 3; tap++) begin
-      logic [19:0] base_i;
-      logic [19:0] base_q;
-      base_i = step_first ? 20'd0 : acc_i[step_finger][tap];
-      base_q = step_first ? 20'd0 : acc_q[step_finger][tap];
+      base_i[tap] = step_first ? 20'd0 : acc_i[step_finger][tap];
+      base_q[tap] = step_first ? 20'd0 : acc_q[step_finger][tap];
       if (step_negate[tap]) begin
-        sum_i[tap] = base_i - sample_i;
-        sum_q[tap] = base_q - sample_q;
+        sum_i[tap] = base_i[tap] - sample_i;
+        sum_q[tap] = base_q[tap] - sample_q;
       end else begin
-        sum_i[tap] = base_i + sample_i;
-        sum_q[tap] = base_q + sample_q;
+        sum_i[tap] = base_i[tap] + sample_i;
+        sum_q[tap] = base_q[tap] + sample_q;
       end
     end
   end
