@@ -199,15 +199,17 @@ module pcc_despreader_bank #(
   end
 
   // output registers
+  logic dsp_valid_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dsp_i <= 16'd0;
       dsp_q <= 16'd0;
       dsp_finger <= 4'd0;
       dsp_tap <= 2'd0;
-      dsp_valid <= 1'b0;
+      dsp_valid_q <= 1'b0;
     end else begin
-      dsp_valid <= select_valid;
+      dsp_valid_q <= select_valid;
       if (select_valid) begin
         dsp_i <= result_i[select_finger][select_tap];
         dsp_q <= result_q[select_finger][select_tap];
@@ -216,5 +218,10 @@ module pcc_despreader_bank #(
       end
     end
   end
+
+  // Hold the valid low in reset
+  // The divided clock stops during reset, so the reset is also applied after
+  // the register and the port reads low from any start state.
+  assign dsp_valid = dsp_valid_q && rst_n;
 
 endmodule

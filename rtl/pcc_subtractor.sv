@@ -18,6 +18,7 @@ module pcc_subtractor (
   output logic        res_valid
 );
 
+  logic               res_valid_q;
   logic signed [18:0] difference_i;
   logic signed [18:0] difference_q;
 
@@ -55,12 +56,17 @@ module pcc_subtractor (
     if (!rst_n) begin
       res_i <= 12'd0;
       res_q <= 12'd0;
-      res_valid <= 1'b0;
+      res_valid_q <= 1'b0;
     end else begin
       res_i <= residual_i;
       res_q <= residual_q;
-      res_valid <= residual_valid;
+      res_valid_q <= residual_valid;
     end
   end
+
+  // Hold the valid low in reset
+  // The divided clock stops during reset, so the reset is also applied after
+  // the register and the port reads low from any start state.
+  assign res_valid = res_valid_q && rst_n;
 
 endmodule
