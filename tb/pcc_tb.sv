@@ -1317,6 +1317,7 @@ module pcc_tb;
     logic [13:0] row_high;
     logic [13:0] other_row;
     bit code_seen;
+    int saturated_before;
 
     initial_reset();
     wait_core(40);
@@ -1481,11 +1482,39 @@ module pcc_tb;
     if (ref_head[0] != ref_tail[0]) fail("far finger 0 results missing");
     $display("far finger 0: %0d windows matched the bench despreader", ref_head[0] / 3);
 
+    // saturate the despread sums with a full-scale input
+    // Samples of -2048 against a code of all ones sum to +262,144, one step
+    // past the largest 16-bit result, so every tap must clamp to 0x7fff.
+    $display("despreader saturation");
+    saturated_before = ref_head[0];
+    for (longint n = dut_sample + 16; n < dut_sample + 1024; n++) front_end.fe_word[n] = 24'h800800;
+    bus_write(FAR_CODE, 32'hffff_ffff, OKAY, "far code of all ones");
+    bus_write(far_reg(0, FAR_DELAY), 32'h0, OKAY, "far finger 0 at delay 0");
+    bus_write(far_reg(0, FAR_CTRL), 32'h1, OKAY, "enable far finger 0");
+    shadow[FAR_CODE >> 2] = 32'hffff_ffff;
+    shadow[far_reg(0, FAR_DELAY) >> 2] = 0;
+    shadow[far_reg(0, FAR_CTRL) >> 2] = 1;
+    commit_late(32'h0001_0000, window_start);
+    far_reference_start(0, 32'hffff_ffff, 0, window_start - 1);
+    wait_sample(ref_start[0] + 2 * 128 + 40);
+    if (ref_head[0] - saturated_before < 6) fail($sformatf("far finger 0 gave %0d saturated results", ref_head[0] - saturated_before));
+    bus_write(far_reg(0, FAR_CTRL), 32'h0, OKAY, "disable far finger 0");
+    shadow[far_reg(0, FAR_CTRL) >> 2] = 0;
+    commit_late(32'h0, window_start);
+    // At delay 0 the finger's last window ends on the window start, so its
+    // result is still expected and leaves up to 64 clk_div2 cycles later.
+    wait_sample(window_start + 40);
+    ref_active[0] = 0;
+    wait_sample(dut_sample + 300);
+    if (ref_head[0] != ref_tail[0]) fail("far finger 0 saturated results missing");
+    $display("far finger 0: saturated windows matched the bench despreader");
+
     // table access while the engine is idle, running, and just disabled
     $display("table access rules");
     row_low = table_addr(0, 1, 3, 0);
     row_high = table_addr(0, 1, 3, 1);
     other_row = table_addr(engines - 1, 2, 60, 1);
+    error_write(finger_reg(0, F_DELAY), 3'd2, 32'h0, "delay of zero just before a table write");
     bus_write(row_low, 32'h0a0a_0001, OKAY, "table write, engine idle");
     bus_write(row_high, 32'h0b0b_0001, OKAY, "table write, engine idle");
     expect_read(row_low, 32'h0a0a_0001, "table read, engine idle");
