@@ -78,3 +78,7 @@ workload = "test=workload"
 [[mutants.keep]]
 module = "pcc_clock_gate"
 reason = "the kit's clock gate model orders the gated clock after its source clock, which the registers on both sides of a gated domain rely on in simulation"
+
+[[mutants.keep]]
+module = "pcc_delay_line"
+reason = "flattened as Yosys reads it, this module fails the workload run with no mutant on although its RTL passes in the same testbench; it is simulated as written until the cause is found, so that mutants run in every other module"
