@@ -5,6 +5,7 @@ RTL_LIST ?= rtl/files.f
 
 include tools/flow.mk
 include tools/equiv.mk
+include tools/checks.mk
 
 .PHONY: synth floorplan place cts route detailed-route picture check-floorplan cts-checks layout-checks congestion-picture final-timing versions
 
