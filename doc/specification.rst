@@ -420,7 +420,7 @@ the measured cell area, which was 2.30 mm2 after placement with scan and
 repair. Allowing about 8% more for the clock tree, hold repair and repair
 after routing gives 2.48 mm2 of cells, which with the 1.204 mm2 of macros
 fills 62% of this core, under the 63% target. The placed design is at 59.2%,
-and the routed design with its clock tree and repair at 60.8%.
+and the routed design with its clock tree and repair at 60.5%.
 
 ::
 
@@ -446,7 +446,10 @@ At 140 um the channel has the horizontal tracks for the read data of all six
 banks. The south band below engine 1's tables is 80 um tall. It holds the AHB
 slave, the resets and the clock roots, and is kept that small so that engine
 1's logic stays above its tables and its table words do not cross the
-table row through the gaps.
+table row through the gaps. The root clock muxes, the divider gates and the
+reset bypass muxes are fixed at the south centre under their pins, so that
+the divided clocks start beside clk_core and a reset in shift reaches its
+tree without a detour.
 North-south traffic uses Metal2 and Metal4 in the two gaps and the side
 margins, because Metal5 runs west to east and the macros block Metal1 to
 Metal4.

@@ -82,5 +82,5 @@ foreach left [lrange $::plan_columns 0 1] right [lrange $::plan_columns 1 2] {
     puts [format "macros: gap %.2f to %.2f at most %.0f%% full" $gap_west $gap_east $gap_density]
 }
 
-# Fix the clock roots under the clock pins
+# Fix the clock and reset roots under their pins
 source [file join [file dirname [info script]] clock_roots.tcl]
