@@ -60,5 +60,14 @@ if {[llength [get_cells -quiet table_clock*]]} { set_dont_touch [get_cells table
 # Read the constraints again so that port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(PCC_SDC)
+
+# Bound each reset tree from its synchronizer as shift bounds it from the
+# pin. In shift, rst_n and hresetn reach every register through the bypass
+# muxes within 6.45 ns, a path that the functional constraints switch off
+# by case analysis, so repair never shortened the trees and sign-off found
+# them 1.6 to 3.8 ns too slow. Here the last synchronizer stage stands in
+# for the pin, its clock to output for the way from the pin to the mux.
+set_max_delay 6.45 -ignore_clock_latency -from [get_cells u_reset/u_*_sync/stage2*] \
+    -to [all_registers -async_pins]
 repair_timing_helper
 detailed_placement
