@@ -59,6 +59,10 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PCC_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Sign-off's extraction at the slow corner read the worst setup path
+# 0.17 ns slower than the flow's own final report, so repair aims 0.15 ns
+# beyond zero.
+export SETUP_SLACK_MARGIN = 0.15
 
 # Fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
