@@ -75,3 +75,27 @@ capacity. Area is cells and macros over the core.
      - 32 tracks on 31 edges
      - 0
      - 60.8%
+   * - signoff-reset-trees, reset muxes fixed at the pins
+     - GDS
+     - -0.04
+     - -0.07
+     - +0.24 (slow), +0.09 (fast)
+     - 22 tracks on 22 edges
+     - 0
+     - 60.9%
+   * - signoff-reset-trees, reset trees bounded to every pin
+     - GDS
+     - -7.14
+     - -9.28
+     - not recorded
+     - 7 tracks on 6 edges
+     - 0
+     - not recorded
+   * - signoff-reset-trees, reset trees bounded to asynchronous pins
+     - GDS
+     - +0.07
+     - 0.00
+     - +0.12 (slow), +0.03 (fast)
+     - 11 tracks on 11 edges
+     - 0
+     - 60.5%
