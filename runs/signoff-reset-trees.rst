@@ -62,6 +62,8 @@ shaping into the queue, the read-back multiplexer into bus_rdata). On the
 last layout the flow's own extraction read +0.071 ns where sign-off read
 -0.322 ns, since sign-off extracts the slow corner with maximum wire
 resistance and capacitance. The flow's setup repair now aims 0.15 ns
-beyond zero, which was not enough for the read-back path. The clocks,
-routing and decks checks of the sign-off command were not run on these
-layouts.
+beyond zero, which was not enough for the read-back path. On the last
+layout the sign-off command's clocks check passed (19 of 19 items, a built
+tree, clock-pin slew and port registers near their clock's mean), and its
+worst hold slack was +0.029 ns. Its routing, grid, power and decks checks
+were not run on these layouts.
