@@ -1317,7 +1317,7 @@ module pcc_tb;
     logic [13:0] row_high;
     logic [13:0] other_row;
     bit code_seen;
-    int saturated_before;
+    int saturated_before [16];
 
     initial_reset();
     wait_core(40);
@@ -1486,28 +1486,35 @@ module pcc_tb;
     // Samples of -2048 against a code of all ones sum to +262,144, one step
     // past the largest 16-bit result, so every tap must clamp to 0x7fff.
     $display("despreader saturation");
-    saturated_before = ref_head[0];
     for (longint n = dut_sample + 16; n < dut_sample + 1024; n++) front_end.fe_word[n] = 24'h800800;
     bus_write(FAR_CODE, 32'hffff_ffff, OKAY, "far code of all ones");
-    bus_write(far_reg(0, FAR_DELAY), 32'h0, OKAY, "far finger 0 at delay 0");
-    bus_write(far_reg(0, FAR_CTRL), 32'h1, OKAY, "enable far finger 0");
     shadow[FAR_CODE >> 2] = 32'hffff_ffff;
-    shadow[far_reg(0, FAR_DELAY) >> 2] = 0;
-    shadow[far_reg(0, FAR_CTRL) >> 2] = 1;
-    commit_late(32'h0001_0000, window_start);
-    far_reference_start(0, 32'hffff_ffff, 0, window_start - 1);
+    for (int m = 0; m < fingers; m++) begin
+      bus_write(far_reg(m, FAR_DELAY), 32'h0, OKAY, "far finger at delay 0");
+      bus_write(far_reg(m, FAR_CTRL), 32'h1, OKAY, "enable every far finger");
+      shadow[far_reg(m, FAR_DELAY) >> 2] = 0;
+      shadow[far_reg(m, FAR_CTRL) >> 2] = 1;
+    end
+    commit_late(((32'd1 << fingers) - 32'd1) << 16, window_start);
+    for (int m = 0; m < fingers; m++) begin
+      saturated_before[m] = ref_head[m];
+      far_reference_start(m, 32'hffff_ffff, 0, window_start - 1);
+    end
     wait_sample(ref_start[0] + 2 * 128 + 40);
-    if (ref_head[0] - saturated_before < 6) fail($sformatf("far finger 0 gave %0d saturated results", ref_head[0] - saturated_before));
-    bus_write(far_reg(0, FAR_CTRL), 32'h0, OKAY, "disable far finger 0");
-    shadow[far_reg(0, FAR_CTRL) >> 2] = 0;
+    for (int m = 0; m < fingers; m++) begin
+      if (ref_head[m] - saturated_before[m] < 6) fail($sformatf("far finger %0d gave %0d saturated results", m, ref_head[m] - saturated_before[m]));
+      bus_write(far_reg(m, FAR_CTRL), 32'h0, OKAY, "disable every far finger");
+      shadow[far_reg(m, FAR_CTRL) >> 2] = 0;
+    end
     commit_late(32'h0, window_start);
-    // At delay 0 the finger's last window ends on the window start, so its
-    // result is still expected and leaves up to 64 clk_div2 cycles later.
+    // At delay 0 the fingers' last window ends on the window start, so their
+    // results are still expected and leave up to 64 clk_div2 cycles later.
     wait_sample(window_start + 40);
-    ref_active[0] = 0;
+    for (int m = 0; m < fingers; m++) ref_active[m] = 0;
     wait_sample(dut_sample + 300);
-    if (ref_head[0] != ref_tail[0]) fail("far finger 0 saturated results missing");
-    $display("far finger 0: saturated windows matched the bench despreader");
+    for (int m = 0; m < fingers; m++)
+      if (ref_head[m] != ref_tail[m]) fail($sformatf("far finger %0d saturated results missing", m));
+    $display("every far finger: saturated windows matched the bench despreader");
 
     // table access while the engine is idle, running, and just disabled
     $display("table access rules");
