@@ -71,6 +71,7 @@ module pcc_finger_engine #(
   typedef enum logic [2:0] {
     BUS_IDLE,
     BUS_DECODE,
+    BUS_SELECT,
     BUS_MEMORY,
     BUS_CAPTURE,
     BUS_ANSWER
@@ -385,6 +386,9 @@ module pcc_finger_engine #(
   logic [1:0]  held_finger;
   logic [2:0]  held_register;
   logic [31:0] finger_rdata;
+  logic [31:0] register_word [4];
+  logic [31:0] selected_word [4];
+  logic        selected_error;
   logic        finger_error;
   logic        tables_free;
   logic        table_accept;
@@ -1366,28 +1370,32 @@ module pcc_finger_engine #(
   assign held_finger = held_address[6:5];
   assign held_register = held_address[4:2];
 
+  // Select the addressed register of every finger first
+  // The read-back takes two cycles, the register here and the finger in
+  // BUS_SELECT, because the state arrays lie across the whole engine band.
   always_comb begin
     finger_error = 1'b0;
-    case (held_register)
-      3'd0: finger_rdata = {31'd0, enable_pending[held_finger]};
-      3'd1: finger_rdata = {4'd0, delay_pending[held_finger]};
-      3'd2: finger_rdata = gain_pending[held_finger];
-      3'd3: finger_rdata = freq_pending[held_finger];
-      3'd4: finger_rdata = phase_pending[held_finger];
-      3'd5: finger_rdata = {16'd0, rate_pending[held_finger]};
-      3'd6: begin
-        finger_rdata = ran[held_finger] ? {gain_q_state[held_finger][23:8], gain_i_state[held_finger][23:8]} : 32'd0;
-        finger_error = held_write;
-      end
-      default: begin
-        finger_rdata = ran[held_finger] ? {4'd0, code_state[held_finger][39:12]} : 32'd0;
-        finger_error = held_write;
-      end
-    endcase
+    for (int f = 0; f < 4; f++) begin
+      case (held_register)
+        3'd0: register_word[f] = {31'd0, enable_pending[f]};
+        3'd1: register_word[f] = {4'd0, delay_pending[f]};
+        3'd2: register_word[f] = gain_pending[f];
+        3'd3: register_word[f] = freq_pending[f];
+        3'd4: register_word[f] = phase_pending[f];
+        3'd5: register_word[f] = {16'd0, rate_pending[f]};
+        3'd6: register_word[f] = ran[f] ? {gain_q_state[f][23:8], gain_i_state[f][23:8]} : 32'd0;
+        default: register_word[f] = ran[f] ? {4'd0, code_state[f][39:12]} : 32'd0;
+      endcase
+    end
+    if (held_register[2:1] == 2'd3) begin
+      finger_error = held_write;
+    end
     if (held_write && (held_register == 3'd1)) begin
       finger_error = (held_wdata[27:0] < DELAY_MIN) || (held_wdata[27:0] > DELAY_MAX);
     end
   end
+
+  assign finger_rdata = selected_word[held_finger];
 
   // Register access: sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1399,6 +1407,10 @@ module pcc_finger_engine #(
       bus_done <= 1'b0;
       bus_error <= 1'b0;
       bus_rdata <= 32'd0;
+      selected_error <= 1'b0;
+      for (int f = 0; f < 4; f++) begin
+        selected_word[f] <= 32'd0;
+      end
       enable_pending <= 4'd0;
       for (int f = 0; f < 4; f++) begin
         delay_pending[f] <= 28'd0;
@@ -1420,20 +1432,9 @@ module pcc_finger_engine #(
         end
         BUS_DECODE: begin
           if (!held_table) begin
-            bus_done <= 1'b1;
-            bus_error <= finger_error;
-            bus_rdata <= held_write ? 32'd0 : finger_rdata;
-            bus_state <= BUS_IDLE;
-            if (held_write && !finger_error) begin
-              case (held_register)
-                3'd0: enable_pending[held_finger] <= held_wdata[0];
-                3'd1: delay_pending[held_finger] <= held_wdata[27:0];
-                3'd2: gain_pending[held_finger] <= held_wdata;
-                3'd3: freq_pending[held_finger] <= held_wdata;
-                3'd4: phase_pending[held_finger] <= held_wdata;
-                default: rate_pending[held_finger] <= held_wdata[15:0];
-              endcase
-            end
+            selected_word <= register_word;
+            selected_error <= finger_error;
+            bus_state <= BUS_SELECT;
           end else if (run_copy != 4'd0) begin
             bus_done <= 1'b1;
             bus_error <= 1'b1;
@@ -1441,6 +1442,22 @@ module pcc_finger_engine #(
             bus_state <= BUS_IDLE;
           end else if (tables_free) begin
             bus_state <= BUS_MEMORY;
+          end
+        end
+        BUS_SELECT: begin
+          bus_done <= 1'b1;
+          bus_error <= selected_error;
+          bus_rdata <= held_write ? 32'd0 : finger_rdata;
+          bus_state <= BUS_IDLE;
+          if (held_write && !selected_error) begin
+            case (held_register)
+              3'd0: enable_pending[held_finger] <= held_wdata[0];
+              3'd1: delay_pending[held_finger] <= held_wdata[27:0];
+              3'd2: gain_pending[held_finger] <= held_wdata;
+              3'd3: freq_pending[held_finger] <= held_wdata;
+              3'd4: phase_pending[held_finger] <= held_wdata;
+              default: rate_pending[held_finger] <= held_wdata[15:0];
+            endcase
           end
         end
         BUS_MEMORY: begin
