@@ -49,6 +49,7 @@ module pcc #(
   logic clk_div4;
   logic core_rst_n;
   logic div_rst_n;
+  logic div_running;
   logic hclk_rst_n;
   logic hclk_address_rst_n;
 
@@ -136,6 +137,7 @@ module pcc #(
     .hresetn            (hresetn),
     .core_rst_n         (core_rst_n),
     .div_rst_n          (div_rst_n),
+    .div_running        (div_running),
     .hclk_rst_n         (hclk_rst_n),
     .hclk_address_rst_n (hclk_address_rst_n)
   );
@@ -265,6 +267,7 @@ module pcc #(
   pcc_subtractor u_subtractor (
     .clk            (clk_div4),
     .rst_n          (div_rst_n),
+    .running        (div_running),
     .sample_i       (sample_i),
     .sample_q       (sample_q),
     .sample_index   (sample_index),
@@ -285,6 +288,7 @@ module pcc #(
   ) u_despreader (
     .clk                (clk_div2),
     .rst_n              (div_rst_n),
+    .running            (div_running),
     .residual_i         (residual_i),
     .residual_q         (residual_q),
     .residual_index     (residual_index),

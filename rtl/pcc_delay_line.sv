@@ -87,7 +87,7 @@ module pcc_delay_line #(
     grant = pointer;
     grant_valid = 1'b0;
     for (int step = FINGERS - 1; step >= 0; step--) begin
-      if (open[candidate[step]]) begin
+      if (open[int'(candidate[step])]) begin
         grant = candidate[step];
         grant_valid = 1'b1;
       end

@@ -5,6 +5,7 @@ module pcc_despreader_bank #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 running,
   input  logic [11:0]          residual_i,
   input  logic [11:0]          residual_q,
   input  logic [23:0]          residual_index,
@@ -220,8 +221,9 @@ module pcc_despreader_bank #(
   end
 
   // Hold the valid low in reset
-  // The divided clock stops during reset, so the reset is also applied after
-  // the register and the port reads low from any start state.
-  assign dsp_valid = dsp_valid_q && rst_n;
+  // The divided clock stops during reset, so the released state of the
+  // reset synchronizer is also applied after the register and the port reads
+  // low from any start state.
+  assign dsp_valid = dsp_valid_q && running;
 
 endmodule

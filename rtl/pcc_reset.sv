@@ -9,6 +9,7 @@ module pcc_reset (
   input  logic hresetn,
   output logic core_rst_n,
   output logic div_rst_n,
+  output logic div_running,
   output logic hclk_rst_n,
   output logic hclk_address_rst_n
 );
@@ -59,6 +60,11 @@ module pcc_reset (
     .select  (scan_mode),
     .clk_out (hclk_rst_n)
   );
+
+  // Release the divided outputs with the synchronizer alone
+  // Unlike div_rst_n this does not follow the pin in shift, so the port
+  // gates after the output registers see no path from a reset pin.
+  assign div_running = div_sync_n;
 
   // Address phase straight from the pin
   // Its release is synchronous to hclk, so a transfer in the first cycle

@@ -3,6 +3,7 @@
 module pcc_subtractor (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        running,
   input  logic [11:0] sample_i,
   input  logic [11:0] sample_q,
   input  logic [23:0] sample_index,
@@ -65,8 +66,9 @@ module pcc_subtractor (
   end
 
   // Hold the valid low in reset
-  // The divided clock stops during reset, so the reset is also applied after
-  // the register and the port reads low from any start state.
-  assign res_valid = res_valid_q && rst_n;
+  // The divided clock stops during reset, so the released state of the
+  // reset synchronizer is also applied after the register and the port reads
+  // low from any start state.
+  assign res_valid = res_valid_q && running;
 
 endmodule

@@ -40,6 +40,7 @@ module pcc_despreader_bank_tb #(
   pcc_despreader_bank #(.FINGERS(FINGERS)) dut (
     .clk                (clk_div2),
     .rst_n              (rst_n),
+    .running            (rst_n),
     .residual_i         (residual_i),
     .residual_q         (residual_q),
     .residual_index     (residual_index),

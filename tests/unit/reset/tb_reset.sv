@@ -28,6 +28,7 @@ module tb_reset;
     .hresetn            (hresetn),
     .core_rst_n         (core_rst_n),
     .div_rst_n          (div_rst_n),
+    .div_running        (),
     .hclk_rst_n         (hclk_rst_n),
     .hclk_address_rst_n (hclk_address_rst_n)
   );

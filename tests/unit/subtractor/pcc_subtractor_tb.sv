@@ -48,6 +48,7 @@ module pcc_subtractor_tb;
   pcc_subtractor dut (
     .clk            (clk_div4),
     .rst_n          (rst_n),
+    .running        (rst_n),
     .sample_i       (sample_i),
     .sample_q       (sample_q),
     .sample_index   (sample_index),
