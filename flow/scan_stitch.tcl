@@ -135,6 +135,25 @@ proc join_pin {pin net} {
 }
 
 # Wire each chain from scan_in to scan_out
+# Each chain leaves through an AND with scan_en, so scan_out is held low
+# outside shift. Chains can end on the coefficient tables' read registers,
+# which load the memories' read data every cycle, and the memory model reads
+# X until a table is written, so an open scan_out shows X in func mode.
+# The gates are fixed on the second row under the scan data pins (from 60
+# to 500 um east of the centre), and pin placement then puts each scan_out
+# beside its gate.
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} { error "scan: no scan_en net" }
+set hold_master [[ord::get_db] findMaster sg13g2_and2_1]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set rows [lsort -integer -index 0 [lmap row [$block getRows] { list [lindex [$row getOrigin] 1] $row }]]
+set hold_row [lindex $rows 1 1]
+lassign [$hold_row getOrigin] row_x row_y
+set site_width [[$hold_row getSite] getWidth]
+set hold_step [expr {440.0 / $chain_count}]
+
 set replaced {}
 set index 0
 foreach entry $chains {
@@ -152,6 +171,18 @@ foreach entry $chains {
         $scan_out disconnect
         dict set replaced [$old getName] $old
     }
+
+    # Hold scan_out low outside shift
+    set hold [odb::dbInst_create $block $hold_master "scan_out_hold_$index"]
+    [$hold findITerm A] connect $net
+    [$hold findITerm B] connect $scan_enable
+    set net [odb::dbNet_create $block "scan_out_held_$index"]
+    [$hold findITerm X] connect $net
+    set x [expr {$centre + round((60.0 + ($index + 0.5) * $hold_step) * $dbu)}]
+    set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
+    $hold setOrient [$hold_row getOrient]
+    $hold setLocation $x $row_y
+    $hold setPlacementStatus FIRM
     $scan_out connect $net
     puts [format "scan: chain %2d %-8s %5d flops, last %s" $index $clock [llength $chain] [[lindex $chain end] getName]]
     incr index

@@ -206,9 +206,27 @@ proc driver_of {net inversions_name} {
     return NULL
 }
 
+# Step back through the AND that holds scan_out low outside shift. One
+# input must come from scan_en, the other carries the chain.
+proc through_hold {driver inversions_name} {
+    upvar $inversions_name inversions
+    if {$driver eq "NULL" || [string match *BTerm* $driver]} { return $driver }
+    set inst [$driver getInst]
+    if {![string match sg13g2_and2_* [[$inst getMaster] getName]]} { return $driver }
+    foreach {enable data} {B A A B} {
+        set ignored 0
+        set source [driver_of [[$inst findITerm $enable] getNet] ignored]
+        if {$source ne "NULL" && [string match *BTerm* $source] && [$source getName] eq "scan_en" && !($ignored % 2)} {
+            return [driver_of [[$inst findITerm $data] getNet] inversions]
+        }
+    }
+    return $driver
+}
+
 for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr index} {
     set inversions 0
     set driver [driver_of [[$block findBTerm "scan_out\[$index\]"] getNet] inversions]
+    set driver [through_hold $driver inversions]
     set length 0
     set clocks {}
     set last ""

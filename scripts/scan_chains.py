@@ -10,6 +10,7 @@ PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^\s()]*)\s*\)")
 OUTPUTS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO", "Z"}
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
+HOLD = re.compile(r"^sg13g2_and2_")
 
 
 def read_netlist(path):
@@ -25,6 +26,30 @@ def read_netlist(path):
             if net and (pin in OUTPUTS or (master.startswith("RM_") and pin.startswith("A_DOUT"))):
                 driver[net] = (name, pin)
     return instances, driver
+
+
+def from_scan_en(instances, driver, net):
+    """Whether net is scan_en through buffers and an even number of inverters."""
+    inversions = 0
+    while net != "scan_en":
+        source = driver.get(net)
+        if source is None:
+            return False
+        master, pins = instances[source[0]]
+        if INVERTER.match(master):
+            inversions += 1
+        elif not PASS_THROUGH.match(master):
+            return False
+        net = pins.get("A", "")
+    return inversions % 2 == 0
+
+
+def hold_input(instances, driver, pins):
+    """The chain's input of the AND that holds scan_out low outside shift."""
+    for enable, data in (("B", "A"), ("A", "B")):
+        if from_scan_en(instances, driver, pins.get(enable, "")):
+            return pins.get(data)
+    return None
 
 
 def trace(instances, driver, index):
@@ -48,6 +73,8 @@ def trace(instances, driver, index):
         elif INVERTER.match(master):
             inversions += 1
             net = pins.get("A", "")
+        elif HOLD.match(master) and not flops and hold_input(instances, driver, pins):
+            net = hold_input(instances, driver, pins)
         elif "SCD" in pins and pin == "Q":
             flops.append(name)
             net = pins["SCD"]
