@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Landing checks
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$(date +%s)
+  echo "ci: $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name: pass ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name: FAIL ($(( $(date +%s) - start )) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# Run the sign-off command, which exits 0 on PASS, OPEN and PARTIAL only
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" signoff run "$@"
+}
+
+# Reference model
+step model-test python3 model/test_model.py
+
+# Unit testbenches
+step unit-control bash tests/unit/run.sh
+step unit-datapath python3 tests/unit/datapath/run.py
+step unit-engine env BUILD=build/ci/engine tools/finger_engine_unit.sh
+
+# Testbench, coverage and mutants on the RTL
+signoff_step function signoff/pcc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
+
+# Flow at full size through detailed routing
+step flow make detailed-route
+
+# Constraints and floorplan on the placed layout
+signoff_step early signoff/pcc.toml --early build/flow/pcc_place.def --out build/signoff-early -j 8
+step floorplan make check-floorplan
+
+# Router checks and slack on the routed layout
+signoff_step layout signoff/pcc.toml --only routing,slack --out build/signoff-ci-layout -j 8
+
+# Equivalence of the routed netlist with the RTL
+step equiv make equiv
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
