@@ -158,6 +158,15 @@ $(BUILD_DIR)/pcc_place.png: $(STAMPS)/place.done flow/picture.tcl
 	    PCC_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_*64_c2_bm_bist.lef)" \
 	    $(VIEW_TOOL) -no_init -exit flow/picture.tcl
 
+# Picture of the routed layout, small enough for the documents
+# OpenROAD leaves out cells under a few pixels, so the picture is drawn at
+# 2.5 um a pixel and then scaled down to 900 pixels and 32 colours.
+$(BUILD_DIR)/pcc_final.png: $(STAMPS)/detail.done flow/picture.tcl
+	PCC_DEF=$(BUILD_DIR)/pcc_final.def PCC_PNG=$(BUILD_DIR)/pcc_final_full.png PCC_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	    PCC_LEFS="$(LEF_FILES)" \
+	    $(VIEW_TOOL) -threads $(THREADS) -no_init -exit flow/picture.tcl
+	convert $(BUILD_DIR)/pcc_final_full.png -resize 900x -colors 32 PNG8:$@
+
 # Congestion map of the global route, routed again by OpenROAD from the DEF
 $(BUILD_DIR)/congestion.png: $(STAMPS)/route.done flow/congestion_picture.tcl flow/routing_layers.tcl
 	PCC_DEF=$(BUILD_DIR)/pcc_grt.def PCC_PNG=$@ PCC_REPORT=$(BUILD_DIR)/congestion_picture.rpt \
