@@ -6,6 +6,7 @@ RTL_LIST ?= rtl/files.f
 include tools/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 .PHONY: synth floorplan place cts route detailed-route picture check-floorplan cts-checks layout-checks congestion-picture final-timing versions
 
@@ -21,7 +22,7 @@ route: $(STAMPS)/route.done
 
 detailed-route: $(STAMPS)/detail.done
 
-picture: $(BUILD_DIR)/pcc_place.png
+picture: $(BUILD_DIR)/pcc_place.png $(BUILD_DIR)/pcc_final.png
 
 check-floorplan: $(BUILD_DIR)/check_floorplan.log
 
@@ -32,3 +33,25 @@ final-timing: $(BUILD_DIR)/final_timing_slow.txt $(BUILD_DIR)/final_timing_fast.
 .PHONY: equiv
 
 equiv: $(EQUIV_DIR)/$(EQUIV_NAME).pass
+
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
+
+# Project checks
+
+.PHONY: ci test signoff
+
+# Landing checks, as CI runs them
+ci:
+	scripts/ci.sh
+
+# Model and unit testbenches
+test:
+	python3 model/test_model.py
+	bash tests/unit/run.sh
+	python3 tests/unit/datapath/run.py
+	BUILD=build/test/engine tools/finger_engine_unit.sh
+	scripts/run_bench.sh
+
+# Whole sign-off from a clean build, with the project's own checks
+signoff: detailed-route layout-checks scan-check reset-check equiv
+	signoff run signoff/pcc.toml --out build/signoff/pcc -j 8
