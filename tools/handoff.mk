@@ -9,15 +9,9 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/pcc.gds $(HANDOFF_DIR)/pcc.lef $(HANDOFF_DIR)/pcc
 
 .PHONY: handoff
 
-# Check that the extraction of each corner belongs to the current layout
-$(HANDOFF_DIR)/work/spef.ok: $(STAMPS)/detail.done FORCE
-	@mkdir -p $(dir $@)
-	@for corner in $(HANDOFF_CORNERS); do \
-	    spef=$(BUILD_DIR)/pcc_final.$$corner.spef; \
-	    test -f $$spef || { echo "handoff: no $$spef, run make layout-checks; FAIL"; exit 1; }; \
-	    test $$spef -nt $(BUILD_DIR)/pcc_final.def || { echo "handoff: $$spef is older than the layout, run make layout-checks; FAIL"; exit 1; }; \
-	done
-	@touch $@
+# Extraction of each corner, written by the layout checks
+$(BUILD_DIR)/pcc_final.%.spef:
+	@echo "handoff: no $@, run make layout-checks; FAIL"; exit 1
 
 # Layout, abstract and netlist
 $(HANDOFF_DIR)/pcc.gds: $(STAMPS)/detail.done
@@ -50,8 +44,10 @@ $(HANDOFF_DIR)/work/pcc_views.sdc: $(CHECK_SDC_func)
 	@if grep -q 'set_driving_cell' $@ || cmp -s $< $@; then echo "handoff: driving cells not taken out of $<; FAIL"; exit 1; fi
 
 # SPEF and Liberty of each corner, one laypnr session a corner
-$(HANDOFF_DIR)/pcc_%.spef: $(HANDOFF_DIR)/work/spef.ok
-	cp $(BUILD_DIR)/pcc_final.$*.spef $@
+$(HANDOFF_DIR)/pcc_%.spef: $(BUILD_DIR)/pcc_final.%.spef $(STAMPS)/detail.done
+	@test $< -nt $(BUILD_DIR)/pcc_final.def || { echo "handoff: $< is older than the layout, run make layout-checks; FAIL"; exit 1; }
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 $(HANDOFF_DIR)/pcc_%.lib: $(HANDOFF_DIR)/pcc_%.spef $(HANDOFF_DIR)/work/pcc_views.sdc scripts/write_timing_view.tcl scripts/load_timing.tcl
 	env $(CHECK_ENV) PCC_DEF=$(BUILD_DIR)/pcc_final.def PCC_MODE=func PCC_CORNER=$* \
