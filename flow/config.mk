@@ -59,10 +59,15 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PCC_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
-# Sign-off's extraction at the slow corner read the worst setup path
-# 0.17 ns slower than the flow's own final report, so repair aims 0.15 ns
-# beyond zero.
-export SETUP_SLACK_MARGIN = 0.15
+# Sign-off's extraction at the slow corner reads setup paths slower than
+# the flow's own final report. On the layout of the frozen RTL it read
+# engine 1's late_word[41] to queue[4][39] at -0.031 ns, where the flow's
+# worst path was +0.195 ns, a gap of at least 0.23 ns, so repair aims
+# 0.3 ns beyond zero.
+export SETUP_SLACK_MARGIN = 0.3
+# Sign-off read late_address[3] of engine 1 at its 300 fF limit with
+# maximum wire capacitance, so repair keeps every net 10% below the limit.
+export CAP_MARGIN = 10
 
 # Fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

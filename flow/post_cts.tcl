@@ -69,5 +69,9 @@ read_sdc $::env(PCC_SDC)
 # for the pin, its clock to output for the way from the pin to the mux.
 set_max_delay 6.45 -ignore_clock_latency -from [get_cells u_reset/u_*_sync/stage2*] \
     -to [all_registers -async_pins]
+# Repair hold of fe_strobe from 0 ns as shift times it. The functional
+# constraints start its hold check at 6.7 ns, so repair never looked at it,
+# and sign-off found it 0.009 ns short in shift at the fast corner.
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 -add_delay [get_ports fe_strobe]
 repair_timing_helper
 detailed_placement
