@@ -99,3 +99,19 @@ capacity. Area is cells and macros over the core.
      - 11 tracks on 11 edges
      - 0
      - 60.5%
+   * - frozen-layout, RTL 70470f1, scan outputs held low
+     - GDS
+     - +0.20
+     - 0.00
+     - +0.08 (slow), +0.06 (fast)
+     - 72 tracks on 62 edges
+     - 0
+     - 61.2%
+   * - frozen-layout, setup margin 0.3 ns, capacitance margin, fe_strobe hold
+     - GDS
+     - +0.19
+     - 0.00
+     - +0.13 (slow), +0.06 (fast)
+     - 60 tracks on 53 edges
+     - 0
+     - 61.4%
