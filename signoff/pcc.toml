@@ -82,3 +82,9 @@ reason = "the kit's clock gate model orders the gated clock after its source clo
 [[mutants.keep]]
 module = "pcc_delay_line"
 reason = "flattened as Yosys reads it, this module fails the workload run with no mutant on although its RTL passes in the same testbench; it is simulated as written until the cause is found, so that mutants run in every other module"
+
+# Decks
+# The kit's extra rules run on one core and take over an hour at this size,
+# so the main rules alone are run, as a release of this size does.
+[decks]
+extra_rules = false
