@@ -35,9 +35,8 @@ Synthesis of the frozen RTL at the slow corner (``make synth``) gives
 macros, so 1.951 mm2 of cells. Placement with scan flops and repair gives
 2.360 mm2 of cells.
 
-The outline follows from that area. With about 8% more for the clock tree,
-hold repair and repair after routing, the cells take about 2.55 mm2, and
-with the 1.204 mm2 of macros a core of 5.96 mm2 holds them at 63%. The die
-of 3,060 x 2,040 um (6.24 mm2) has a core of 5.93 mm2 on its rows, which
-the placed design fills to 60.1%. The routed figure is in the frozen layout
-record.
+The outline follows from that area. The die of 3,060 x 2,040 um (6.24 mm2)
+has a core of 5.93 mm2 on its rows. The placed design fills 60.1% of it, and
+the routed design of the frozen RTL, with its clock tree and repair, 61.35%
+(``make layout-checks`` on the layout of flow commit 8a314f0), under the
+63% target. The frozen layout record gives the other figures.
