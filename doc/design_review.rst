@@ -24,7 +24,7 @@ covers it. The status column says what has been run so far.
      - Coherent DLL error Re((E - L) conj h).
      - Model study; testbench run ``drift`` with a drifting finger and a
        residual power limit.
-     - open
+     - passed: bench run ``drift``; model loop study
    * - R2
      - A commit followed one hclk cycle later by a write to a held register
        can copy a torn value. A table write right after disabling an engine
@@ -35,7 +35,7 @@ covers it. The status column says what has been run so far.
        Table access only while the engine's copy of its enables is clear and
        E0 to E2 are empty.
      - Testbench runs ``ahb`` and ``restart``.
-     - open
+     - passed: bench runs ``ahb``, ``restart``
    * - R3
      - The loop step writes the gain array from another pipeline, and the
        write-back in E2 can restore the old gain.
@@ -44,7 +44,7 @@ covers it. The status column says what has been run so far.
        writer of the state arrays.
      - Assertion in the finger engine. Loop updates matched to the model in
        every testbench run.
-     - open
+     - passed: assertion holds in every bench run
    * - R4
      - Table clock pins fed 0.7 ns ahead of their registers exceed the skew
        limit of 0.5 ns.
@@ -53,14 +53,14 @@ covers it. The status column says what has been run so far.
        at the pins.
      - Routed timing of the table paths at slow and fast. Own skew script
        with the macro clock pins.
-     - not run
+     - passed: table lead at most 0.097 ns routed (own check); table read paths in sign-off slack
    * - R5
      - The loop step needs about six products per finger per symbol, and the
        24 per-sample multipliers are busy every cycle.
      - medium
      - One shared loop-step multiplier per engine, used in turn.
      - First synthesis cell count. Loop updates matched to the model.
-     - open
+     - passed: 121,834 cells at freeze; loop updates match the model
    * - R6
      - After an odd number of toggle commits, hresetn alone makes the core see
        a new commit of reset values. A table write in flight during rst_n is
@@ -70,7 +70,7 @@ covers it. The status column says what has been run so far.
        synchronizer. A request in flight is withdrawn with ERROR. The core
        accepts a request only after seeing it low since its own reset.
      - Testbench run ``resets``.
-     - open
+     - passed: bench runs ``resets``, ``sweep``
    * - R7
      - The divided domains leave reset before the first strobe, and aligning
        the counter then shortens a clk_div4 cycle. A later pause restarts an
@@ -79,13 +79,13 @@ covers it. The status column says what has been run so far.
      - Divider gates stay closed until the first strobe change. Re-phasing
        only pauses, with the engines' gates closed for the same cycles.
      - Testbench run ``strobe`` and the phase_west assertion in every run.
-     - open
+     - passed: bench runs ``strobe``; phase_west assertion in every run
    * - R8
      - In scan shift a reset synchronizer shifts a 0 and resets its domain.
      - medium
      - Each domain reset is taken from its pin in mode shift.
      - Scan shift simulation of the final netlist.
-     - not run
+     - passed: ``make scan-check`` on the routed netlist
    * - R9
      - A netlist of 250,000 cells passes a ceiling of 200,000. The limits have
        no goal for insertion delay, skew or utilization.
@@ -94,7 +94,7 @@ covers it. The status column says what has been run so far.
        at the first synthesis. Own scripts measure insertion delay, skew,
        crossing skew and utilization.
      - First synthesis count in the README. Own scripts in ``make signoff``.
-     - open
+     - passed: count in the README; own checks in ``make signoff``
    * - R10
      - The strobe window is not in the requirements, and with a minimum of 0
        it is longer than a core period. A strobe path to the south clock
@@ -103,22 +103,22 @@ covers it. The status column says what has been run so far.
      - The window stays in the interface as the front end's condition. The
        strobe's first register is placed at the west pins.
      - Placed timing of fe_strobe. Early sign-off of the constraints.
-     - open
+     - passed: early sign-off and sign-off slack of fe_strobe
    * - R11
      - The AHB budget named hburst and hprot, which the block does not have.
      - medium
      - Removed from the limits before locking.
      - ``signoff validate`` and early sign-off.
-     - passed (validate)
+     - passed: ``signoff validate``
    * - R12
      - North-south traffic was planned on Metal5, which runs west to east,
        and the macro rows block Metal1 to Metal4.
      - medium
      - North-south routes use Metal2 and Metal4 in the gaps and margins.
-       Configuration in clk_core behind a narrow access bus. mod_ pins at the
+       Configuration in clk_core behind a narrow access bus. The ``mod_*`` pins at the
        delay-line channel height.
      - Global-route congestion map at the gaps.
-     - not run
+     - passed: congestion maps in ``runs/``
    * - S1
      - The code loop with only an integral path is a double integrator with
        no damping, so every finger's delay tracking diverges, and a model
@@ -127,7 +127,7 @@ covers it. The status column says what has been run so far.
      - A proportional path adds the DLL error, scaled by dll_p, to the code
        phase through the pending increment.
      - Model loop study. Testbench run ``drift``.
-     - open
+     - passed: model loop study; bench run ``drift``
    * - S2
      - Port delays on the generated clocks include the block's own gate
        latency, so hold at the boundary can sign off falsely.
@@ -135,7 +135,7 @@ covers it. The status column says what has been run so far.
      - Port budgets count from the mean clock arrival at the registers, and
        the divided clocks are balanced against clk_core.
      - Constraints and the crossing-skew script.
-     - open
+     - passed: constraints and the crossing-skew check (0.196 ns)
    * - S3
      - A table write is acknowledged but lost while the engine clock is
        paused, or before the first strobe.
@@ -144,14 +144,14 @@ covers it. The status column says what has been run so far.
        their memory enable is low in paused cycles except for an accepted
        access.
      - Testbench runs ``ahb`` and ``strobe``.
-     - open
+     - passed: engine unit testbench loads tables with pauses and before the strobe
    * - S4
      - hresetn during a transfer clears the held bus while the core uses it.
      - high
      - The held address, data, size and direction registers have no reset and
        are loaded only when a request starts.
      - Testbench run ``resets``, reset in each cycle of a transfer.
-     - open
+     - passed: register file unit testbench and bench run ``sweep``
    * - S5
      - The first access after hresetn is lost or hangs, because the slave
        leaves reset later than the bus.
@@ -160,4 +160,4 @@ covers it. The status column says what has been run so far.
        HREADYOUT stays low for a captured transfer until the rest of the
        slave has left reset.
      - Testbench run ``resets``, access in the first cycle after hresetn.
-     - open
+     - passed: register file unit testbench and bench run ``resets``
