@@ -88,3 +88,9 @@ reason = "flattened as Yosys reads it, this module fails the workload run with n
 # so the main rules alone are run, as a release of this size does.
 [decks]
 extra_rules = false
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave takes NONSEQ and SEQ alike and ignores IDLE and BUSY, so htrans[1] alone decides"
