@@ -66,13 +66,46 @@ reason = "the flow swaps the registers for scan registers and stitches 16 chains
 
 # Crossings
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regfile.u_ahb_slave.captured_*", "u_regfile.u_ahb_slave.data_phase"]
+reason = "the address-phase registers are reset straight from hresetn so that a transfer in the first cycle after its release is captured; the release is synchronous to hclk by the AHB-Lite rule, so recovery and removal at these registers are timed"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, asserted at once and released through a synchronizer in each domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.u_ahb_slave.request", "u_regfile.u_core.acknowledge"]
+reason = "four-phase request and acknowledge of each access between hclk and clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.u_ahb_slave.hclk_alive", "u_regfile.u_core.core_alive"]
+reason = "each side of the register file sees whether the other is out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.u_ahb_slave.request_address", "u_regfile.u_ahb_slave.request_wdata", "u_regfile.u_ahb_slave.request_size", "u_regfile.u_ahb_slave.request_write"]
+to = ["u_regfile.u_core.access_address", "u_regfile.u_core.access_wdata", "u_regfile.u_core.access_size", "u_regfile.u_core.access_write"]
+reason = "held bus of an access, loaded before the request rises and held until the acknowledge falls; the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.u_core.response_rdata", "u_regfile.u_core.response_error"]
+to = ["u_regfile.u_ahb_slave.hrdata", "u_regfile.u_ahb_slave.state"]
+reason = "read data and error of an access, held from before the acknowledge rises until the request falls; the slave takes them on the synchronized acknowledge"
+
 [power]
 workload = "test=workload"
+
+# Register names that the reading of the RTL does not keep
+[[retimed]]
+registers = ["g_engine*.u_engine.*"]
+reason = "the engines' register arrays come out as registers of the netlist that the reading of the RTL by this check does not pair, and its next-state comparison then fails on what they feed; the equivalence tool proves the final netlist equal to the RTL with these registers (make equiv)"
 
 # Mutants
 [[mutants.keep]]
