@@ -115,3 +115,27 @@ capacity. Area is cells and macros over the core.
      - 60 tracks on 53 edges
      - 0
      - 61.4%
+   * - signoff-full, the same layout read by the sign-off command
+     - GDS
+     - -0.09 (5 endpoints)
+     - -0.27
+     - +0.04 (fast, func), -0.007 (fast, shift)
+     - 60 tracks on 53 edges
+     - 0
+     - 61.35%
+   * - shift-hold-recovery, alive-flag delay cell (not kept)
+     - GDS
+     - +0.00 (met)
+     - 0.00
+     - met (shift fast); recovery -0.046 (11 endpoints)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - shift-hold-recovery, delay cell and reset bound 6.0 ns (not kept)
+     - GDS
+     - -0.18 (3 endpoints)
+     - -0.25
+     - met
+     - not recorded
+     - not recorded
+     - not recorded
