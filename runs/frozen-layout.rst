@@ -158,7 +158,7 @@ Equivalence and hand-off
 ------------------------
 
 ``make equiv EQUIV_STAGE=final`` proved the netlist of the final database
-(without fill, decap and antenna cells) equal to the RTL, with eqcheck
+(without fill, decap and antenna cells) equal to the RTL, with the equivalence tool
 exit 0 after 24 s on the final layout. The proof matches registers freely from a reset, holds
 scan_en and scan_mode at 0 and leaves scan_out out of both designs, so it
 covers mode func but neither shift nor the new scan_out gates. Those are
