@@ -1,17 +1,54 @@
-# Hand-off views of the routed block
+# Hand-off views of the routed block, their read-back, and the release run
 
 HANDOFF_DIR = build/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_ODB = $(ORFS_RESULTS)/6_final.odb
+HANDOFF_DEF = $(BUILD_DIR)/pcc_final.def
 HANDOFF_CORNERS = slow fast
+HANDOFF_MODES = func shift
+HANDOFF_SIGNOFF = build/signoff/pcc/report.json
+RELEASE_DIR = build/signoff/release
+TIMER = sta
+
+# Fill and decap cells join no signal net and are left out of the netlist.
+# The antenna diodes stay: they sit on signal nets, the SPEF holds their
+# pins, and the chip's layout-versus-schematic needs them.
+HANDOFF_PHYSICAL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 \
+    sg13g2_decap_4 sg13g2_decap_8
+
 HANDOFF_VIEWS = $(HANDOFF_DIR)/pcc.gds $(HANDOFF_DIR)/pcc.lef $(HANDOFF_DIR)/pcc.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pcc_$(corner).lib $(HANDOFF_DIR)/pcc_$(corner).spef) \
-    $(HANDOFF_DIR)/pcc_func.sdc $(HANDOFF_DIR)/pcc_shift.sdc
+    $(HANDOFF_DIR)/pcc_func.sdc $(HANDOFF_DIR)/pcc_shift.sdc \
+    $(HANDOFF_DIR)/pcc_clock_tree.rpt $(HANDOFF_DIR)/pcc_crossing_skew.rpt
+HANDOFF_FLAT_LOGS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(HANDOFF_WORK)/readback/flat_$(mode)_$(corner).log))
+HANDOFF_VIEW_LOGS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/readback/view_$(corner).log)
 
-.PHONY: handoff
+.PHONY: handoff handoff-views handoff-readback handoff-bad release
 
-# Extraction of each corner, written by the layout checks
-$(BUILD_DIR)/pcc_final.%.spef:
-	@echo "handoff: no $@, run make layout-checks; FAIL"; exit 1
+handoff-views: $(HANDOFF_VIEWS)
+
+handoff-readback: $(HANDOFF_DIR)/readback.txt
+
+# Layout checks of the hand-off layout
+# The SPEF and the clock reports come from the layout checks, so they are
+# run again unless the record names the checksum of this layout's DEF.
+$(HANDOFF_WORK)/layout_checks.log: $(STAMPS)/detail.done FORCE
+	@mkdir -p $(dir $@)
+	@sum=$$(sha256sum < $(HANDOFF_DEF) | cut -d' ' -f1); \
+	if [ -f $@ ] && [ "$$(head -1 $@)" = "layout $$sum" ] \
+	    && [ "$$(sha256sum < $(BUILD_DIR)/pcc_final.slow.spef | cut -d' ' -f1)" = "$$(sed -n 's/^spef slow //p' $@)" ] \
+	    && [ "$$(sha256sum < $(BUILD_DIR)/pcc_final.fast.spef | cut -d' ' -f1)" = "$$(sed -n 's/^spef fast //p' $@)" ]; then \
+	    echo "handoff: layout checks already ran on this layout"; exit 0; fi; \
+	$(MAKE) --no-print-directory layout-checks; \
+	{ echo "layout $$sum"; \
+	  for corner in slow fast; do echo "spef $$corner $$(sha256sum < $(BUILD_DIR)/pcc_final.$$corner.spef | cut -d' ' -f1)"; done; \
+	  cat $(BUILD_DIR)/layout_checks.log; } > $@.new; \
+	if [ $$(grep -c '^clock tree: all passed in mode' $@.new) -ne 4 ] \
+	    || [ $$(grep -c '^crossing skew: all passed in mode' $@.new) -ne 2 ] \
+	    || ! grep -q '^utilization: pass' $@.new; then \
+	    echo "handoff: the layout checks' log lacks a passed check; FAIL"; exit 1; fi; \
+	mv $@.new $@
 
 # Layout, abstract and netlist
 $(HANDOFF_DIR)/pcc.gds: $(STAMPS)/detail.done
@@ -19,17 +56,18 @@ $(HANDOFF_DIR)/pcc.gds: $(STAMPS)/detail.done
 	cp $(BUILD_DIR)/pcc_final.gds $@
 
 $(HANDOFF_DIR)/pcc.lef: $(STAMPS)/detail.done scripts/write_abstract.tcl
-	@mkdir -p $(HANDOFF_DIR)/work
+	@mkdir -p $(HANDOFF_WORK)
 	PCC_ODB=$(HANDOFF_ODB) PCC_VIEW=$@ \
-	    $(PNR_TOOL) -threads $(THREADS) -exit scripts/write_abstract.tcl > $(HANDOFF_DIR)/work/lef.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/work/lef.log; exit 1; }
-	@grep -q '^MACRO pcc' $@ || { echo "handoff: no MACRO pcc in $@; FAIL"; exit 1; }
+	    $(PNR_TOOL) -threads $(THREADS) -exit scripts/write_abstract.tcl > $(HANDOFF_WORK)/lef.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/lef.log; rm -f $@; exit 1; }
+	@grep -q '^MACRO pcc' $@ || { echo "handoff: no MACRO pcc in $@; FAIL"; rm -f $@; exit 1; }
 
 $(HANDOFF_DIR)/pcc.v: $(STAMPS)/detail.done scripts/write_netlist.tcl
-	@mkdir -p $(HANDOFF_DIR)/work
-	PCC_ODB=$(HANDOFF_ODB) PCC_NETLIST=$@ PCC_PHYSICAL_CELLS="$(PHYSICAL_CELLS)" \
-	    $(PNR_TOOL) -threads $(THREADS) -exit scripts/write_netlist.tcl > $(HANDOFF_DIR)/work/netlist.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/work/netlist.log; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)
+	PCC_ODB=$(HANDOFF_ODB) PCC_NETLIST=$@ PCC_PHYSICAL_CELLS="$(HANDOFF_PHYSICAL_CELLS)" \
+	    $(PNR_TOOL) -threads $(THREADS) -exit scripts/write_netlist.tcl > $(HANDOFF_WORK)/netlist.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/netlist.log; rm -f $@; exit 1; }
+	@if grep -q -E '^ *sg13g2_(fill|decap)_' $@; then echo "handoff: fill or decap cells in $@; FAIL"; rm -f $@; exit 1; fi
 
 # Constraints of both modes, and the functional ones without driving cells
 # for the timing views. A driving cell on the clock port is counted into
@@ -38,40 +76,91 @@ $(HANDOFF_DIR)/pcc_%.sdc: constraints/pcc_%.sdc
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_DIR)/work/pcc_views.sdc: $(CHECK_SDC_func)
+$(HANDOFF_WORK)/pcc_views.sdc: $(CHECK_SDC_func)
 	@mkdir -p $(dir $@)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	@if grep -q 'set_driving_cell' $@ || cmp -s $< $@; then echo "handoff: driving cells not taken out of $<; FAIL"; exit 1; fi
 
-# SPEF and Liberty of each corner, one laypnr session a corner
-$(HANDOFF_DIR)/pcc_%.spef: $(BUILD_DIR)/pcc_final.%.spef $(STAMPS)/detail.done
-	@test $< -nt $(BUILD_DIR)/pcc_final.def || { echo "handoff: $< is older than the layout, run make layout-checks; FAIL"; exit 1; }
+# SPEF of each corner: the layout checks' extraction, scaled to the corner
+# as sign-off scales it
+$(HANDOFF_DIR)/pcc_%.spef: $(HANDOFF_WORK)/layout_checks.log
 	@mkdir -p $(dir $@)
-	cp $< $@
+	@test "$$(sha256sum < $(BUILD_DIR)/pcc_final.$*.spef | cut -d' ' -f1)" = "$$(sed -n 's/^spef $* //p' $<)" \
+	    || { echo "handoff: $(BUILD_DIR)/pcc_final.$*.spef is not the layout checks' extraction; FAIL"; exit 1; }
+	cp $(BUILD_DIR)/pcc_final.$*.spef $@
 
-$(HANDOFF_DIR)/pcc_%.lib: $(HANDOFF_DIR)/pcc_%.spef $(HANDOFF_DIR)/work/pcc_views.sdc scripts/write_timing_view.tcl scripts/load_timing.tcl
-	env $(CHECK_ENV) PCC_DEF=$(BUILD_DIR)/pcc_final.def PCC_MODE=func PCC_CORNER=$* \
-	    PCC_SDC=$(HANDOFF_DIR)/work/pcc_views.sdc PCC_LIBS="$(CHECK_LIBS_$*)" PCC_PARASITICS=$< PCC_VIEW=$@ \
-	    $(PNR_TOOL) -threads $(THREADS) -exit scripts/write_timing_view.tcl > $(HANDOFF_DIR)/work/lib_$*.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/work/lib_$*.log; exit 1; }
-	@grep -q 'cell *( *"\?pcc"\? *)' $@ || { echo "handoff: no cell pcc in $@; FAIL"; exit 1; }
+# Liberty of each corner, one session a corner
+$(HANDOFF_DIR)/pcc_%.lib: $(HANDOFF_DIR)/pcc_%.spef $(HANDOFF_WORK)/pcc_views.sdc scripts/write_timing_view.tcl scripts/load_timing.tcl
+	env $(CHECK_ENV) PCC_DEF=$(HANDOFF_DEF) PCC_MODE=func PCC_CORNER=$* \
+	    PCC_SDC=$(HANDOFF_WORK)/pcc_views.sdc PCC_LIBS="$(CHECK_LIBS_$*)" PCC_PARASITICS=$< PCC_VIEW=$@ \
+	    $(PNR_TOOL) -threads $(THREADS) -exit scripts/write_timing_view.tcl > $(HANDOFF_WORK)/lib_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/lib_$*.log; rm -f $@; exit 1; }
+	@grep -q 'cell *( *"\?pcc"\? *)' $@ || { echo "handoff: no cell pcc in $@; FAIL"; rm -f $@; exit 1; }
 
-# Manifest, with the commit and the producing step of every file
-$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS)
-	@{ echo "Vizela-PCC hand-off views"; \
-	  echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl flow constraints scripts tools || echo ', working tree changed')"; \
-	  echo "layout $(BUILD_DIR)/pcc_final.def of $$(date -r $(BUILD_DIR)/pcc_final.def '+%Y-%m-%d %H:%M:%S')"; \
-	  echo; \
-	  for file in $(notdir $(HANDOFF_VIEWS)); do \
-	    case $$file in \
-	      pcc.gds) step="make detailed-route, GDS of the routed layout";; \
-	      pcc.lef) step="make handoff, $(notdir $(PNR_TOOL)) write_abstract_lef from 6_final.odb";; \
-	      pcc.v) step="make handoff, $(notdir $(PNR_TOOL)) write_verilog from 6_final.odb, without fill, decap and antenna cells";; \
-	      pcc_*.lib) step="make handoff, $(notdir $(PNR_TOOL)) write_timing_model, mode func, SDC without set_driving_cell";; \
-	      pcc_*.spef) step="make layout-checks, $(notdir $(PNR_TOOL)) extract_parasitics of pcc_final.def";; \
-	      pcc_*.sdc) step="constraints/$$file as committed";; \
-	    esac; \
-	    printf '%-16s %12s  %s  %s\n' $$file $$(stat -c %s $(HANDOFF_DIR)/$$file) \
-	        $$(sha256sum < $(HANDOFF_DIR)/$$file | cut -c1-16) "$$step"; \
-	  done; } > $@
+# Insertion delay and skew of every clock, and the crossing skew between
+# clk_core and each divided clock, from the layout checks of both modes
+$(HANDOFF_DIR)/pcc_clock_tree.rpt: $(HANDOFF_WORK)/layout_checks.log
+	@{ echo "# Insertion delay and skew of every clock of pcc, each mode at each corner,"; \
+	   echo "# from make layout-checks on the layout with DEF sha256 $$(head -1 $< | cut -d' ' -f2)"; \
+	   grep -E '^(timing|clock tree):' $<; } > $@
+	@test $$(grep -c '^clock tree: all passed in mode' $@) -eq 4 || { echo "handoff: $@ lacks a mode or corner; FAIL"; exit 1; }
+
+$(HANDOFF_DIR)/pcc_crossing_skew.rpt: $(HANDOFF_WORK)/layout_checks.log
+	@{ echo "# Clock skew between launch and capture registers of every path between"; \
+	   echo "# clk_core and clk_div2 or clk_div4, mode func at each corner, from make"; \
+	   echo "# layout-checks on the layout with DEF sha256 $$(head -1 $< | cut -d' ' -f2)"; \
+	   grep -E '^timing:.*mode func|^crossing skew:' $<; } > $@
+	@test $$(grep -c '^crossing skew: all passed in mode func' $@) -eq 2 || { echo "handoff: $@ lacks a corner; FAIL"; exit 1; }
+
+# Read-back: the netlist with each mode's SDC and each corner's SPEF in the
+# timer, and the abstract with each corner's Liberty in the layout tool
+$(HANDOFF_WORK)/readback/flat_%.log: $(HANDOFF_DIR)/pcc.v $(HANDOFF_DIR)/pcc_slow.spef $(HANDOFF_DIR)/pcc_fast.spef \
+        $(HANDOFF_DIR)/pcc_func.sdc $(HANDOFF_DIR)/pcc_shift.sdc scripts/readback_flat.tcl scripts/readback_paths.tcl
+	@mkdir -p $(dir $@)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	env PCC_MODE=$$mode PCC_CORNER=$$corner PCC_LIBS="$(CHECK_LIBS_$(word 2,$(subst _, ,$*)))" \
+	    PCC_NETLIST=$(HANDOFF_DIR)/pcc.v PCC_SPEF=$(HANDOFF_DIR)/pcc_$$corner.spef PCC_SDC=$(HANDOFF_DIR)/pcc_$$mode.sdc \
+	    $(TIMER) -no_init -exit scripts/readback_flat.tcl > $@.new 2>&1 \
+	    || { grep '^read-back' $@.new; tail -20 $@.new; exit 1; }
+	@grep -q '^read-back .*: done' $@.new || { echo "handoff: read-back $* did not end; FAIL"; exit 1; }
+	@mv $@.new $@
+
+$(HANDOFF_WORK)/pcc_top.v: $(HANDOFF_DIR)/pcc.v scripts/handoff_wrapper.py
+	python3 scripts/handoff_wrapper.py $< $@ | tee $@.log
+
+$(HANDOFF_WORK)/readback/view_%.log: $(HANDOFF_DIR)/pcc.lef $(HANDOFF_DIR)/pcc_%.lib $(HANDOFF_WORK)/pcc_top.v \
+        $(HANDOFF_WORK)/readback/flat_func_%.log $(HANDOFF_DIR)/pcc_func.sdc scripts/readback_view.tcl scripts/readback_paths.tcl
+	@mkdir -p $(dir $@)
+	env PCC_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef PCC_CELL_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef PCC_VIEW_LEF=$(HANDOFF_DIR)/pcc.lef \
+	    PCC_CELL_LIB=$(firstword $(CHECK_LIBS_$*)) PCC_VIEW_LIB=$(HANDOFF_DIR)/pcc_$*.lib \
+	    PCC_WRAPPER=$(HANDOFF_WORK)/pcc_top.v PCC_CORNER=$* PCC_SDC=$(HANDOFF_DIR)/pcc_func.sdc \
+	    PCC_DIE="$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(HANDOFF_DEF))" \
+	    PCC_PORT_BITS=$$(sed -n 's/.* \([0-9]*\) bits,.*/\1/p' $(HANDOFF_WORK)/pcc_top.v.log) \
+	    PCC_MEANS=$(HANDOFF_WORK)/readback/flat_func_$*.log \
+	    $(PNR_TOOL) -threads $(THREADS) -exit scripts/readback_view.tcl > $@.new 2>&1 \
+	    || { grep '^read-back' $@.new; tail -20 $@.new; exit 1; }
+	@grep -q '^read-back .*: done' $@.new || { echo "handoff: read-back of the $* view did not end; FAIL"; exit 1; }
+	@mv $@.new $@
+
+$(HANDOFF_DIR)/readback.txt: $(HANDOFF_FLAT_LOGS) $(HANDOFF_VIEW_LOGS) $(HANDOFF_DIR)/pcc_slow.spef $(HANDOFF_DIR)/pcc_fast.spef \
+        scripts/handoff_readback.py
+	python3 scripts/handoff_readback.py --work $(HANDOFF_WORK)/readback --handoff $(HANDOFF_DIR) \
+	    --signoff $(HANDOFF_SIGNOFF) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
 	@cat $@
+
+# Manifest, with the commit, the sign-off run and the producing step of every file
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/readback.txt scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --def $(HANDOFF_DEF) --gds $(BUILD_DIR)/pcc_final.gds \
+	    --signoff $(HANDOFF_SIGNOFF) --steps tools/handoff_steps.txt --layout-tool $(notdir $(PNR_TOOL)) --timer $(TIMER) > $@.new
+	@mv $@.new $@
+	@cat $@
+
+# Release run: every sign-off check with the release bars, on the same
+# layout, in a folder of its own
+release: $(STAMPS)/detail.done
+	signoff run signoff/pcc.toml --release --out $(RELEASE_DIR) -j 8
+
+# Bad inputs that the read-back and the manifest must reject
+handoff-bad: $(HANDOFF_DIR)/readback.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) tests/handoff/run.sh $(HANDOFF_DIR) $(HANDOFF_DEF) $(HANDOFF_SIGNOFF) $(PNR_TOOL)
