@@ -53,5 +53,5 @@ test:
 	scripts/run_bench.sh
 
 # Whole sign-off from a clean build, with the project's own checks
-signoff: detailed-route layout-checks scan-check reset-check equiv equiv-bad
+signoff: detailed-route $(HANDOFF_WORK)/layout_checks.log scan-check reset-check equiv equiv-bad
 	signoff run signoff/pcc.toml --out build/signoff/pcc -j 8

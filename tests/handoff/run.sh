@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Bad inputs that the hand-off read-back and manifest must reject
+#
+# Each case copies a file of the current hand-off, spoils it in one way and
+# runs the check on the copy, which must fail with the expected line. The
+# cases are made from the build at run time: make handoff must have run.
+# Usage: tests/handoff/run.sh HANDOFF_DIR DEF SIGNOFF_REPORT LAYOUT_TOOL
+set -u
+handoff=$1 def=$2 report=$3 layout_tool=$4
+work=$handoff/work/bad
+rm -rf "$work"
+mkdir -p "$work/readback"
+failed=0
+
+# expect NAME PATTERN COMMAND...: the command must exit 1 and print PATTERN
+expect() {
+    local name=$1 pattern=$2
+    shift 2
+    "$@" > "$work/$name.log" 2>&1
+    local status=$?
+    if [ $status -eq 1 ] && grep -q -- "$pattern" "$work/$name.log"; then
+        echo "handoff bad input $name: rejected as expected ($pattern)"
+    else
+        echo "handoff bad input $name: NOT rejected (exit $status), see $work/$name.log"
+        failed=1
+    fi
+}
+
+for file in "$handoff/readback.txt" "$handoff/pcc.lef" "$handoff/work/pcc_top.v" "$def" "$report"; do
+    test -s "$file" || { echo "handoff bad input: no $file, run make handoff first; FAIL"; exit 1; }
+done
+
+# 1. A view that reads a port path 0.05 ns better than flat timing
+cp "$handoff"/work/readback/*.log "$work/readback/"
+python3 - "$work/readback/view_slow.log" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+line = re.compile(r"^(read-back view slow: port setup +input +haddr\[\*\] +slack +)(-?[0-9.]+)", re.M)
+if not line.search(text):
+    sys.exit("no haddr setup line in " + sys.argv[1])
+text = line.sub(lambda found: found.group(1) + f"{float(found.group(2)) + 0.05:8.3f}".strip(), text, count=1)
+open(sys.argv[1], "w").write(text)
+PY
+expect optimistic-view "outside the tolerance" \
+    python3 scripts/handoff_readback.py --work "$work/readback" --handoff "$handoff" --signoff "$report"
+
+# 2. A flat read-back that left drivers without parasitics
+cp "$handoff"/work/readback/*.log "$work/readback/"
+sed -i 's/^Found 0 unannotated drivers\./Found 12 unannotated drivers./' "$work/readback/flat_shift_fast.log"
+expect unannotated "12 unannotated drivers" \
+    python3 scripts/handoff_readback.py --work "$work/readback" --handoff "$handoff" --signoff "$report"
+
+# 3. An abstract that lost a pin
+awk '/^  PIN hsel$/ {skip = 1} !skip {print} /^  END hsel$/ {skip = 0}' "$handoff/pcc.lef" > "$work/pcc.lef"
+flat_log=$handoff/work/readback/flat_func_slow.log
+expect lost-pin "signal pins for" env PCC_TECH_LEF="$PLATFORM_DIR/lef/sg13g2_tech.lef" \
+    PCC_CELL_LEF="$PLATFORM_DIR/lef/sg13g2_stdcell.lef" PCC_VIEW_LEF="$work/pcc.lef" \
+    PCC_CELL_LIB="$PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib" PCC_VIEW_LIB="$handoff/pcc_slow.lib" \
+    PCC_WRAPPER="$handoff/work/pcc_top.v" PCC_CORNER=slow PCC_SDC="$handoff/pcc_func.sdc" \
+    PCC_DIE="$(awk '/^DIEAREA/ {print ($7 - $3) / 1000, ($8 - $4) / 1000; exit}' "$def")" \
+    PCC_PORT_BITS=$(sed -n 's/.* \([0-9]*\) bits,.*/\1/p' "$handoff/work/pcc_top.v.log") \
+    PCC_MEANS="$flat_log" "$layout_tool" -threads 4 -exit scripts/readback_view.tcl
+
+# 4. A sign-off run of another layout
+python3 - "$report" "$work/report.json" <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+for path in report["inputs"]:
+    if path.endswith(".def"):
+        report["inputs"][path] = "0" * 64
+json.dump(report, open(sys.argv[2], "w"))
+PY
+expect other-layout "judged another layout" python3 scripts/handoff_manifest.py --handoff "$handoff" --def "$def" \
+    --gds "$handoff/pcc.gds" --signoff "$work/report.json" --steps tools/handoff_steps.txt --layout-tool "$layout_tool" --timer sta
+
+if [ $failed -ne 0 ]; then echo "handoff bad inputs: FAIL"; exit 1; fi
+echo "handoff bad inputs: all rejected"
