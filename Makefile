@@ -36,6 +36,11 @@ equiv: $(EQUIV_DIR)/$(EQUIV_NAME).pass
 
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
 
+# Pin table of the integration notes, from the hand-off abstract
+.PHONY: pin-table
+pin-table: $(HANDOFF_DIR)/pcc.lef scripts/pin_table.py
+	python3 scripts/pin_table.py $< --source "make pin-table on $(HANDOFF_DIR)/pcc.lef" > doc/integration_pins.rst
+
 # Project checks
 
 .PHONY: ci test signoff

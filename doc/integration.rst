@@ -1,85 +1,397 @@
 Integration notes
 =================
 
-Vizela-PCC is delivered as one hard block, ``pcc``, for a flat or
-hierarchical chip floorplan in IHP SG13G2. This page lists what you need
-to place it, feed it and time it at the chip level. Ports, registers and
-reset behaviour are given in the interface specification (Vizela-PCC
-interface).
+Vizela-PCC is delivered as one hard block, ``pcc``, for a chip floorplan in
+IHP SG13G2. This page gives what the chip team needs to place it, feed it,
+clock it, time it and test it. Ports, registers and reset behaviour are
+defined in the interface specification (Vizela-PCC interface), and the
+block's architecture in the specification (Vizela-PCC specification).
+
+Where the figures come from
+---------------------------
+
+Every figure below names its run. Three runs are used, all on the release
+layout of release 1.0 (see the release notes, Vizela-PCC release 1.0):
+
+- **sign-off**: the whole run of the sign-off command, ``make signoff``,
+  which extracts the layout itself and times it at the slow, typical and
+  fast corners in modes func and shift;
+- **layout checks**: ``make layout-checks``, the project's own measurement
+  of insertion delay, skew and crossing skew on the flow's extraction (the
+  reports ``pcc_clock_tree.rpt`` and ``pcc_crossing_skew.rpt`` of the
+  hand-off);
+- **read-back**: ``make handoff``, which reads each hand-off view back and
+  writes ``readback.txt`` (record: runs/handoff.rst).
 
 Views
 -----
 
-``make handoff`` collects the views of one clean build in
-``build/handoff/``, with a manifest naming the run that made each file.
+``make handoff``, run after ``make signoff`` on the same layout, writes the
+views to ``build/handoff/``. ``MANIFEST.txt`` there names the commit, the
+layout's checksum, the sign-off run and its verdict, and the step that
+wrote each file.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Use
-   * - GDS
+   * - File
+     - Contents
+   * - ``pcc.gds``
      - the layout, with the supply pins on TopMetal2
-   * - LEF
-     - abstract for the chip floorplan and router
-   * - Liberty, slow and fast
-     - timing of the block's ports, one view per corner
-   * - Verilog netlist
-     - the routed netlist, with scan stitched
-   * - SPEF, per corner
-     - extracted parasitics of the routed block
-   * - SDC, func and shift
-     - the block's own constraints, for flat chip timing
+   * - ``pcc.lef``
+     - abstract: signal pins on Metal2 and Metal3 at the edges, VDD and
+       VSS as TopMetal2 stripes, obstructions over the whole block on
+       Metal1 to TopMetal2
+   * - ``pcc.v``
+     - the routed netlist with scan stitched, without fill and decap cells;
+       the 31 antenna diodes stay, since they sit on signal nets and the
+       SPEF holds their pins
+   * - ``pcc_slow.spef``, ``pcc_fast.spef``
+     - the routed block's parasitics at the slow and fast RC corners
+       (capacitance 1.12 and 0.88 times nominal, as sign-off scales it)
+   * - ``pcc_slow.lib``, ``pcc_fast.lib``
+     - timing views of the ports in mode func, each written with its corner
+       alone
+   * - ``pcc_func.sdc``, ``pcc_shift.sdc``
+     - the block's own constraints of both modes, for flat chip timing
+   * - ``pcc_clock_tree.rpt``
+     - insertion delay and skew of every clock, both modes, slow and fast
+   * - ``pcc_crossing_skew.rpt``
+     - clock skew between launch and capture registers of every path
+       between clk_core and each divided clock, slow and fast
+   * - ``readback.txt``
+     - the read-back of the views, summed up
+
+Using the views
+~~~~~~~~~~~~~~~
+
+- **Flat timing** (netlist, SDC, SPEF): set ``::clock_tree_built`` to 1
+  before reading an SDC. The SDC sources the sign-off command's port-budget
+  helper (``/opt/signoff/sdc.tcl``), which places each budget at the mean
+  clock arrival of the block's registers. Read the SPEF, then the SDC,
+  then the SPEF again, since the timer takes the ports' loads from the SDC
+  only with a SPEF read after it. In this way OpenROAD's ``sta`` read the
+  hand-off netlist with every driver annotated, and its worst slacks were
+  within 0.09 ns of sign-off's (table under Timing).
+- **Timing views** (Liberty): the views carry the block's 5% early and late
+  derates in their arcs. Give the ``pcc`` instance no derate of its own:
+  derated again, its output paths read 0.13 ns worse than flat timing at
+  the slow corner (read-back). The views were written without
+  ``set_driving_cell``, so the chip's own clock drivers are not counted
+  twice. Each view has only mode func. Shift is timed flat, with
+  ``pcc_shift.sdc``.
+- **Abstract** (LEF): the obstructions cover the whole block on every
+  layer, so the chip routes no signal over it. The TopMetal2 supply
+  stripes are the only pins above Metal3.
 
 Placement
 ---------
 
-The block is 3,060 x 2,040 um. Its pins lie on three edges: the front end
-and modulator on the west, the demodulator on the east, and the AHB-Lite,
-clock, reset and scan pins on the south. The north edge has no pins. Place
-the block so that the front end sits west of it and the demodulator east of
-it, because the port budgets assume short wires to both.
+The block is 3,021.6 x 2,014.4 um (6.087 mm2). Its signal pins lie on
+three edges:
+
+- **west**: the front end (``fe_i``, ``fe_q``, ``fe_strobe``) and the
+  modulator (``mod_i``, ``mod_q``, ``mod_valid``), with ``phase_west``.
+  Place the front end and the modulator west of the block.
+- **east**: the demodulator (``res_*``, ``dsp_*``), with ``phase_east``.
+  Place the demodulator east of the block.
+- **south**: the AHB-Lite bus, the clocks, the resets and scan. Place the
+  bus fabric, the clock generator and the test controller south of it.
+
+The north edge has no pin and can face the chip's edge or any neighbour.
+The port budgets assume short wires to the neighbours on each edge: a
+wire of a few hundred um at the slow corner costs a few tenths of a
+nanosecond, which comes out of the neighbour's share.
+
+The tables below are generated from the hand-off abstract by
+``scripts/pin_table.py`` (``make pin-table``); positions are pin centres in
+um from the block's lower left corner.
+
+.. include:: integration_pins.rst
 
 Supply
 ------
 
 VDD and VSS are horizontal TopMetal2 stripes across the whole block, 4 um
-wide at a pitch of 75.6 um, 26 of each net. Join the chip's grid to both
-ends of every stripe at the west and east die edges. The static IR drop of
-the block is measured with exactly these feed points (2 um inside each edge,
-listed under ``[power] sources`` in the sign-off configuration), so a chip
-grid that feeds the stripes only from above or from one edge has to be
-measured again. Signals use Metal1 to Metal5, so TopMetal1 and TopMetal2
-over the block carry only the grid.
+wide at a pitch of 75.6 um, 26 of each net (read-back of the abstract).
+Below them the block has vertical TopMetal1 stripes, Metal5 stripes over
+every memory and Metal1 rails. The core has no Metal5 stripes (see Known
+limitations).
+
+Join the chip's grid to both ends of every TopMetal2 stripe at the west
+and east edges. The block's static IR drop was measured with exactly these
+104 feed points, 2 um inside each edge (the ``[power] sources`` of the
+sign-off configuration):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power at the testbench workload, typical corner
+     - 228.6 mW
+     - sign-off
+   * - Worst static drop per rail inside the block
+     - 0.89% of the supply (10.7 mV)
+     - sign-off
+   * - Drop budget of the specification, feed point to cell
+     - 3%
+     -
+   * - Left for the chip's grid up to the feed points
+     - 2.11% (25.3 mV at 1.2 V)
+     - budget less the block's share
+
+A chip grid that feeds the stripes from one edge only, or from above, has
+to be measured again with its own feed points: the block's share then
+rises, since most of the 10.7 mV is along the TopMetal2 stripes.
 
 Clocks
 ------
 
-clk_core, hclk and scan_clk enter on the south edge near the centre. The
-block divides clk_core by 2 and 4 itself, so the chip provides no divided
-clock. The insertion delay of each clock from its pin is about 2.2 to 2.5 ns
-in the measured layout (limit 3.0 ns). Balance the chip's own registers
-that talk to the block's ports against that delay, because the port budgets
-count from the mean clock arrival at the block's registers.
+clk_core, hclk and scan_clk enter on the south edge near its centre. The
+block divides clk_core by 2 and 4 itself; the chip provides no divided
+clock. Insertion delay and skew, from each clock pin to the block's
+registers and memory clock pins:
 
-The front end must toggle ``fe_strobe`` once per sample on the clk_core edge
-after its sample edge, so that the block can align its divided clocks. A
-later change of the front end's phase stretches one divided cycle and sets
-``STATUS.RESYNC``.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (mode)
+     - Slow: first to last, skew (ns)
+     - Slow: mean arrival (ns)
+     - Fast: first to last, skew (ns)
+     - Fast: mean arrival (ns)
+   * - clk_core (func)
+     - 2.307 to 2.522, 0.215
+     - 2.378
+     - 0.915 to 1.012, 0.097
+     - 1.026
+   * - clk_div2 (func)
+     - 2.339 to 2.389, 0.050
+     - 2.314
+     - 0.977 to 0.996, 0.019
+     - 1.025
+   * - clk_div4 (func)
+     - 2.154 to 2.364, 0.210
+     - 2.330
+     - 0.894 to 0.992, 0.098
+     - 1.044
+   * - hclk (func)
+     - 2.591 to 2.599, 0.008
+     - 2.486
+     - 1.058 to 1.066, 0.008
+     - 1.041
+   * - scan_clk (shift)
+     - 2.314 to 2.752, 0.439
+     - 2.520
+     - 0.957 to 1.127, 0.170
+     - 1.086
+
+The ranges come from the layout checks (``pcc_clock_tree.rpt``), the mean
+arrivals from sign-off, which measures them midway between early and late
+arrival at the registers only; the two extractions differ a little (see
+Timing). The divided clocks' latencies run from the clk_core pin, through
+the root mux and the divider gate. The limits of the specification are
+3.0 ns insertion and 0.5 ns skew in a domain; the crossing skew between
+clk_core and each divided clock at the crossing registers is at most
+0.165 ns at slow and 0.051 ns at fast (limit 0.5 ns, layout checks,
+``pcc_crossing_skew.rpt``).
+
+Balance the chip's registers that talk to the block's ports against the
+mean arrival of the clock that their budget counts from: every budget in
+the next section counts from that mean arrival. The timing views also give
+each clock pin's insertion delay as ``max_clock_tree_path`` and
+``min_clock_tree_path`` arcs, for a clock tree builder that reads them.
+
+Port budgets
+------------
+
+All budgets are from the functional SDC and count from the mean clock
+arrival at the block's registers; the minimum delays are 0 ns unless
+given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+   * - ``fe_i``, ``fe_q``
+     - clk_div4
+     - input delay 10.3 ns; hold also checked from clk_core at 0 ns
+   * - ``fe_strobe``
+     - clk_div4 sample edge
+     - changes only 6.7 to 10.3 ns after the sample edge (window below)
+   * - ``mod_i``, ``mod_q``, ``mod_valid``
+     - clk_div4
+     - input delay 12.9 ns; hold also checked from clk_core at 0 ns
+   * - ``phase_west``, ``phase_east``
+     - clk_core
+     - output delay 3.2 ns, half a core period for the neighbour
+   * - ``res_i``, ``res_q``, ``res_valid``
+     - clk_div4
+     - output delay 11.6 ns
+   * - ``dsp_*``
+     - clk_div2
+     - output delay 5.8 ns
+   * - AHB inputs, AHB outputs
+     - hclk
+     - input and output delay 10.0 ns
+   * - ``scan_in[0]``, ``scan_out[0]`` (func)
+     - hclk
+     - 10.0 ns
+   * - ``scan_in[15:1]``, ``scan_out[15:1]`` (func)
+     - clk_core
+     - 3.2 ns
+   * - ``rst_n``, ``hresetn``
+     - none
+     - bounded to 6.45 ns from the pin (``set_max_delay``), no hold check
+
+The fe_strobe window
+~~~~~~~~~~~~~~~~~~~~
+
+The front end's sample edge is a clk_core edge at which it launches
+``fe_i`` and ``fe_q``; it toggles ``fe_strobe`` on the next core edge. The
+strobe therefore changes only between 6.7 and 10.3 ns after the sample
+edge. The block
+samples it on clk_core and sees the change at the second core edge after
+the sample edge, so the constraints move its setup check to that edge
+(a two-cycle multicycle, with its reason in the SDC) and keep the hold check
+at the first edge, where the window opens. ``phase_west`` and
+``phase_east`` are high in the core cycle before each clk_div4 rising edge:
+the front end and the demodulator can read the block's phase at the
+boundary. A strobe change that disagrees with the phase stretches one
+divided cycle by one to three core cycles and sets ``STATUS.RESYNC``.
 
 Resets
 ------
 
-``rst_n`` and ``hresetn`` are asynchronous, active low, and each is released
-inside the block through its own synchronizer. Release ``hresetn``
-synchronously to hclk, because the slave's address-phase registers are
-reset straight from the pin. Hold ``rst_n`` for at least 16 clk_core cycles
-and ``hresetn`` for at least 8 hclk cycles.
+.. list-table::
+   :header-rows: 1
 
-Test
+   * - Reset
+     - Minimum length
+     - Release
+   * - ``rst_n``
+     - 16 clk_core cycles
+     - any time; released inside through a two-flop synchronizer for
+       clk_core and at a later clk_div4 edge for the divided domains
+   * - ``hresetn``
+     - 8 hclk cycles
+     - synchronous to hclk: the AHB slave's address-phase registers are
+       reset straight from the pin so that an access in the first cycle
+       after the release is captured
+
+Sequence at power-up: hold both resets low while the clocks start. Release
+``hresetn`` on hclk and ``rst_n`` at any time. Keep ``rst_n`` high for at
+least 8 core cycles before the front end's first ``fe_strobe`` change,
+which starts the divided clocks; sample 0 is captured 12 core cycles after
+that sample edge. Start no AHB access in the first 16 core cycles after
+``rst_n`` rises. Both resets are asserted asynchronously at any time.
+
+Scan
 ----
 
-In scan shift set ``scan_mode`` and ``scan_en`` to 1 and clock ``scan_clk``.
-Every register then shifts on scan_clk through 16 chains from ``scan_in`` to
-``scan_out``. The resets bypass their synchronizers in this mode. The scan
-outputs are held low while ``scan_en`` is 0.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Chains
+     - 16, from ``scan_in[n]`` to ``scan_out[n]``
+   * - Chain lengths
+     - chain 0 (the hclk registers): 114 flops; chains 1 to 15: 797 to
+       1,454 flops (20,453 flops in all)
+   * - Shift clock
+     - ``scan_clk``, 25 MHz (40 ns), timed in mode shift
+   * - Shift mode
+     - ``scan_mode`` = 1 and ``scan_en`` = 1
+   * - Functional mode
+     - ``scan_mode`` = 0 and ``scan_en`` = 0
+
+The chain lengths come from tracing the routed netlist (``make
+scan-check``, which also shifts a pattern through every chain). In shift
+the root muxes select scan_clk for the clk_core and hclk trees, the
+divider gates are held open, and every register shifts on scan_clk. The
+resets bypass their synchronizers and reach the registers from their pins
+through a mux on ``scan_mode``. The tester must therefore:
+
+- hold ``scan_mode`` at 1 for the whole test;
+- hold ``rst_n`` and ``hresetn`` high while it shifts, and change them only
+  while ``scan_clk`` is stopped (a low reset clears the registers at once);
+- hold clk_core and hclk still, since the root muxes switch between them
+  and scan_clk on ``scan_mode``;
+- hold the functional inputs still while it shifts; the scan outputs are
+  held low while ``scan_en`` is 0.
+
+Shift timing (sign-off, mode shift): setup +0.428 ns at the slow corner,
+hold +0.075 ns at the fast corner, with 10 ns in and out on the scan and
+functional ports against scan_clk. A capture cycle (``scan_mode`` = 1,
+``scan_en`` = 0) is not a timed mode of this release, and no ATPG
+patterns are delivered.
+
+Timing
+------
+
+Sign-off against the flat read-back of the hand-off views (OpenROAD's
+``sta`` with ``pcc.v``, each SDC and each SPEF; ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, sign-off
+     - Setup, read-back
+     - Hold, sign-off
+     - Hold, read-back
+   * - func, slow
+     - +0.018
+     - +0.058
+     - +0.223
+     - +0.218
+   * - func, fast
+     - +1.937
+     - +1.932
+     - +0.075
+     - +0.070
+   * - shift, slow
+     - +0.428
+     - +0.498
+     - +0.223
+     - +0.218
+   * - shift, fast
+     - +3.978
+     - +4.066
+     - +0.075
+     - +0.070
+
+The hand-off SPEF is the flow's extraction; its total capacitance is 2.05%
+above sign-off's own extraction of the same layout at both corners
+(read-back). The worst sign-off setup path is a reset recovery path
+(+0.018 ns), which the read-back times at more than +0.058 ns.
+
+Through the timing views, the 14 compared port paths per corner (AHB
+inputs and outputs on hclk, the phase outputs on clk_core) read 0.002 ns
+better to 0.093 ns worse than flat timing at the slow corner and 0.001 ns
+better to 0.038 ns worse at the fast corner. Inputs match within 0.002 ns.
+Outputs read worse through the view. The cause of that spread was not
+traced; the view errs on the safe side. Ports on the divided clocks are not
+compared: the views have no divided clock, so their arcs are not the same
+checks as in flat timing. Time those ports flat.
+
+Known limitations
+-----------------
+
+- The core has no Metal5 stripes: the grid generator stopped on them
+  (``PDN-0179``), and the IR figure above holds with the feed points as
+  given.
+- The worst setup slack at sign-off is +0.018 ns, and the routed
+  utilization is 62.91% against the specification's 63%.
+- The SDC needs the sign-off command's helper at ``/opt/signoff/sdc.tcl``.
+  Without it, replace each ``at_mean_arrival`` budget by ``-clock`` and
+  add the clock's mean arrival from the table under Clocks.
+- The timing views are of mode func only, and time no port on a divided
+  clock as flat timing does.
+- The kit's extra DRC rules and the stricter antenna deck were not run on
+  the GDS.

@@ -49,6 +49,35 @@ command line. The scan check still takes its chain lengths from the
 layout. The cases in ``tests/cases/scan`` and ``tests/cases/reset`` make
 such designs and say what each check must report.
 
+Flat timing across levels
+-------------------------
+
+Pcc is one flat level: it has no hardened block and no partition of its
+own, and every register, gate and memory is timed together in the
+sign-off command's slack check. A script for flat timing across levels
+(each level's netlist linked into the top, each SPEF read with ``-path``)
+would therefore have nothing to compare, and the project has none. The
+sign-off command's ``levels`` check reports not applicable for the same
+reason.
+
+Where the block itself becomes a level of a chip, the hand-off read-back
+(``make handoff``, runs/handoff.rst) times its netlist, SDC and SPEF flat
+and compares 14 port paths at each corner with the same paths through its
+timing views. A chip team's own flat timing then reads ``pcc.v`` with
+``read_spef -path`` for the block's instance.
+
+Hand-off read-back
+------------------
+
+``make handoff`` reads every view back with the tool that consumes it and
+fails when a view cannot be read, a check of the abstract fails, a driver
+has no parasitics, or a port path through a timing view reads more than
+0.01 ns better or 0.1 ns worse than flat timing (``scripts/README.rst``,
+Hand-off). ``make handoff-bad`` gives each of these checks a spoiled input
+that it must reject: a view 0.05 ns optimistic on one port path, a flat
+session with unannotated drivers, an abstract without a pin, and a sign-off
+run of another layout.
+
 Mutants
 -------
 
