@@ -393,5 +393,6 @@ Known limitations
   add the clock's mean arrival from the table under Clocks.
 - The timing views are of mode func only, and time no port on a divided
   clock as flat timing does.
-- The kit's extra DRC rules and the stricter antenna deck were not run on
-  the GDS.
+- The kit's extra DRC rules, the metal density check and the stricter
+  antenna deck were not run on the GDS, and the block has no metal fill:
+  the chip's fill and density check must cover it.

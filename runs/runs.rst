@@ -179,3 +179,11 @@ capacity. Area is cells and macros over the core.
      - 50 edges, 51 tracks
      - 0
      - 62.91%
+   * - release-1.0, clean build of 9477acd, same DEF as o13, sign-off and release runs
+     - GDS
+     - +0.018
+     - 0.00
+     - +0.075 (func fast), shift met
+     - 50 edges, 51 tracks
+     - 0
+     - 62.91%
