@@ -163,24 +163,39 @@ ways, and each check rejected its input::
 Manifest
 --------
 
-::
+``build/handoff/MANIFEST.txt`` names commit 9477acd, the DEF's sha256
+5b896c5d..., the sign-off run (signoff 1.6d, verdict PASS, on this layout)
+and, for each of the 12 files, its size, checksum and producing step. Its
+steps name the layout tool, so the release build's copy is kept with the
+tools (``tools/logs/release-1.0-manifest.txt``). The checksums of the
+views:
 
-   Vizela-PCC hand-off views
-   commit     9477acd3e4f3
-   layout     build/flow/pcc_final.def, DEF sha256 5b896c5de55fa669c463026e3041c66d489ffc670e0c12a53493997592074332
-   sign-off   build/signoff/pcc/report.json: signoff 1.6d, verdict PASS, on this layout
-   tools      layout laypnr, timer sta
-   
-   file                          bytes  sha256            step
-   pcc.gds                   194811506  b8d7348c55408207  make detailed-route: the flow's GDS of the routed layout (6_final.gds)
-   pcc.lef                      129480  57cd3ea65b3deffe  make handoff: laypnr write_abstract_lef -bloat_occupied_layers on 6_final.odb (scripts/write_abstract.tcl)
-   pcc.v                      20006899  57561602d4ccb23c  make handoff: laypnr write_verilog -remove_cells on 6_final.odb, fill and decap cells left out (scripts/write_netlist.tcl)
-   pcc_slow.lib                 628306  5cf43e3ea3fdc68d  make handoff: laypnr write_timing_model, mode func, slow corner alone, SPEF pcc_slow.spef, SDC without set_driving_cell (scripts/write_timing_view.tcl)
-   pcc_fast.lib                 651619  f30c3b8cb812a23c  make handoff: laypnr write_timing_model, mode func, fast corner alone, SPEF pcc_fast.spef, SDC without set_driving_cell (scripts/write_timing_view.tcl)
-   pcc_slow.spef             235942509  de77908da365a156  make layout-checks: laypnr extract_parasitics of pcc_final.def, capacitance times 1.12 (flow/spef_scale.tcl)
-   pcc_fast.spef             235942501  600cbb0175b85904  make layout-checks: laypnr extract_parasitics of pcc_final.def, capacitance times 0.88 (flow/spef_scale.tcl)
-   pcc_func.sdc                   6537  de6b0536d2b44bf3  constraints/pcc_func.sdc as committed
-   pcc_shift.sdc                  2389  23414c98280a7de6  constraints/pcc_shift.sdc as committed
-   pcc_clock_tree.rpt             6778  e3caaffd1b9dcd8f  make layout-checks: scripts/check_clock_tree.tcl in laypnr, modes func and shift at slow and fast
-   pcc_crossing_skew.rpt          2534  8f360ed161d9dc7a  make layout-checks: scripts/check_crossing_skew.tcl in laypnr, mode func at slow and fast
-   readback.txt                   6198  33a0076250b4dbe2  make handoff: scripts/handoff_readback.py over the read-back logs of sta (scripts/readback_flat.tcl) and laypnr (scripts/readback_view.tcl)
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256 (first 16 digits)
+   * - ``pcc.gds``
+     - b8d7348c55408207
+   * - ``pcc.lef``
+     - 57cd3ea65b3deffe
+   * - ``pcc.v``
+     - 57561602d4ccb23c
+   * - ``pcc_slow.lib``
+     - 5cf43e3ea3fdc68d
+   * - ``pcc_fast.lib``
+     - f30c3b8cb812a23c
+   * - ``pcc_slow.spef``
+     - de77908da365a156
+   * - ``pcc_fast.spef``
+     - 600cbb0175b85904
+   * - ``pcc_func.sdc``
+     - de6b0536d2b44bf3
+   * - ``pcc_shift.sdc``
+     - 23414c98280a7de6
+   * - ``pcc_clock_tree.rpt``
+     - e3caaffd1b9dcd8f
+   * - ``pcc_crossing_skew.rpt``
+     - 8f360ed161d9dc7a
+   * - ``readback.txt``
+     - 33a0076250b4dbe2
