@@ -110,7 +110,9 @@ cause. None is a failed check of the sign-off command.
      - the grid generator left rails near each stripe unjoined
        (``PDN-0179``) in three placements (runs/power-grid.rst)
    * - Mutant of the core reset bypass select in scan mode
-     - 1 of 10 control mutants survives (90% caught, bar 70%)
+     - survivor 7 of the 30 mutants: 27 of 30 caught (90%, bar 85%) and
+       18 of 20 control mutants (90%, bar 70%); the four other survivors
+       are argued equivalent (runs/mutants-and-equivalence.rst)
      - the interface fixes no cycle for the end of the start guard in
        scan mode, so no test from the specification can tell it
    * - Equivalence of a netlist with one gate changed among registers
