@@ -73,10 +73,11 @@ Using the views
   only with a SPEF read after it. In this way OpenROAD's ``sta`` read the
   hand-off netlist with every driver annotated, and its worst slacks were
   within 0.09 ns of sign-off's (table under Timing).
-- **Timing views** (Liberty): the views carry the block's 5% early and late
-  derates in their arcs. Give the ``pcc`` instance no derate of its own:
-  derated again, its output paths read 0.13 ns worse than flat timing at
-  the slow corner (read-back). The views were written without
+- **Timing views** (Liberty): the views were written with the block's 5%
+  early and late derates set, and with no derate on the ``pcc`` instance
+  they matched flat timing as given under Timing. Give the instance no
+  derate of its own: derated again, its output paths read 0.13 ns worse
+  than flat timing at the slow corner (read-back). The views were written without
   ``set_driving_cell``, so the chip's own clock drivers are not counted
   twice. Each view has only mode func. Shift is timed flat, with
   ``pcc_shift.sdc``.

@@ -136,9 +136,10 @@ Findings
   and 0.012 to 0.038 ns worse at the fast corner. The cause of the output
   spread was not traced; the views err on the safe side.
 - The first comparison derated the view's arcs in the top as well, and
-  output paths then read 0.13 ns worse at the slow corner. The views carry
-  the block's 5% derates already, so the integration notes say to give the
-  instance none.
+  output paths then read 0.13 ns worse at the slow corner. The views were
+  written with the block's 5% derates set, and without a derate in the top
+  they match flat timing as above, so the integration notes say to give
+  the instance none.
 - The same first comparison placed the budgets at the mean clock arrival,
   not derated, and every input path read 0.05 times the mean arrival
   (0.124 ns at slow) better through the view. In the flat block a budget
