@@ -8,13 +8,17 @@ HINT_THREADS = 4
 # eqcheck refuses paths through a symbolic link, and build/ is one
 EQUIV_DIR := $(shell realpath -m build/equiv)
 
-# Stage to prove, by default the most advanced one present
+# Stage to prove, by default the most advanced one present when make starts
+# The stage names targets, so it is fixed once for the whole make. A make
+# that builds the layout first, as make signoff does, names the stage itself.
 LAYOUT_ODB_place = 3_place.odb
 LAYOUT_ODB_cts = 4_cts.odb
 LAYOUT_ODB_route = 5_route.odb
 LAYOUT_ODB_final = 6_final.odb
-EQUIV_STAGE ?= $(firstword $(foreach stage,final route cts place,\
+ifndef EQUIV_STAGE
+EQUIV_STAGE := $(firstword $(foreach stage,final route cts place,\
     $(if $(wildcard $(ORFS_RESULTS)/$(LAYOUT_ODB_$(stage))),$(stage))) synth)
+endif
 EQUIV_NETLIST ?= $(if $(filter synth,$(EQUIV_STAGE)),$(NETLIST),$(EQUIV_DIR)/layout/$(EQUIV_STAGE).v)
 EQUIV_NAME = $(if $(filter command line,$(origin EQUIV_NETLIST)),custom,$(EQUIV_STAGE))
 
@@ -68,8 +72,10 @@ $(EQUIV_DIR)/netlist/$(EQUIV_NAME).v: $(EQUIV_NETLIST) FORCE
 
 # Check that the netlist was synthesized from these sources
 # A netlist of older RTL fails here at once, rather than after a long search.
+# A netlist named on the command line is proved as it is, against any RTL.
 $(EQUIV_DIR)/stamps/current: $(EQUIV_DIR)/stamps/rtl.sum FORCE
-	@for source in $(RTL_SOURCES); do \
+	@if [ "$(EQUIV_NAME)" = custom ]; then echo "equiv: $(EQUIV_NETLIST) is proved against the RTL as it stands"; touch $@; exit 0; fi; \
+	for source in $(RTL_SOURCES); do \
 	    hash=$$(sha256sum < $$source | cut -d' ' -f1); \
 	    grep -q "^$$hash " $(STAMPS)/synth.sum || { \
 	        echo "equiv: $$source differs from the RTL that $(NETLIST) was synthesized from; run make synth"; exit 1; }; \
