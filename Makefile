@@ -57,6 +57,28 @@ test:
 	BUILD=build/test/engine tools/finger_engine_unit.sh
 	scripts/run_bench.sh
 
+# Own checks of the routed layout
+# The equivalence step proves the routed netlist by name, since the layout
+# may not exist yet when make reads this file.
+.PHONY: own-checks
+own-checks: detailed-route $(HANDOFF_WORK)/layout_checks.log scan-check reset-check
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
+	$(MAKE) --no-print-directory equiv-bad
+
 # Whole sign-off from a clean build, with the project's own checks
-signoff: detailed-route $(HANDOFF_WORK)/layout_checks.log scan-check reset-check equiv equiv-bad
+signoff: own-checks
 	signoff run signoff/pcc.toml --out build/signoff/pcc -j 8
+
+# The kit's extra DRC rules, which sign-off leaves out at this size, run on
+# the routed GDS from a copy of the configuration with them turned on. The
+# copy is written here from signoff/pcc.toml; the run takes about an hour.
+DRC_EXTRA_DIR = build/drc-extra
+.PHONY: drc-extra
+drc-extra: $(STAMPS)/detail.done signoff/pcc.toml
+	@mkdir -p $(DRC_EXTRA_DIR)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1i name = "pcc-extra-rules"' \
+	    signoff/pcc.toml > $(DRC_EXTRA_DIR)/pcc_extra.toml
+	@grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/pcc_extra.toml \
+	    || { echo "drc-extra: the copy does not turn the extra rules on; FAIL"; exit 1; }
+	sha256sum $(BUILD_DIR)/pcc_final.gds | tee $(DRC_EXTRA_DIR)/gds.sha256
+	signoff run $(DRC_EXTRA_DIR)/pcc_extra.toml --only drc --out build/signoff/drc-extra -j 4

@@ -44,8 +44,10 @@ step unit-engine env BUILD=build/ci/engine tools/finger_engine_unit.sh
 # Testbench, coverage and mutants on the RTL
 signoff_step function signoff/pcc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
 
-# Flow at full size through detailed routing
-step flow make detailed-route
+# Flow at full size through detailed routing, then the own checks of the
+# routed layout in the same make, as make signoff runs them from an empty
+# build folder
+step flow-and-own-checks make own-checks
 
 # Constraints and floorplan on the placed layout
 signoff_step early signoff/pcc.toml --early build/flow/pcc_place.def --out build/signoff-early -j 8
@@ -53,12 +55,6 @@ step floorplan make check-floorplan
 
 # Router checks and slack on the routed layout
 signoff_step layout signoff/pcc.toml --only routing,slack --out build/signoff-ci-layout -j 8
-
-# Equivalence of the routed netlist with the RTL
-step equiv make equiv
-
-# A netlist with an inverted output that the proof must reject
-step equiv-bad make equiv-bad
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
