@@ -48,7 +48,11 @@ module pcc_delay_line #(
     if (!rst_n) begin
       word <= 64'd0;
     end else if (mod_valid_hold) begin
-      word[2*slot +: 2] <= {mod_q_hold, mod_i_hold};
+      for (int index = 0; index < 32; index++) begin
+        if (slot == 5'(index)) begin
+          word[2*index +: 2] <= {mod_q_hold, mod_i_hold};
+        end
+      end
     end
   end
 
@@ -230,7 +234,7 @@ module pcc_delay_line #(
   logic [1:0]  selected_pair;
 
   assign selected_word = bank_data[read_bank_c];
-  assign selected_pair = selected_word[2*read_slot_c +: 2];
+  assign selected_pair = 2'(selected_word >> (2 * read_slot_c));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
