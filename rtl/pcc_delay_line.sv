@@ -234,7 +234,14 @@ module pcc_delay_line #(
   logic [1:0]  selected_pair;
 
   assign selected_word = bank_data[read_bank_c];
-  assign selected_pair = 2'(selected_word >> (2 * read_slot_c));
+  always_comb begin
+    selected_pair = 2'd0;
+    for (int index = 0; index < 32; index++) begin
+      if (read_slot_c == 5'(index)) begin
+        selected_pair = selected_word[2*index +: 2];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
