@@ -53,6 +53,9 @@ step flow-and-own-checks make own-checks
 signoff_step early signoff/pcc.toml --early build/flow/pcc_place.def --out build/signoff-early -j 8
 step floorplan make check-floorplan
 
+# Strict antenna deck on a layout that it must reject
+step antenna-bad make antenna-strict-bad
+
 # Router checks and slack on the routed layout
 signoff_step layout signoff/pcc.toml --only routing,slack --out build/signoff-ci-layout -j 8
 
