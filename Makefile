@@ -82,3 +82,38 @@ drc-extra: $(STAMPS)/detail.done signoff/pcc.toml
 	    || { echo "drc-extra: the copy does not turn the extra rules on; FAIL"; exit 1; }
 	sha256sum $(BUILD_DIR)/pcc_final.gds | tee $(DRC_EXTRA_DIR)/gds.sha256
 	signoff run $(DRC_EXTRA_DIR)/pcc_extra.toml --only drc --out build/signoff/drc-extra -j 4
+
+# Antenna check with a stricter copy of the kit's deck
+# The kit's deck credits a gate with a diode that only a higher metal joins
+# to it. The copy, written here at run time, credits no diode and takes the
+# ratio layer by layer, on the memories' own gates too. A ratio up to 220
+# against the limit of 200 is listed and may stand.
+PYTHON_EXE ?= /opt/eda/bin/python
+ANTENNA_DIR = build/antenna
+KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_RUN = klayout -b -r $(ANTENNA_DIR)/strict.drc -rd threads=1
+
+$(ANTENNA_DIR)/strict.drc: $(KIT_DECKS)/antenna.drc
+	@mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/' -e 's/{ var =>/{ "d" => diode, var =>/' \
+	    -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@.new
+	@test $$(diff $< $@.new | grep -c '^>') -eq 4 || { echo "antenna: the kit's deck did not take the four changes; FAIL"; exit 1; }
+	@mv $@.new $@
+
+.PHONY: antenna-strict antenna-strict-bad
+antenna-strict: $(STAMPS)/detail.done $(ANTENNA_DIR)/strict.drc scripts/antenna_markers.py
+	python3 scripts/gds_checksum.py $(BUILD_DIR)/pcc_final.gds | tee $(ANTENNA_DIR)/gds.txt
+	@echo "antenna: strict deck on $(BUILD_DIR)/pcc_final.gds, about 40 minutes"
+	@start=$$(date +%s); \
+	$(ANTENNA_RUN) -rd input=$(BUILD_DIR)/pcc_final.gds -rd topcell=pcc -rd report=$(abspath $(ANTENNA_DIR))/pcc.lyrdb \
+	    > $(ANTENNA_DIR)/pcc.log 2>&1 || { tail -20 $(ANTENNA_DIR)/pcc.log; echo "antenna: the deck stopped; FAIL"; exit 1; }; \
+	echo "antenna: deck ran $$(( $$(date +%s) - start )) s"
+	python3 scripts/antenna_markers.py $(ANTENNA_DIR)/pcc.lyrdb | tee $(ANTENNA_DIR)/pcc.txt
+
+# A plate on an inverter's input and a wire on a memory's address pin,
+# each of which the strict deck must flag
+antenna-strict-bad: $(ANTENNA_DIR)/strict.drc scripts/antenna_markers.py tests/cases/antenna/make_bad_gds.py
+	$(PYTHON_EXE) tests/cases/antenna/make_bad_gds.py $(ANTENNA_DIR)/bad.gds
+	$(ANTENNA_RUN) -rd input=$(abspath $(ANTENNA_DIR))/bad.gds -rd topcell=antenna_bad -rd report=$(abspath $(ANTENNA_DIR))/bad.lyrdb \
+	    > $(ANTENNA_DIR)/bad.log 2>&1 || { tail -20 $(ANTENNA_DIR)/bad.log; echo "antenna: the deck stopped; FAIL"; exit 1; }
+	python3 scripts/antenna_markers.py $(ANTENNA_DIR)/bad.lyrdb --expect=-11,-1,2,45 --expect=100,500,884.48,564.36
