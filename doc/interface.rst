@@ -351,9 +351,8 @@ Requests that meet
    * - Table access in the transfer after a COMMIT that disables the engine
      - ERROR until the engine's copy is clear at the next window start, then
        performed.
-   * - Access while rst_n is low, or in the first 16 core cycles after it
-       rises
-     - ERROR, nothing changes.
+   * - Access while rst_n is low, or soon after it rises
+     - ERROR, nothing changes, up to the bound given under Start guard.
    * - Access when hresetn falls during it
      - The core performs the whole access or none of it. The bus is reset
        with the slave.
@@ -399,8 +398,47 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in every domain that it resets. ``rst_n`` releases clk_core
-first and the divided domains at a later clk_div4 edge. The core side accepts
-no request in the first 16 core cycles after ``rst_n`` rises. The slave's
+first and the divided domains at a later clk_div4 edge. The slave's
 address-phase registers are reset straight from ``hresetn``, whose release
 must be synchronous to hclk, so that an access in the first cycle after
 hresetn rises is captured.
+
+Start guard
+~~~~~~~~~~~
+
+After ``rst_n`` rises, the core refuses register accesses until its own
+registers have left reset. A refused access ends with ERROR and changes
+nothing. The slave decides at the end of the first data-phase cycle of an
+access, the hclk edge after the one that ends its address phase. You
+therefore measure the guard from the rise of ``rst_n`` to that edge, in core
+cycles of 6.45 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rise of rst_n to the end of the first data-phase cycle
+     - Outcome
+   * - 13 core cycles or less
+     - ERROR, nothing changes
+   * - more than 13 and less than 17 core cycles
+     - OKAY with the access's effect or ERROR without it, depending on the
+       phase of clk_core against rst_n and hclk
+   * - 17 core cycles or more
+     - performed as at any later time
+
+With hclk at 20 ns, which is 3.1 core cycles, an access whose address phase
+ends up to 9.9 core cycles after the rise ends with ERROR, and one whose
+address phase ends 13.9 core cycles or more after it is performed. The
+bounds hold when ``hresetn`` has been high for at least four hclk cycles at
+the end of the address phase. The first access after both resets end
+together is given under Requests that meet.
+
+In scan capture (``scan_mode`` = 1, ``scan_en`` = 0) every register runs on
+scan_clk, clk_core and hclk are not used, and both resets reach the
+registers straight from their pins. The AHB then runs on scan_clk, and the
+guard is exact. Number the rising edges of scan_clk from 1 for the first
+after ``rst_n`` rises. An access whose address phase ends on edge 11 or
+earlier ends with ERROR and changes nothing, and one whose address phase
+ends on edge 12 or later is performed. This needs ``rst_n`` to rise clear of
+a scan_clk edge and ``hresetn`` to have been high for at least four scan_clk
+cycles.

@@ -406,6 +406,34 @@ a synchronizer. A request in flight when either side resets is withdrawn and
 its access ends with an error, and the core side accepts a request only after
 it has seen it low since its own reset.
 
+The core side also counts 16 core cycles from its own release and answers
+every request that it decodes before the count ends with an error. Until
+the core side is out of reset, the slave answers with an error itself,
+because it sees the core's alive flag low through its own synchronizer. In
+func the core is released at the second core edge after ``rst_n`` rises, so
+the count ends at the 18th. The slave raises the request at the end of the
+first data-phase cycle of an access, the core samples it at the next core
+edge and decodes it three edges later. An access is therefore performed
+exactly when the end of its first data-phase cycle follows the 15th core
+edge after the rise of ``rst_n``, an edge that comes 14 to 15 core cycles
+after the rise. A release that the reset synchronizer sees one edge late moves this to
+16 cycles. A request that its synchronizer sees one edge late is performed
+slightly earlier. At the pins, the routed paths move the limit by less than
+0.2 core cycles: ``rst_n`` reaches the core synchronizer 2.69 ns after the
+pin, against 2.37 ns for its clock, and the request reaches its
+synchronizer 3.29 ns after the hclk edge, against 2.46 ns for that clock
+(slow corner, hand-off netlist and SPEF, run record Start guard). The
+interface gives bounds of 13 and 17 core cycles, which leave close to one
+core cycle beyond all three effects (Vizela-PCC interface, section Start
+guard).
+
+In scan capture the reset bypass releases the core as ``rst_n`` rises, and
+both sides run on scan_clk. The count then ends at scan_clk edge 16. An
+access whose address phase ends on edge 12 has its request raised at edge
+13, sampled at edge 14 and decoded at edge 17, so it is the first that is
+performed. Through the synchronizer, as in func, the first would be the one
+that ends on edge 14.
+
 The held bus is bounded by ``set_max_delay -ignore_clock_latency`` of 6.45 ns
 with ``set_false_path -hold``, and the request and acknowledge are
 synchronized.
