@@ -3,12 +3,12 @@
 # pin and placed in a top, and the top is timed through the view on the
 # same port paths that the flat read-back times
 
-foreach name {PCC_TECH_LEF PCC_CELL_LEF PCC_VIEW_LEF PCC_CELL_LIB PCC_VIEW_LIB PCC_WRAPPER PCC_CORNER PCC_SDC
-              PCC_DIE PCC_PORT_BITS PCC_MEANS } {
+foreach name {PCC_TECH_LEF PCC_CELL_LEF PCC_VIEW_LEF PCC_CELL_LIB PCC_VIEW_LIB PCC_WRAPPER PCC_MODE PCC_CORNER PCC_SDC
+              PCC_DIE PCC_PORT_BITS} {
     if {![info exists ::env($name)]} { puts "read-back view: no $name; FAIL"; exit 1 }
 }
 source [file join [file dirname [info script]] readback_paths.tcl]
-set name "view $::env(PCC_CORNER)"
+set name "view $::env(PCC_MODE) $::env(PCC_CORNER)"
 set failures 0
 proc fail {text} { upvar #0 failures failures name name; incr failures; puts "read-back $name: FAIL  $text" }
 proc pass {text} { upvar #0 name name; puts "read-back $name: pass  $text" }
@@ -113,70 +113,66 @@ set box [$inst getBBox]
 pass [format "u_pcc placed at %.1f %.1f to %.1f %.1f um in the top" \
     [expr {[$box xMin] * $um}] [expr {[$box yMin] * $um}] [expr {[$box xMax] * $um}] [expr {[$box yMax] * $um}]]
 
-# The block's own constraints for the compared ports, as the hand-off SDC
-# gives them; each line is looked up in that SDC first, so a changed
-# budget stops the read-back instead of comparing other constraints
-set sdc [read [set handle [open $::env(PCC_SDC)]]]
+# Constraints of the top, command by command from the hand-off SDC
+# Commands on the block's ports and clocks are kept. The divided clocks are
+# made on the top's clk_core port, since the view has their arcs on its
+# clk_core pin. Commands on the block's cells and pins are left out, since
+# the view holds none.
+set handle [open $::env(PCC_SDC)]
+set lines [split [read $handle] \n]
 close $handle
-foreach line {
-    {create_clock -name clk_core -period 6.45 [get_ports clk_core]}
-    {create_clock -name hclk -period 20.0 [get_ports hclk]}
-    {set_clock_uncertainty -setup 0.1935 [get_clocks clk_core]}
-    {set_clock_uncertainty -setup 0.6 [get_clocks hclk]}
-    {set_clock_uncertainty -hold 0.05 [all_clocks]}
-    {set_timing_derate -early 0.95 -cell_delay -net_delay}
-    {set_timing_derate -late 1.05 -cell_delay -net_delay}
-    {set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]}
-    {set_load 0.010 [all_outputs]}
-    {set_input_delay {*}$ahb_clock -max 10.0 $ahb_inputs}
-    {set_input_delay {*}$ahb_clock -min 0.0 $ahb_inputs}
-    {set_output_delay {*}$ahb_clock -max 10.0 $ahb_outputs}
-    {set_output_delay {*}$ahb_clock -min 0.0 $ahb_outputs}
-    {set_output_delay {*}$core_clock -max 3.2 $phase}
-    {set_output_delay {*}$core_clock -min 0.0 $phase}
-} {
-    if {[string first $line $sdc] < 0} { puts "read-back $name: the hand-off SDC has no line '$line'; FAIL"; exit 1 }
-}
-
-# Mean clock arrivals at the block's registers, from the flat read-back
-set means [read [set handle [open $::env(PCC_MEANS)]]]
-close $handle
-foreach clock {clk_core hclk} {
-    if {![regexp "mean arrival $clock (\[-0-9.\]+)" $means -> mean($clock)]} {
-        puts "read-back $name: no mean arrival of $clock in $::env(PCC_MEANS); FAIL"; exit 1
+set pending ""
+set kept 0
+set left_out {}
+set clock_ports {}
+foreach line $lines {
+    append pending $line
+    if {![info complete $pending] || [string index $pending end] eq "\\"} { append pending \n; continue }
+    set command [string trim $pending]
+    set pending ""
+    if {$command eq "" || [string index $command 0] eq "#"} continue
+    regexp {^(\S+)} $command -> verb
+    switch -- $verb {
+        create_clock {
+            if {[regexp {\-name\s+(\S+).*\[get_ports\s+(\S+)\]} $command -> clock port]} { dict set clock_ports $port $clock }
+            uplevel #0 $command
+        }
+        create_generated_clock {
+            if {![regexp {\-name\s+(\S+)\s+-source\s+\[get_ports\s+(\S+)\]\s+-edges\s+(\{[^\}]*\})} $command -> clock port edges]
+                || ![dict exists $clock_ports $port]} {
+                puts "read-back $name: no rule for '$command'; FAIL"; exit 1
+            }
+            create_generated_clock -name $clock -source [get_ports $port] -edges [lindex $edges 0] \
+                -master_clock [dict get $clock_ports $port] -add [get_ports $port]
+        }
+        set {
+            if {[regexp {all_registers|get_cells|get_pins} $command]} { lappend left_out $verb; continue }
+            uplevel #0 $command
+        }
+        set_clock_uncertainty - set_case_analysis - set_timing_derate - set_driving_cell - set_load -
+        set_input_delay - set_output_delay - set_propagated_clock - if - for - lappend {
+            uplevel #0 $command
+        }
+        default { lappend left_out $verb; continue }
     }
+    incr kept
+}
+puts "read-back $name: $kept commands of $::env(PCC_SDC) in the top, left out: [lsort -unique $left_out]"
+
+# Divided clocks at the view's clock pin
+# clk_core, clk_div2 and clk_div4 all reach the view's clk_core pin in the
+# top. Keep for each port group the clocks that launch or capture it in the
+# block, and move the fe_strobe setup check to the second core edge as the
+# SDC does on the strobe register.
+if {[llength [get_clocks -quiet clk_div4]]} {
+    set_false_path -from [get_ports {fe_i[*] fe_q[*] mod_*}] -to [get_clocks {clk_core clk_div2}]
+    set_false_path -from [get_ports fe_strobe] -to [get_clocks {clk_div2 clk_div4}]
+    set_multicycle_path -setup 2 -from [get_ports fe_strobe] -to [get_clocks clk_core]
+    set_false_path -from [get_clocks {clk_core clk_div2}] -to [get_ports res_*]
+    set_false_path -from [get_clocks clk_core] -to [get_ports dsp_*]
+    set_false_path -from [get_clocks {clk_div2 clk_div4}] -to [get_ports {phase_west phase_east}]
 }
 
-create_clock -name clk_core -period 6.45 [get_ports clk_core]
-create_clock -name hclk -period 20.0 [get_ports hclk]
-set_clock_uncertainty -setup 0.1935 [get_clocks clk_core]
-set_clock_uncertainty -setup 0.6 [get_clocks hclk]
-set_clock_uncertainty -hold 0.05 [all_clocks]
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
-# No derate in the top: the view was written with the block's derates, so
-# they are in its arcs already. Derated again, its output paths read 0.13 ns
-# worse than flat at the slow corner.
-set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
-set_load 0.010 [all_outputs]
-set_propagated_clock [all_clocks]
-set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
-set phase [get_ports {phase_west phase_east}]
-# In the flat block a budget counts from the reference register's clock
-# arrival, which the timer derates: late for a launch in a setup check and
-# early for a capture, the other way round for hold. The view's top has no
-# such register, so the mean arrival is derated here in the same way.
-set late 1.05
-set early 0.95
-set_input_delay -clock hclk -max [expr {10.0 + $late * $mean(hclk)}] $ahb_inputs
-set_input_delay -clock hclk -min [expr {0.0 + $early * $mean(hclk)}] $ahb_inputs
-set_output_delay -clock hclk -max [expr {10.0 - $early * $mean(hclk)}] $ahb_outputs
-set_output_delay -clock hclk -min [expr {0.0 - $late * $mean(hclk)}] $ahb_outputs
-set_output_delay -clock clk_core -max [expr {3.2 - $early * $mean(clk_core)}] $phase
-set_output_delay -clock clk_core -min [expr {0.0 - $late * $mean(clk_core)}] $phase
-puts "read-back $name: budgets counted from the mean arrivals clk_core $mean(clk_core), hclk $mean(hclk) ns"
-
-readback_report_ports $name
+readback_report_ports $name $::env(PCC_MODE)
 if {$failures} { puts "read-back $name: $failures failed; FAIL"; exit 1 }
 puts "read-back $name: done"
