@@ -7,6 +7,7 @@ HANDOFF_DEF = $(BUILD_DIR)/pcc_final.def
 HANDOFF_CORNERS = slow fast
 HANDOFF_MODES = func shift
 HANDOFF_SIGNOFF = build/signoff/pcc/report.json
+HANDOFF_MISSES = tests/handoff/view_misses.txt
 RELEASE_DIR = build/signoff/release
 TIMER = sta
 
@@ -16,13 +17,19 @@ TIMER = sta
 HANDOFF_PHYSICAL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 \
     sg13g2_decap_4 sg13g2_decap_8
 
+HANDOFF_SETS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_VIEWS = $(HANDOFF_DIR)/pcc.gds $(HANDOFF_DIR)/pcc.lef $(HANDOFF_DIR)/pcc.v \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pcc_$(corner).lib $(HANDOFF_DIR)/pcc_$(corner).spef) \
-    $(HANDOFF_DIR)/pcc_func.sdc $(HANDOFF_DIR)/pcc_shift.sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pcc_$(corner).spef) \
+    $(foreach set,$(HANDOFF_SETS),$(HANDOFF_DIR)/pcc_$(set).sdc $(HANDOFF_DIR)/pcc_$(set).lib) \
     $(HANDOFF_DIR)/pcc_clock_tree.rpt $(HANDOFF_DIR)/pcc_crossing_skew.rpt
-HANDOFF_FLAT_LOGS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-    $(HANDOFF_WORK)/readback/flat_$(mode)_$(corner).log))
-HANDOFF_VIEW_LOGS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/readback/view_$(corner).log)
+HANDOFF_READBACK_LOGS = $(foreach set,$(HANDOFF_SETS),$(foreach name,flat source view,$(HANDOFF_WORK)/readback/$(name)_$(set).log))
+
+# Keep the view SDCs for the record
+.SECONDARY: $(foreach set,$(HANDOFF_SETS),$(HANDOFF_WORK)/views_$(set).sdc)
+
+# Mode and corner of a set name such as func_slow
+set_mode = $(word 1,$(subst _, ,$(1)))
+set_corner = $(word 2,$(subst _, ,$(1)))
 
 .PHONY: handoff handoff-views handoff-readback handoff-bad release
 
@@ -69,14 +76,23 @@ $(HANDOFF_DIR)/pcc.v: $(STAMPS)/detail.done scripts/write_netlist.tcl
 	    || { tail -20 $(HANDOFF_WORK)/netlist.log; rm -f $@; exit 1; }
 	@if grep -q -E '^ *sg13g2_(fill|decap)_' $@; then echo "handoff: fill or decap cells in $@; FAIL"; rm -f $@; exit 1; fi
 
-# Constraints of both modes, and the functional ones without driving cells
+# Self-contained constraints of each mode and corner, with every port
+# budget as a number against its clock, and the same without driving cells
 # for the timing views. A driving cell on the clock port is counted into
 # every arc of the view, which a top would count again.
-$(HANDOFF_DIR)/pcc_%.sdc: constraints/pcc_%.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
+$(HANDOFF_DIR)/pcc_%.sdc: $(HANDOFF_DIR)/pcc.v $(HANDOFF_DIR)/pcc_slow.spef $(HANDOFF_DIR)/pcc_fast.spef \
+        $(CHECK_SDC_func) $(CHECK_SDC_shift) scripts/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	env PCC_LIBS="$(CHECK_LIBS_$(call set_corner,$*))" PCC_NETLIST=$(HANDOFF_DIR)/pcc.v \
+	    PCC_SPEF=$(HANDOFF_DIR)/pcc_$(call set_corner,$*).spef PCC_SDC=$(CHECK_SDC_$(call set_mode,$*)) \
+	    PCC_MODE=$(call set_mode,$*) PCC_CORNER=$(call set_corner,$*) PCC_OUT=$@.new \
+	    $(TIMER) -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	    || { grep '^hand-off sdc' $(HANDOFF_WORK)/sdc_$*.log; tail -5 $(HANDOFF_WORK)/sdc_$*.log; rm -f $@.new; exit 1; }
+	@grep '^hand-off sdc' $(HANDOFF_WORK)/sdc_$*.log
+	@if grep -q -E '^[[:space:]]*source[[:space:]]|at_mean_arrival|reference_pin' $@.new; then echo "handoff: $@ still needs the helper; FAIL"; exit 1; fi
+	@mv $@.new $@
 
-$(HANDOFF_WORK)/pcc_views.sdc: $(CHECK_SDC_func)
+$(HANDOFF_WORK)/views_%.sdc: $(HANDOFF_DIR)/pcc_%.sdc
 	@mkdir -p $(dir $@)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	@if grep -q 'set_driving_cell' $@ || cmp -s $< $@; then echo "handoff: driving cells not taken out of $<; FAIL"; exit 1; fi
@@ -89,11 +105,12 @@ $(HANDOFF_DIR)/pcc_%.spef: $(HANDOFF_WORK)/layout_checks.log
 	    || { echo "handoff: $(BUILD_DIR)/pcc_final.$*.spef is not the layout checks' extraction; FAIL"; exit 1; }
 	cp $(BUILD_DIR)/pcc_final.$*.spef $@
 
-# Liberty of each corner, one session a corner
-$(HANDOFF_DIR)/pcc_%.lib: $(HANDOFF_DIR)/pcc_%.spef $(HANDOFF_WORK)/pcc_views.sdc scripts/write_timing_view.tcl scripts/load_timing.tcl
-	env $(CHECK_ENV) PCC_DEF=$(HANDOFF_DEF) PCC_MODE=func PCC_CORNER=$* \
-	    PCC_SDC=$(HANDOFF_WORK)/pcc_views.sdc PCC_LIBS="$(CHECK_LIBS_$*)" PCC_PARASITICS=$< PCC_VIEW=$@ \
-	    $(PNR_TOOL) -threads $(THREADS) -exit scripts/write_timing_view.tcl > $(HANDOFF_WORK)/lib_$*.log 2>&1 \
+# Liberty of each mode and corner, one session each
+$(HANDOFF_DIR)/pcc_%.lib: $(HANDOFF_WORK)/views_%.sdc $(HANDOFF_DIR)/pcc_slow.spef $(HANDOFF_DIR)/pcc_fast.spef \
+        scripts/write_timing_view.tcl scripts/load_timing.tcl
+	env $(CHECK_ENV) PCC_DEF=$(HANDOFF_DEF) PCC_MODE=$(call set_mode,$*) PCC_CORNER=$(call set_corner,$*) \
+	    PCC_SDC=$< PCC_LIBS="$(CHECK_LIBS_$(call set_corner,$*))" PCC_PARASITICS=$(HANDOFF_DIR)/pcc_$(call set_corner,$*).spef \
+	    PCC_VIEW=$@ $(PNR_TOOL) -threads $(THREADS) -exit scripts/write_timing_view.tcl > $(HANDOFF_WORK)/lib_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/lib_$*.log; rm -f $@; exit 1; }
 	@grep -q 'cell *( *"\?pcc"\? *)' $@ || { echo "handoff: no cell pcc in $@; FAIL"; rm -f $@; exit 1; }
 
@@ -112,40 +129,49 @@ $(HANDOFF_DIR)/pcc_crossing_skew.rpt: $(HANDOFF_WORK)/layout_checks.log
 	   grep -E '^timing:.*mode func|^crossing skew:' $<; } > $@
 	@test $$(grep -c '^crossing skew: all passed in mode func' $@) -eq 2 || { echo "handoff: $@ lacks a corner; FAIL"; exit 1; }
 
-# Read-back: the netlist with each mode's SDC and each corner's SPEF in the
-# timer, and the abstract with each corner's Liberty in the layout tool
+# Read-back: the netlist with each SDC and the corner's SPEF in the timer,
+# once with the hand-off SDC and once with the constraints it was made
+# from, and the abstract with each view in the layout tool
 $(HANDOFF_WORK)/readback/flat_%.log: $(HANDOFF_DIR)/pcc.v $(HANDOFF_DIR)/pcc_slow.spef $(HANDOFF_DIR)/pcc_fast.spef \
-        $(HANDOFF_DIR)/pcc_func.sdc $(HANDOFF_DIR)/pcc_shift.sdc scripts/readback_flat.tcl scripts/readback_paths.tcl
+        $(HANDOFF_DIR)/pcc_%.sdc scripts/readback_flat.tcl scripts/readback_paths.tcl
 	@mkdir -p $(dir $@)
-	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	env PCC_MODE=$$mode PCC_CORNER=$$corner PCC_LIBS="$(CHECK_LIBS_$(word 2,$(subst _, ,$*)))" \
-	    PCC_NETLIST=$(HANDOFF_DIR)/pcc.v PCC_SPEF=$(HANDOFF_DIR)/pcc_$$corner.spef PCC_SDC=$(HANDOFF_DIR)/pcc_$$mode.sdc \
+	env PCC_NAME=flat PCC_MODE=$(call set_mode,$*) PCC_CORNER=$(call set_corner,$*) PCC_LIBS="$(CHECK_LIBS_$(call set_corner,$*))" \
+	    PCC_NETLIST=$(HANDOFF_DIR)/pcc.v PCC_SPEF=$(HANDOFF_DIR)/pcc_$(call set_corner,$*).spef PCC_SDC=$(HANDOFF_DIR)/pcc_$*.sdc \
 	    $(TIMER) -no_init -exit scripts/readback_flat.tcl > $@.new 2>&1 \
 	    || { grep '^read-back' $@.new; tail -20 $@.new; exit 1; }
 	@grep -q '^read-back .*: done' $@.new || { echo "handoff: read-back $* did not end; FAIL"; exit 1; }
+	@mv $@.new $@
+
+$(HANDOFF_WORK)/readback/source_%.log: $(HANDOFF_DIR)/pcc.v $(HANDOFF_DIR)/pcc_slow.spef $(HANDOFF_DIR)/pcc_fast.spef \
+        $(CHECK_SDC_func) $(CHECK_SDC_shift) scripts/readback_flat.tcl scripts/readback_paths.tcl
+	@mkdir -p $(dir $@)
+	env PCC_NAME=source PCC_MODE=$(call set_mode,$*) PCC_CORNER=$(call set_corner,$*) PCC_LIBS="$(CHECK_LIBS_$(call set_corner,$*))" \
+	    PCC_NETLIST=$(HANDOFF_DIR)/pcc.v PCC_SPEF=$(HANDOFF_DIR)/pcc_$(call set_corner,$*).spef PCC_SDC=$(CHECK_SDC_$(call set_mode,$*)) \
+	    $(TIMER) -no_init -exit scripts/readback_flat.tcl > $@.new 2>&1 \
+	    || { grep '^read-back' $@.new; tail -20 $@.new; exit 1; }
+	@grep -q '^read-back .*: done' $@.new || { echo "handoff: read-back $* from the constraints did not end; FAIL"; exit 1; }
 	@mv $@.new $@
 
 $(HANDOFF_WORK)/pcc_top.v: $(HANDOFF_DIR)/pcc.v scripts/handoff_wrapper.py
 	python3 scripts/handoff_wrapper.py $< $@ | tee $@.log
 
 $(HANDOFF_WORK)/readback/view_%.log: $(HANDOFF_DIR)/pcc.lef $(HANDOFF_DIR)/pcc_%.lib $(HANDOFF_WORK)/pcc_top.v \
-        $(HANDOFF_WORK)/readback/flat_func_%.log $(HANDOFF_DIR)/pcc_func.sdc scripts/readback_view.tcl scripts/readback_paths.tcl
+        $(HANDOFF_DIR)/pcc_%.sdc scripts/readback_view.tcl scripts/readback_paths.tcl
 	@mkdir -p $(dir $@)
 	env PCC_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef PCC_CELL_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef PCC_VIEW_LEF=$(HANDOFF_DIR)/pcc.lef \
-	    PCC_CELL_LIB=$(firstword $(CHECK_LIBS_$*)) PCC_VIEW_LIB=$(HANDOFF_DIR)/pcc_$*.lib \
-	    PCC_WRAPPER=$(HANDOFF_WORK)/pcc_top.v PCC_CORNER=$* PCC_SDC=$(HANDOFF_DIR)/pcc_func.sdc \
+	    PCC_CELL_LIB=$(firstword $(CHECK_LIBS_$(call set_corner,$*))) PCC_VIEW_LIB=$(HANDOFF_DIR)/pcc_$*.lib \
+	    PCC_WRAPPER=$(HANDOFF_WORK)/pcc_top.v PCC_MODE=$(call set_mode,$*) PCC_CORNER=$(call set_corner,$*) PCC_SDC=$(HANDOFF_DIR)/pcc_$*.sdc \
 	    PCC_DIE="$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(HANDOFF_DEF))" \
 	    PCC_PORT_BITS=$$(sed -n 's/.* \([0-9]*\) bits,.*/\1/p' $(HANDOFF_WORK)/pcc_top.v.log) \
-	    PCC_MEANS=$(HANDOFF_WORK)/readback/flat_func_$*.log \
 	    $(PNR_TOOL) -threads $(THREADS) -exit scripts/readback_view.tcl > $@.new 2>&1 \
 	    || { grep '^read-back' $@.new; tail -20 $@.new; exit 1; }
 	@grep -q '^read-back .*: done' $@.new || { echo "handoff: read-back of the $* view did not end; FAIL"; exit 1; }
 	@mv $@.new $@
 
-$(HANDOFF_DIR)/readback.txt: $(HANDOFF_FLAT_LOGS) $(HANDOFF_VIEW_LOGS) $(HANDOFF_DIR)/pcc_slow.spef $(HANDOFF_DIR)/pcc_fast.spef \
-        scripts/handoff_readback.py
+$(HANDOFF_DIR)/readback.txt: $(HANDOFF_READBACK_LOGS) $(HANDOFF_DIR)/pcc_slow.spef $(HANDOFF_DIR)/pcc_fast.spef \
+        scripts/handoff_readback.py $(HANDOFF_MISSES)
 	python3 scripts/handoff_readback.py --work $(HANDOFF_WORK)/readback --handoff $(HANDOFF_DIR) \
-	    --signoff $(HANDOFF_SIGNOFF) > $@.new || { cat $@.new; exit 1; }
+	    --signoff $(HANDOFF_SIGNOFF) --misses $(HANDOFF_MISSES) > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
 
@@ -163,4 +189,5 @@ release: $(STAMPS)/detail.done
 
 # Bad inputs that the read-back and the manifest must reject
 handoff-bad: $(HANDOFF_DIR)/readback.txt
-	PLATFORM_DIR=$(PLATFORM_DIR) tests/handoff/run.sh $(HANDOFF_DIR) $(HANDOFF_DEF) $(HANDOFF_SIGNOFF) $(PNR_TOOL)
+	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LIBS_slow="$(CHECK_LIBS_slow)" \
+	    tests/handoff/run.sh $(HANDOFF_DIR) $(HANDOFF_DEF) $(HANDOFF_SIGNOFF) $(PNR_TOOL) $(TIMER)
