@@ -58,6 +58,7 @@
       "tb/pcc_tb_ahb.sv",
       "tb/pcc_tb_front_end.sv",
       "tb/pcc_tb_phase_check.sv",
+      "tb/pcc_tb_start_guard.sv",
       "tb/pcc_tb.sv"
     ],
     "inc": [],
@@ -76,7 +77,8 @@
       "+test=ahb +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=strobe +seed=9 +case=workload",
       "+test=early +seed=13",
-      "+test=case +case=relock"
+      "+test=case +case=relock",
+      "+test=start_guard +seed=17"
     ],
     "timescale": "1ns/1ps"
   },

@@ -119,7 +119,8 @@ Its five survivors are the last five rows, with their numbers in
    * - table write with its read enable high, a write-through (12)
      - equivalent, see below
    * - core reset bypass select held at func (7)
-     - open, see below
+     - ``+test=start_guard``: in scan capture, writes whose address phase
+       ends on scan_clk edge 11 and 12 after ``rst_n`` rises, see below
 
 The engine's error bit is read by the register file only in the cycle in
 which the engine's done bit is high, and every answer sets both bits
@@ -161,24 +162,18 @@ by E3 of a live finger, whose E1 has read the table again, and by a bus
 read, whose own read comes first. The written word is thus never used.
 
 The bypass select only matters with ``scan_mode`` at 1. Held at 0, the
-clk_core domain leaves reset two scan_clk cycles after ``rst_n`` rises
-instead of at once. The specification states the bypass (Vizela-PCC
-specification, section Clocks, modes and resets, and Integration notes,
-section Test), but no testbench run can check it from the specification:
+clk_core domain leaves reset through its synchronizer, two scan_clk cycles
+after ``rst_n`` rises instead of at once, and the start guard ends two
+cycles later. The interface now fixes the guard in scan capture
+(Vizela-PCC interface, section Start guard): an access whose address phase
+ends on scan_clk edge 11 after the rise ends with ERROR, and one that ends
+on edge 12 is performed. ``+test=start_guard`` checks both at five phases
+of the rise within a scan_clk cycle. It holds ``scan_en`` at 0, so the
+registers stay functional on the netlists too, and the run passes on the
+RTL and on the synthesized and routed netlists from all four starts of the
+gate simulation.
 
-* In shift the ports are specified only as the 16 scan chains. The RTL
-  contains no chains, because the flow stitches them, and ties
-  ``scan_out`` low.
-* The testbench's runs are also simulated on the final netlist, where
-  ``scan_en`` at 1 makes every register shift. A run that expects
-  functional behaviour in shift would fail there with no mutant on.
-* The rules that count from the release of ``rst_n`` (at least 8 core
-  cycles before the first strobe change, no request accepted in the first
-  16 core cycles) are bounds that hold with the synchronizer in the path,
-  as in func, so the late release meets them too.
-
-In the RTL, with one 40 ns clock on every tree, an ID read is first
-accepted when its address phase comes 12 cycles after ``rst_n`` rises in
-shift, 14 cycles with the mutant and 14 cycles in func. The survivor stays
-open. The scan check on the netlist holds ``rst_n`` inactive during shift,
-and mutants are not drawn in the netlist.
+With the select held at 0 in a copy of the RTL, each of the five writes on
+edge 12 ended with ERROR and the run failed, so the test catches the
+mutant (runs/start-guard.rst). The sign-off mutant check has not been run again since the run was
+added, and the figures above are still those of the last run.

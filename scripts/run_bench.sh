@@ -53,6 +53,7 @@ files=$build/files.f
   echo "tb/pcc_tb_ahb.sv"
   echo "tb/pcc_tb_front_end.sv"
   echo "tb/pcc_tb_phase_check.sv"
+  echo "tb/pcc_tb_start_guard.sv"
   echo "tb/pcc_tb.sv"
 } > "$files"
 

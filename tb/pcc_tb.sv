@@ -142,8 +142,9 @@ module pcc_tb;
     .mod_valid (mod_valid)
   );
 
+  // In scan capture the slave runs on scan_clk, and so does the master.
   pcc_tb_ahb ahb (
-    .hclk      (hclk),
+    .hclk      (scan_mode ? scan_clk : hclk),
     .hresetn   (hresetn),
     .hsel      (hsel),
     .haddr     (haddr),
@@ -156,6 +157,8 @@ module pcc_tb;
     .hresp     (hresp)
   );
 
+  pcc_tb_start_guard start_guard ();
+
   pcc_tb_phase_check phase_check (
     .clk_core   (clk_core),
     .rst_n      (rst_n),
@@ -167,7 +170,7 @@ module pcc_tb;
   // The block is the only slave, so its hreadyout is the bus ready.
   assign hready = hreadyout;
 
-  // Scan is exercised by the netlist flow; keep functional mode here.
+  // Functional mode, unless the start guard test selects scan capture
   initial begin
     scan_mode = 0;
     scan_en = 0;
@@ -1723,6 +1726,7 @@ module pcc_tb;
       "strobe":   test_strobe(case_name == "" ? "drift" : case_name);
       "ahb":      test_registers();
       "early":    test_early();
+      "start_guard": start_guard.run();
       "case":     test_case(case_name, 0);
       default: fail($sformatf("unknown test %s", test));
     endcase
