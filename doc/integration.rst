@@ -49,11 +49,16 @@ wrote each file.
    * - ``pcc_slow.spef``, ``pcc_fast.spef``
      - the routed block's parasitics at the slow and fast RC corners
        (capacitance 1.12 and 0.88 times nominal, as sign-off scales it)
-   * - ``pcc_slow.lib``, ``pcc_fast.lib``
-     - timing views of the ports in mode func, each written with its corner
-       alone
-   * - ``pcc_func.sdc``, ``pcc_shift.sdc``
-     - the block's own constraints of both modes, for flat chip timing
+   * - ``pcc_func_slow.lib``, ``pcc_func_fast.lib``,
+       ``pcc_shift_slow.lib``, ``pcc_shift_fast.lib``
+     - timing views of the ports in modes func and shift, each written
+       with its mode and corner alone
+   * - ``pcc_func_slow.sdc``, ``pcc_func_fast.sdc``,
+       ``pcc_shift_slow.sdc``, ``pcc_shift_fast.sdc``
+     - the block's constraints of each mode for each corner, for flat chip
+       timing, with every port budget as a number against its clock; they
+       are generated from the block's own constraints
+       (``scripts/handoff_sdc.tcl``) and source nothing
    * - ``pcc_clock_tree.rpt``
      - insertion delay and skew of every clock, both modes, slow and fast
    * - ``pcc_crossing_skew.rpt``
@@ -65,22 +70,48 @@ wrote each file.
 Using the views
 ~~~~~~~~~~~~~~~
 
-- **Flat timing** (netlist, SDC, SPEF): set ``::clock_tree_built`` to 1
-  before reading an SDC. The SDC sources the sign-off command's port-budget
-  helper (``/opt/signoff/sdc.tcl``), which places each budget at the mean
-  clock arrival of the block's registers. Read the SPEF, then the SDC,
+- **Flat timing** (netlist, SDC, SPEF): read the SDC of the mode and
+  corner, with the SPEF of the same corner. Read the SPEF, then the SDC,
   then the SPEF again, since the timer takes the ports' loads from the SDC
   only with a SPEF read after it. In this way OpenROAD's ``sta`` read the
   hand-off netlist with every driver annotated, and its worst slacks were
   within 0.09 ns of sign-off's (table under Timing).
-- **Timing views** (Liberty): the views were written with the block's 5%
-  early and late derates set, and with no derate on the ``pcc`` instance
-  they matched flat timing as given under Timing. Give the instance no
-  derate of its own: derated again, its output paths read 0.13 ns worse
-  than flat timing at the slow corner (read-back). The views were written without
-  ``set_driving_cell``, so the chip's own clock drivers are not counted
-  twice. Each view has only mode func. Shift is timed flat, with
-  ``pcc_shift.sdc``.
+- **Timing views** (Liberty): derate the ``pcc`` instance like your own
+  cells, 5% early and late on cell delays. The views' clock-to-output arcs
+  hold the block's delays without derate, while their setup and hold arcs
+  already hold the block's derated delays, and a cell-delay derate leaves
+  those arcs alone. The views were written without ``set_driving_cell``,
+  so the chip's own clock drivers are not counted twice. Take the port
+  budgets from the SDC of the same mode and corner (see Port budgets).
+- **Divided clocks through a view**: every arc of the ports on clk_div2
+  and clk_div4 goes to the view's ``clk_core`` pin. Create both clocks as
+  generated clocks of clk_core at the net that drives that pin, with the
+  SDC's edges (``{1 2 5}`` and ``{1 2 9}``) and ``-add``, and keep for
+  each port group only the clocks of the next table. The read-back does
+  exactly this.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Ports
+       - Launched by
+       - Captured by
+     * - ``fe_i``, ``fe_q``, ``mod_*``
+       - clk_div4, clk_core (hold only)
+       - clk_div4
+     * - ``fe_strobe``
+       - clk_div4, clk_core (hold only)
+       - clk_core, setup at the second edge (``set_multicycle_path -setup 2``)
+     * - ``res_*``
+       - clk_div4
+       - clk_div4
+     * - ``dsp_*``
+       - clk_div2, clk_div4 (the reset synchronizer into ``dsp_valid``)
+       - clk_div2
+     * - ``phase_west``, ``phase_east``
+       - clk_core
+       - clk_core
+
 - **Abstract** (LEF): the obstructions cover the whole block on every
   layer, so the chip routes no signal over it. The TopMetal2 supply
   stripes are the only pins above Metal3.
@@ -249,6 +280,20 @@ given.
      - none
      - bounded to 6.45 ns from the pin (``set_max_delay``), no hold check
 
+In the hand-off SDCs each budget is a number against its clock. For an
+input it is the budget plus the clock's arrival at the block's register
+nearest the mean arrival of its domain, and for an output the budget less
+that arrival. The late arrival is taken for ``-max`` and the early one for
+``-min``, because the sign-off timer counts a budget from that register in
+this way. For an output on clk_div2 or clk_div4, the part of the arrival up
+to the divider gate is taken from the other side (early for ``-max``, late
+for ``-min``), again as the timer counts it. The arrivals run from the
+block's clock pins, so every delay carries ``-source_latency_included``,
+and the header of each SDC lists the arrivals it used. The numbers count
+from the clock's edge at the block's pin: in chip timing, shift them by the
+chip's insertion delay up to that pin, added for inputs and subtracted for
+outputs.
+
 The fe_strobe window
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -372,14 +417,40 @@ above sign-off's own extraction of the same layout at both corners
 (read-back). The worst sign-off setup path is a reset recovery path
 (+0.018 ns), which the read-back times at more than +0.058 ns.
 
-Through the timing views, the 14 compared port paths per corner (AHB
-inputs and outputs on hclk, the phase outputs on clk_core) read 0.002 ns
-better to 0.093 ns worse than flat timing at the slow corner and 0.001 ns
-better to 0.038 ns worse at the fast corner. Inputs match within 0.002 ns.
-Outputs read worse through the view. The cause of that spread was not
-traced; the view errs on the safe side. Ports on the divided clocks are not
-compared: the views have no divided clock, so their arcs are not the same
-checks as in flat timing. Time those ports flat.
+The hand-off SDCs time the block as the block's own constraints do: on
+the same netlist and SPEF, every port bit and the worst setup and hold
+slack agreed within 0.0001 ns in both modes at both corners (read-back).
+
+Through the timing views, each port group was compared with flat timing
+(ns, view less flat; release 1.1 read-back):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - AHB and phase ports
+     - fe, mod, res, dsp ports
+   * - func, slow
+     - +0.0003 to -0.0034, hsel hold -0.040
+     - -0.029 to -0.129
+   * - func, fast
+     - +0.0005 to -0.0016, hsel hold -0.016
+     - +0.015 to -0.054
+   * - shift, slow
+     - scan, AHB, phase, res and dsp ports: +0.035 to -0.006
+     -
+   * - shift, fast
+     - scan, AHB, phase, res and dsp ports: +0.020 to -0.001
+     -
+
+Ports on the divided clocks read worse through the view because flat
+timing removes the pessimism of the clock path that launch and capture
+share up to the divider gate (up to 0.080 ns for clk_div4 and 0.128 ns for
+clk_div2 at slow), which the view cannot carry. The hold checks of
+``fe_strobe``, ``mod_*`` (fast) and ``scan_in`` (shift) read 0.011 to
+0.035 ns better through the view. These inputs have long nets inside the
+block, which the view gives as one lumped pin capacitance. Keep that
+margin on them, or time them flat.
 
 Known limitations
 -----------------
@@ -389,11 +460,11 @@ Known limitations
   given.
 - The worst setup slack at sign-off is +0.018 ns, and the routed
   utilization is 62.91% against the specification's 63%.
-- The SDC needs the sign-off command's helper at ``/opt/signoff/sdc.tcl``.
-  Without it, replace each ``at_mean_arrival`` budget by ``-clock`` and
-  add the clock's mean arrival from the table under Clocks.
-- The timing views are of mode func only, and time no port on a divided
-  clock as flat timing does.
+- The hand-off SDCs hold numbers for this layout and corner. A changed
+  layout needs SDCs generated again.
+- Through the views, hold on ``fe_strobe``, ``mod_*`` and ``scan_in`` reads
+  up to 0.035 ns optimistic, and ports on the divided clocks read up to
+  0.129 ns pessimistic (see Timing).
 - The kit's extra DRC rules, the metal density check and the stricter
   antenna deck were not run on the GDS, and the block has no metal fill:
   the chip's fill and density check must cover it.
