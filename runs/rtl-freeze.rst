@@ -40,3 +40,68 @@ has a core of 5.93 mm2 on its rows. The placed design fills 60.1% of it, and
 the routed design of the frozen RTL, with its clock tree and repair, 61.35%
 (``make layout-checks`` on the layout of flow commit 8a314f0), under the
 63% target. The frozen layout record gives the other figures.
+
+Changes for release 1.1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Delay line: the packer writes its slot through a loop that compares
+       the slot with each index, and the output select is a shift
+       (commit 280aad3)
+     - The mutant check read ``word[2*slot +: 2]`` as a part-select with a
+       negative base, which its simulator read unshifted, so the workload
+       run failed there with no mutant on and the delay line was kept out of
+       the mutant draw (runs/mutants-and-equivalence.rst).
+   * - Delay line: the output select is a loop over the slots as well
+       (commit 1513f88)
+     - The shift form synthesized two cells more than the release, and the
+       release layout could not be shown equivalent to it (below).
+
+With both changes, the mutant check reads the delay line alike: every bench
+run passes on it with no mutant on, and the ``[[mutants.keep]]`` entry of
+the delay line is gone (runs/mutants-1.1.rst).
+
+The layout is not rebuilt. The netlist written from the release 1.0 routed
+database (DEF sha256 5b896c5d...) was proved against each RTL with ``make
+equiv``, the synthesis of that RTL in ``BUILD`` guiding the search, on 4
+threads::
+
+   make equiv EQUIV_NETLIST=<release netlist> EQUIV_DIR=<own folder> EQUIV_THREADS=4 BUILD=<synthesis of the RTL>
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Outcome
+     - Time
+   * - 280aad3, select as a shift
+     - no answer (exit 2), no relation between the registers was found
+     - 1,656 s of the proof's budget of 2,400 s
+   * - 1513f88, select as a loop
+     - equivalent (exit 0)
+     - 34 s of proof, 58 s with the reference and the guiding synthesis
+
+For 280aad3 the proof ended with::
+
+   Found difference: NOT VERIFIED (INCONCLUSIVE: budget-exhausted, no-proof)
+   diagnosis: registers without partner (none found): golden _6416_[0], golden _6416_[1], golden _6416_[2], golden _6416_[3] and 44 more
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1655 s; no-proof no relation between the registers was found
+
+The registers it named lie in the engines and the subtractor, not in the
+delay line. For 1513f88 the guiding synthesis gave the release's
+synthesized netlist byte for byte, and the proof ended with::
+
+   equiv: the stages run matches /work/main/build/flow-11/synth/pcc.v
+   equiv: /var/cache/pcc-build/rel10/final.v is proved against the RTL as it stands
+   No difference was found.
+   Verdict: EQUIVALENT (exit 0): ... with registers free (not paired one to one), assuming inputs held at constants: scan_en=0, scan_mode=0; ... golden_x: dont_care ...; boxes, compared at their pins alone: 12
+
+The release layout therefore stands unchanged for the RTL of release 1.1.
+As in release 1.0, the proof covers mode func, and an x of the RTL, such as
+a read past the end of an array, may take any value in the netlist. The
+verification guide, section Synthesis warnings, shows that no such read
+happens in the bench runs.
