@@ -127,32 +127,63 @@ $(EQUIV_DIR)/$(EQUIV_NAME).pass: $(EQUIV_DIR)/$(EQUIV_NAME).yaml $(EQUIV_DIR)/ne
 
 # Bad netlists that the proof must reject
 # invert_port puts an inverter between EQUIV_BAD_PORT and its driver, so
-# the port holds the complement of the RTL's value. change_gate turns the
-# first NAND of the netlist into a NOR, and the proof ends in no answer on
-# it (exit 2). It stays listed as a miss, and the target fails on it.
-EQUIV_BAD_CASE = invert_port
+# the port holds the complement of the RTL's value. change_next_state swaps
+# the gate in front of EQUIV_BAD_REGISTER, a bit of the AHB slave's state,
+# for its dual, so the handshake takes wrong states. change_gate turns the
+# first NAND of the netlist into a NOR, which lands in the register file's
+# read data, and the proof ends in no answer (exit 2). It is a listed miss,
+# which make equiv-bad names but does not run.
+EQUIV_BAD_CASES = invert_port change_next_state
+EQUIV_BAD_MISSES = change_gate
+EQUIV_BAD_CASE =
 EQUIV_BAD_PORT = hrdata[0]
+EQUIV_BAD_REGISTER = u_regfile/u_ahb_slave/state[0]
 EQUIV_BAD_WALL = 600
 EQUIV_BAD_SOURCE = $(NETLIST)
 EQUIV_BAD_NETLIST = $(EQUIV_DIR)/bad/$(EQUIV_BAD_CASE).v
-EQUIV_BAD_EXPECT_invert_port = difference at $(EQUIV_BAD_PORT) (exit 1)
-EQUIV_BAD_EXPECT_change_gate = no answer (exit 2), a listed miss
 EQUIV_BAD_POINT_invert_port = $(EQUIV_BAD_PORT)
+EQUIV_BAD_POINT_change_next_state = hreadyout
+EQUIV_BAD_EXPECT_invert_port = difference at $(EQUIV_BAD_POINT_invert_port) (exit 1)
+EQUIV_BAD_EXPECT_change_next_state = difference at $(EQUIV_BAD_POINT_change_next_state) (exit 1)
+EQUIV_BAD_EXPECT_change_gate = no answer (exit 2), a listed miss
+EQUIV_BAD_MISS_change_gate = no answer (exit 2) on the register file's read data \
+    (u_regfile/u_core/response_rdata): no relation between the registers was found in 600 s, \
+    and in 2400 s only a difference that needs the clocks out of step after the reset
 
 # Write the bad netlists
 $(EQUIV_DIR)/bad/invert_port.v: $(EQUIV_BAD_SOURCE) tests/cases/equiv/invert_port.py FORCE
 	@mkdir -p $(dir $@)
 	python3 tests/cases/equiv/invert_port.py $< $@ --port '$(EQUIV_BAD_PORT)'
 
+$(EQUIV_DIR)/bad/change_next_state.v: $(EQUIV_BAD_SOURCE) tests/cases/equiv/change_next_state.py FORCE
+	@mkdir -p $(dir $@)
+	python3 tests/cases/equiv/change_next_state.py $< $@ --register '$(EQUIV_BAD_REGISTER)'
+
 $(EQUIV_DIR)/bad/change_gate.v: $(EQUIV_BAD_SOURCE) tests/cases/equiv/change_gate.py FORCE
 	@mkdir -p $(dir $@)
 	python3 tests/cases/equiv/change_gate.py $< $@
 
-# Prove a bad netlist with the job of make equiv
-# Only exit 1 with the changed point among the differences passes. No
+# Prove every bad netlist, one after the other
+# The cases run in sub-makes so that each names its own netlist. With
+# EQUIV_BAD_CASE set, only that case runs.
+.PHONY: equiv-bad equiv-bad-case
+equiv-bad:
+	@test -n "$(strip $(or $(EQUIV_BAD_CASE),$(EQUIV_BAD_CASES)))" || { echo "equiv-bad: FAIL, no case to run"; exit 1; }
+	@failed=""; \
+	for case in $(or $(EQUIV_BAD_CASE),$(EQUIV_BAD_CASES)); do \
+	    $(MAKE) --no-print-directory equiv-bad-case EQUIV_BAD_CASE=$$case || failed="$$failed $$case"; \
+	done; \
+	$(if $(EQUIV_BAD_CASE),,$(foreach case,$(EQUIV_BAD_MISSES),\
+	    echo "equiv-bad: $(case) is a listed miss and is not run: $(EQUIV_BAD_MISS_$(case))"; \
+	    echo "equiv-bad: run it alone with EQUIV_BAD_CASE=$(case)";)) \
+	if [ -n "$$failed" ]; then echo "equiv-bad: FAIL, not rejected as listed:$$failed"; exit 1; fi; \
+	echo "equiv-bad: PASS, $(or $(EQUIV_BAD_CASE),$(EQUIV_BAD_CASES)) rejected"
+
+# Prove one bad netlist with the job of make equiv
+# Only exit 1 with the case's point among the differences passes. No
 # answer fails, as it does in make equiv, even for the listed miss.
-.PHONY: equiv-bad
-equiv-bad: $(EQUIV_BAD_NETLIST)
+equiv-bad-case: $(EQUIV_BAD_NETLIST)
+	@test -n "$(EQUIV_BAD_CASE)" || { echo "equiv-bad: no EQUIV_BAD_CASE given"; exit 1; }
 	@rm -f $(EQUIV_DIR)/bad_$(EQUIV_BAD_CASE).json
 	@echo "equiv-bad: case $(EQUIV_BAD_CASE), listed outcome: $(or $(EQUIV_BAD_EXPECT_$(EQUIV_BAD_CASE)),none)"
 	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(EQUIV_BAD_NETLIST) EQUIV_NAME=bad_$(EQUIV_BAD_CASE) \
@@ -166,8 +197,7 @@ equiv-bad: $(EQUIV_BAD_NETLIST)
 	echo "equiv-bad: points that differ: $${points:-none}"; \
 	test "$$status" = 1 || { echo "equiv-bad: FAIL, $(EQUIV_BAD_CASE) must end in exit 1"; exit 1; }; \
 	point='$(EQUIV_BAD_POINT_$(EQUIV_BAD_CASE))'; \
-	if [ -n "$$point" ]; then \
-	    echo "$$differences" | grep -qF "\"candidate\":\"$$point\"" || { \
-	        echo "equiv-bad: FAIL, the differences do not name $$point"; exit 1; }; \
-	fi; \
-	echo "equiv-bad: PASS, $(EQUIV_BAD_NETLIST) rejected$${point:+ at $$point}"
+	test -n "$$point" || { echo "equiv-bad: FAIL, no point is listed for $(EQUIV_BAD_CASE)"; exit 1; }; \
+	echo "$$differences" | grep -qF "\"candidate\":\"$$point\"" || { \
+	    echo "equiv-bad: FAIL, the differences do not name $$point"; exit 1; }; \
+	echo "equiv-bad: PASS, $(EQUIV_BAD_NETLIST) rejected at $$point"
