@@ -134,7 +134,11 @@ Figures
      - 29 of 30 (96.7%), 2 equivalent
      - 18 of 20 (90%), 2 equivalent
 
-The same run gives 99.73% of lines and 99.42% of branches covered.
+The same run gives 99.73% of lines and 99.42% of branches covered. The
+gate-level simulation of the new bench on the synthesized and the release
+netlists (``--only gatesim``, ``build/signoff/h1-gatesim``) passes::
+
+   PASS  gatesim      24 of 24 items passed, 1069 s
 
 Not checked
 -----------
