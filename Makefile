@@ -56,6 +56,12 @@ test:
 	python3 tests/unit/datapath/run.py
 	BUILD=build/test/engine tools/finger_engine_unit.sh
 	scripts/run_bench.sh
+	bash tests/cases/index/run.sh
+
+# Index assertions on the RTL, with an out-of-range index forced in each
+.PHONY: index-check
+index-check:
+	bash tests/cases/index/run.sh
 
 # Own checks of the routed layout
 # The equivalence step proves the routed netlist by name, since the layout

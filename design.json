@@ -77,7 +77,7 @@
       "+test=ahb +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=strobe +seed=9 +case=workload",
       "+test=early +seed=13",
-      "+test=case +case=relock",
+      "+test=case +case=relock,fetch",
       "+test=start_guard +seed=17"
     ],
     "timescale": "1ns/1ps"

@@ -78,25 +78,171 @@ that it must reject: a view 0.05 ns optimistic on one port path, a flat
 session with unannotated drivers, an abstract without a pin, and a sign-off
 run of another layout.
 
+Synthesis warnings
+------------------
+
+Every synthesis of the RTL prints four kinds of front-end warning, 318 in
+all for the RTL of release 1.1 (commit 1513f88). The synthesis log shows at
+most 20 lines of each kind. The findings file that ``make equiv`` writes
+beside its reference (``build/equiv/ref/pcc.findings``) lists all of them
+but the SDC line, since the reference reads no constraints. None of these
+warnings marks a fault. Each is covered by a timing check, by the test
+protocol or by an assertion, as the table gives. The release layout stands
+for release 1.1 (runs/rtl-freeze.rst), so the timing figures of the release
+build apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Warning
+     - Count
+     - Why it is safe in silicon
+     - Run
+   * - SV-276, a read that can pass the end of an array
+     - 4
+     - the index never leaves the array, which the index assertions check in
+       every cycle of every bench run
+     - ``tests/cases/index/run.sh``: 12 runs pass with the assertions on,
+       and the 4 forced runs fail
+   * - SV-265, a register whose reset lets go at the same change as its
+       clock
+     - 312
+     - recovery and removal of the resets are timed in both modes, and
+       ``scan_mode`` changes only with the clocks stopped
+     - sign-off, slack (release build); ``make scan-check``
+   * - SV-258, the reset synchronizer's release reaches registers of its
+       own clock edge
+     - 1
+     - the release is a timed recovery and removal path
+     - sign-off, slack (release build)
+   * - SDC-002, ``set_max_capacitance`` on the memory read data pins
+     - 1
+     - synthesis does not read a limit on macro pins, and the layout's
+       repair and the sign-off electrical check apply it
+     - sign-off, electrical (release build)
+
+Reads past the end of an array
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Simulation gives x for such a read, while the netlist gives some value, and
+the equivalence proof takes the reference's x as don't-care. A read out of
+range would therefore be compared nowhere. The four reads are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Array
+     - Index
+     - Why it stays in range
+   * - ``open[candidate[step]]``, delay line, fetch arbiter
+     - FINGERS entries
+     - 4 bits
+     - ``pointer`` is reset to 0 and set to 0 after the last finger, so
+       each candidate, ``pointer + step`` wrapped at FINGERS, is below
+       FINGERS
+   * - ``bank_data[read_bank_c]``, delay line, output select
+     - 6 banks
+     - 3 bits
+     - the bank is bits 16 to 14 of a symbol number below 98,304
+   * - ``result_i`` and ``result_q[select_finger][select_tap]``,
+       despreader bank, output registers
+     - FINGERS by 3 taps
+     - 4 and 2 bits
+     - the finger comes from a ready finger, and the tap counts 0, 1, 2
+
+The RTL is not changed for these reads. Instead, ``tb/pcc_tb_index_check.sv``
+binds four assertions into the delay line and the despreader bank, one for
+each index, which hold it inside its array in every cycle out of reset.
+They name signals inside the design, so they cannot run in the sign-off
+bench, which also runs on netlists. ``tests/cases/index/run.sh`` builds the
+testbench with them, runs every entry of ``tb/runs.txt`` with the
+assertions on, and then runs the workload four times more with one index
+forced out of range for 12 core cycles at sample 300
+(``tests/cases/index/force_index.sv``). Each forced run must fail with the
+assertion of its own index. The script ends with ``N passed, M failed``, and
+on the RTL of release 1.1 it gave 16 passed, 0 failed, with lines such as::
+
+   PASS  +test=workload +force_index=read_bank (failed as it must)
+         [8485000] %Error: pcc_tb_index_check.sv:28: Assertion failed in pcc_tb.dut.u_delay_line.u_index_check.a_read_bank: INDEX CHECK read_bank_c is 6, bank_data has 6 entries
+
+Registers that see their clock and reset change together
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 312 lines, 308 name a register whose clock and whose asynchronous
+reset both follow from one input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Registers
+     - Where
+   * - clk_core
+     - 202
+     - the divided domains (delay line, despreader, sample port,
+       subtractor) and the engines' gated registers: their clocks are
+       clock gates on clk_core, and their resets leave the synchronizers
+       on a clk_core or clk_div4 edge
+   * - scan_mode
+     - 106
+     - the ungated clk_core registers and the AHB slave: the root muxes
+       switch their clocks, and the bypass muxes switch their resets, on
+       ``scan_mode``
+
+The other four are the reset synchronizer's output and the pulse that its
+release gives, the clock gate's test pin on ``scan_mode`` and the clock pin
+of the delay-line memory.
+
+For the clk_core class, the release of a reset at a clock edge is the
+usual synchronous release, whose recovery and removal against the next
+edge are timed. The sign-off run of the release build (check slack,
+runs/release-1.0.rst) gives a worst recovery slack of +0.018 ns and a worst
+removal slack of +1.162 ns at the slow corner in func, both from the
+clk_core synchronizer to engine 1's registers, and a worst recovery slack
+of +0.428 ns in shift, from the ``rst_n`` pin through the bypass mux. The
+same run's gate-level simulation passes every run of the release bench on
+the synthesized and the final netlist from three random starts and from
+all ones.
+
+For the scan_mode class, ``scan_mode`` is a static mode input. The
+constraints hold it at 0 in func and at 1 in shift, and the tester holds it
+for the whole test with clk_core and hclk still, as the integration notes
+require (Integration notes, section Scan). ``make scan-check``
+shifts every chain of the routed netlist in that protocol.
+
+The SV-258 line names the second stage of the reset synchronizer, whose
+output resets registers that are clocked by the same edge that sets it.
+Its release is the recovery and removal path above.
+
+Memory pin limits
+~~~~~~~~~~~~~~~~~
+
+The memories' Liberty gives their read data pins a capacitance limit that
+no wire meets, so both SDCs hold these pins to 0.064 pF, the end of the
+memories' delay tables. Synthesis ignores a limit on a macro pin, which is
+the SDC-002 line. The layout's repair and the sign-off electrical check
+read it, and the release build's sign-off run finds the worst of these
+pins at 40.06 fF at the slow corner.
+
 Mutants
 -------
 
 The sign-off mutant check runs the testbench on the design as Yosys reads
-it. The delay line is simulated there as written, because its flattened
-reading fails the workload run with no mutant on while its RTL passes.
-The packer's write of two bits into the word register
-(``word[2*slot +: 2]``) is written out by Yosys as a part-select of the two
-symbol bits with a negative base, ``pair[$signed(-2*slot) +: 64]``. The
-language gives the in-range bits of such a select their values, but
-Verilator warns ``SELRANGE`` and returns the two bits unshifted, so every
-slot but slot 0 is packed as 00. The RTL has no race or unknown there, and
-the same netlist with that one line written as a shift passes all runs.
+it, and every module but the clock gate is in the draw. Release 1.0 kept
+the delay line out, because Yosys wrote the packer's ``word[2*slot +: 2]``
+as a part-select with a negative base, which Verilator read unshifted, so
+the workload run failed there with no mutant on. Release 1.1 writes the
+packer's slot write and the output select as loops over the slots, which
+both read alike (runs/rtl-freeze.rst and runs/mutants-1.1.rst).
 
 The table answers every mutant that has survived the testbench. The last
-run caught 27 of 30 mutants over all modules and 18 of 20 in control logic,
+run (``--only design,bench,coverage,mutants``, ``build/signoff/h1-mutants``)
+caught 29 of 30 mutants over all modules and 18 of 20 in control logic,
 against bars of 85% and 70%, and proved two more in each draw equivalent.
-Its five survivors are the last five rows, with their numbers in
-``mutants/mutants.csv``.
+A number is that of the mutant in its ``mutants/mutants.csv``. Rows without
+a number were answered in earlier draws, and the buffer-valid mutant is
+not drawn in this one.
 
 .. list-table::
    :header-rows: 1
@@ -108,17 +254,25 @@ Its five survivors are the last five rows, with their numbers in
      - ``+test=ahb``: table rows at every finger register offset of each
        engine, then a read-back of every register
    * - symbol buffer valid bits of the neighbouring finger
-     - ``+test=case +case=relock``: fingers restarted two symbols or more
-       away while their neighbours run
+     - ``+test=case +case=relock,fetch``: fingers restarted two symbols or
+       more away while their neighbours run
+   * - delay line answer written into finger 7's ``fetch_data`` in cycles
+       without an answer (103)
+     - ``+test=case +case=relock,fetch``: fingers 3 and 7 stopped while
+       they wait for a symbol, and started again on that symbol
    * - BUS_MEMORY match of the engine's error answer inverted (94)
      - equivalent, see below
    * - despreader bank sample valid held high (100)
      - equivalent, see below
-   * - symbol buffer valid bits never reset (31)
-     - equivalent, see below
-   * - table write with its read enable high, a write-through (12)
-     - equivalent, see below
-   * - core reset bypass select held at func (7)
+   * - symbol buffer valid bits never reset
+     - ``+test=resets``: ``rst_n`` alone in the middle of the workload, then
+       a restart checked against the model; it passes with the mutant on,
+       which is equivalent, see below
+   * - table write with its read enable high, a write-through (13)
+     - ``+test=ahb``: a table write and reads of both halves of the same row
+       in the next transfers; it passes with the mutant on, which stays a
+       survivor, see below
+   * - core reset bypass select held at func (8)
      - ``+test=start_guard``: in scan capture, writes whose address phase
        ends on scan_clk edge 11 and 12 after ``rst_n`` rises, see below
 
@@ -143,23 +297,84 @@ cycle after reset. Every held setting and every window copy is still 0
 then, so the extra window start copies zeros over zeros and disables
 fingers that are already disabled.
 
-Both were confirmed in simulation. Every run was repeated with the
-mutant's error bit and the extra window start computed beside the design.
-The error bit differed in up to 2,217 cycles of a run and in none of the
-answers. Each extra window start found every setting and copy at 0, with
-37 of them in ``+test=sweep`` and 2 in ``+test=resets``, which reset the
-design repeatedly, and one in each other run.
+Both were confirmed in simulation, in a copy of the RTL that computed the
+mutant's error bit and the extra window start beside the design. The copy
+was built once for the bench of release 1.0 and is not kept in the
+repository. Each of the eleven runs of that bench was repeated in it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Error bit differs, engine 0 / 1 (cycles)
+     - Answers that differ
+     - Extra window starts, all with every setting and copy at 0
+   * - ``+test=workload``
+     - 0 / 0
+     - 0
+     - 1
+   * - ``+test=drift``
+     - 0 / 0
+     - 0
+     - 1
+   * - ``+test=restart``
+     - 2,171 / 918
+     - 0
+     - 1
+   * - ``+test=resets +seed=3``
+     - 0 / 0
+     - 0
+     - 2
+   * - ``+test=sweep +seed=5``
+     - 1 / 1
+     - 0
+     - 37
+   * - ``+test=strobe +seed=7``
+     - 0 / 0
+     - 0
+     - 1
+   * - ``+test=ahb +seed=11``
+     - 612 / 2,217
+     - 0
+     - 1
+   * - ``+test=ahb +seed=12``
+     - 612 / 2,217
+     - 0
+     - 1
+   * - ``+test=strobe +seed=9 +case=workload``
+     - 0 / 0
+     - 0
+     - 1
+   * - ``+test=early +seed=13``
+     - 0 / 0
+     - 0
+     - 1
+   * - ``+test=case +case=relock``
+     - 0 / 0
+     - 0
+     - 1
+
+The later runs (the stopped-fetch case and ``+test=start_guard``) and the
+new transfers of ``+test=resets`` and ``+test=ahb`` were not repeated in
+that copy.
 
 A finger's buffer valid bits are read only in its E2 pass while it runs.
 A finger runs only from a start once ``rst_n`` has cleared the enable
 copies, and the E2 pass of a start clears both bits, with no fetch
-waiting. The reset value is therefore never used.
+waiting. The reset value is therefore never used. ``+test=resets`` now
+gives ``rst_n`` alone in the middle of the workload case, with every own
+finger running, and checks the restart from sample 0 against the model. It
+passes with the mutant on, as the argument expects.
 
 With the read enable high during a table write, the table's read data take
 the written word instead of holding the last read. A table is written only
 while its engine is idle with E1 and E2 empty. Its read register is used
 by E3 of a live finger, whose E1 has read the table again, and by a bus
 read, whose own read comes first. The written word is thus never used.
+The interface gives the tables one port, so ``+test=ahb`` puts a write and
+the reads of the same row in back-to-back transfers, in every table of
+every engine. It passes with the mutant on, and the mutant stays a
+survivor.
 
 The bypass select only matters with ``scan_mode`` at 1. Held at 0, the
 clk_core domain leaves reset through its synchronizer, two scan_clk cycles
@@ -175,5 +390,5 @@ gate simulation.
 
 With the select held at 0 in a copy of the RTL, each of the five writes on
 edge 12 ended with ERROR and the run failed, so the test catches the
-mutant (runs/start-guard.rst). The sign-off mutant check has not been run again since the run was
-added, and the figures above are still those of the last run.
+mutant (runs/start-guard.rst), and the sign-off mutant check of release
+1.1 counts it as caught.

@@ -41,6 +41,9 @@ step unit-control bash tests/unit/run.sh
 step unit-datapath python3 tests/unit/datapath/run.py
 step unit-engine env BUILD=build/ci/engine tools/finger_engine_unit.sh
 
+# Index assertions on the RTL, each seen to fail on a forced index
+step index-check make index-check
+
 # Testbench, coverage and mutants on the RTL
 signoff_step function signoff/pcc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
 

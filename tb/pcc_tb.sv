@@ -1045,8 +1045,21 @@ module pcc_tb;
     wait_core(24);
     check_registers("reset values after rst_n alone in mid-traffic");
 
-    // rst_n alone with the bus idle, then an access in the first cycle after it
+    // Run the case again into its middle, where the own fingers run, and
+    // give rst_n alone there with the bus idle, then an access in the first
+    // cycle after it. The restart below must then match the case from sample 0.
+    start_stream();
+    config_abort = 0;
+    fork config_sequencer(); join_none
+    hit_sample = case_samples / 2 + random_range(0, 1024);
+    wait_sample(hit_sample);
+    quiet = 0;
+    while (!quiet) begin
+      @(posedge hclk);
+      quiet = !ahb.busy && (config_done || config_line[config_position][79:56] > dut_sample + 100);
+    end
     ahb.claim();
+    $display("rst_n alone at sample %0d, %0d residuals checked", dut_sample, residuals_checked);
     core_reset_pulse();
     @(posedge hclk);
     #(1.0);
@@ -1538,6 +1551,35 @@ module pcc_tb;
     end
     check_registers("after table writes beside the finger registers");
 
+    // A table write and reads of the same row in back-to-back transfers, each
+    // read's address phase in the data phase of the access before it
+    $display("table write and read of one row back to back");
+    for (int e = 0; e < engines; e++) begin
+      for (int t = 0; t < 3; t++) begin
+        int r;
+        logic [31:0] low;
+        logic [31:0] high;
+        r = random_range(16, 63);
+        low = next_random();
+        high = next_random();
+        bus_write(table_addr(e, t, r, 1), high, OKAY, "table row before the back-to-back accesses");
+        for (int i = 0; i < 6; i++) begin
+          ahb.seq_addr[i] = table_addr(e, t, r, (i == 0 || i == 1 || i == 5) ? 0 : 1);
+          ahb.seq_write[i] = (i == 0 || i == 3);
+          ahb.seq_size[i] = 3'd2;
+        end
+        ahb.seq_wdata[0] = low;
+        ahb.seq_wdata[3] = ~high;
+        ahb.run(6);
+        for (int i = 0; i < 6; i++)
+          if (ahb.seq_result[i] != OKAY)
+            fail($sformatf("back-to-back table transfer %0d to 0x%04h ended %s", i, ahb.seq_addr[i], result_name(ahb.seq_result[i])));
+        if (ahb.seq_rdata[1] !== low || ahb.seq_rdata[2] !== high || ahb.seq_rdata[4] !== ~high || ahb.seq_rdata[5] !== low)
+          fail($sformatf("engine %0d table %0d row %0d read back 0x%08h 0x%08h 0x%08h 0x%08h after back-to-back writes, expected 0x%08h 0x%08h 0x%08h 0x%08h",
+                         e, t, r, ahb.seq_rdata[1], ahb.seq_rdata[2], ahb.seq_rdata[4], ahb.seq_rdata[5], low, high, ~high, low));
+      end
+    end
+
     // an engine's own error answer, then its next access a table write
     $display("table writes after an engine error");
     for (int e = 0; e < engines; e++) begin
@@ -1643,6 +1685,30 @@ module pcc_tb;
     expect_read(STATUS, 32'h2, "STATUS at the end");
   endtask
 
+  // Cases in a comma-separated list, one after another, each from both resets
+  task automatic test_case_list(string names);
+    string name;
+    int from;
+    bit first;
+    from = 0;
+    first = 1;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i < names.len() && names[i] != ",") continue;
+      name = names.substr(from, i - 1);
+      from = i + 1;
+      if (name.len() == 0) continue;
+      if (!first) begin
+        rst_n = 0;
+        front_end.stop();
+        wait_core(16);
+        #(period_ns / 4.0);
+      end
+      first = 0;
+      $display("case run: %s", name);
+      test_case(name, 0);
+    end
+  endtask
+
   // Far fingers enabled and committed while the divided clocks are still
   // stopped, so that the window start at sample 0 is their first.
   task automatic test_early();
@@ -1727,7 +1793,7 @@ module pcc_tb;
       "ahb":      test_registers();
       "early":    test_early();
       "start_guard": start_guard.run();
-      "case":     test_case(case_name, 0);
+      "case":     test_case_list(case_name);
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
