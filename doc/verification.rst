@@ -87,7 +87,8 @@ most 20 lines of each kind. The findings file that ``make equiv`` writes
 beside its reference (``build/equiv/ref/pcc.findings``) lists all of them
 but the SDC line, since the reference reads no constraints. None of these
 warnings marks a fault. Each is covered by a timing check, by the test
-protocol or by an assertion, as the table gives. The release layout stands
+protocol or by an assertion, as the table gives. The synthesis messages of each
+kind are listed with the tools (``tools/logs/synth-warnings.txt``). The release layout stands
 for release 1.1 (runs/rtl-freeze.rst), so the timing figures of the release
 build apply.
 
@@ -98,24 +99,24 @@ build apply.
      - Count
      - Why it is safe in silicon
      - Run
-   * - SV-276, a read that can pass the end of an array
+   * - a read that can pass the end of an array
      - 4
      - the index never leaves the array, which the index assertions check in
        every cycle of every bench run
      - ``tests/cases/index/run.sh``: 12 runs pass with the assertions on,
        and the 4 forced runs fail
-   * - SV-265, a register whose reset lets go at the same change as its
+   * - a register whose reset lets go at the same change as its
        clock
      - 312
      - recovery and removal of the resets are timed in both modes, and
        ``scan_mode`` changes only with the clocks stopped
      - sign-off, slack (release build); ``make scan-check``
-   * - SV-258, the reset synchronizer's release reaches registers of its
+   * - the reset synchronizer's release reaches registers of its
        own clock edge
      - 1
      - the release is a timed recovery and removal path
      - sign-off, slack (release build)
-   * - SDC-002, ``set_max_capacitance`` on the memory read data pins
+   * - ``set_max_capacitance`` on the memory read data pins not applied
      - 1
      - synthesis does not read a limit on macro pins, and the layout's
        repair and the sign-off electrical check apply it
@@ -211,7 +212,7 @@ for the whole test with clk_core and hclk still, as the integration notes
 require (Integration notes, section Scan). ``make scan-check``
 shifts every chain of the routed netlist in that protocol.
 
-The SV-258 line names the second stage of the reset synchronizer, whose
+The synchronizer's line names the second stage of the reset synchronizer, whose
 output resets registers that are clocked by the same edge that sets it.
 Its release is the recovery and removal path above.
 
@@ -221,7 +222,7 @@ Memory pin limits
 The memories' Liberty gives their read data pins a capacitance limit that
 no wire meets, so both SDCs hold these pins to 0.064 pF, the end of the
 memories' delay tables. Synthesis ignores a limit on a macro pin, which is
-the SDC-002 line. The layout's repair and the sign-off electrical check
+the constraint line that synthesis reports. The layout's repair and the sign-off electrical check
 read it, and the release build's sign-off run finds the worst of these
 pins at 40.06 fF at the slow corner.
 

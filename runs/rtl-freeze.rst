@@ -85,20 +85,13 @@ threads::
      - equivalent (exit 0)
      - 34 s of proof, 58 s with the reference and the guiding synthesis
 
-For 280aad3 the proof ended with::
-
-   Found difference: NOT VERIFIED (INCONCLUSIVE: budget-exhausted, no-proof)
-   diagnosis: registers without partner (none found): golden _6416_[0], golden _6416_[1], golden _6416_[2], golden _6416_[3] and 44 more
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1655 s; no-proof no relation between the registers was found
-
-The registers it named lie in the engines and the subtractor, not in the
-delay line. For 1513f88 the guiding synthesis gave the release's
-synthesized netlist byte for byte, and the proof ended with::
-
-   equiv: the stages run matches /work/main/build/flow-11/synth/pcc.v
-   equiv: /var/cache/pcc-build/rel10/final.v is proved against the RTL as it stands
-   No difference was found.
-   Verdict: EQUIVALENT (exit 0): ... with registers free (not paired one to one), assuming inputs held at constants: scan_en=0, scan_mode=0; ... golden_x: dont_care ...; boxes, compared at their pins alone: 12
+For 280aad3 the proof found no relation between the registers of the
+two designs within its budget and gave no answer. The registers that it
+could not pair lie in the engines and the subtractor, not in the delay
+line. For 1513f88 the guiding synthesis gave the release's synthesized
+netlist byte for byte, and the proof found no difference. The proof's own
+closing lines of both runs are kept with the tools
+(``tools/logs/rtl-1.1-equivalence.txt``).
 
 The release layout therefore stands unchanged for the RTL of release 1.1.
 As in release 1.0, the proof covers mode func, and an x of the RTL, such as
