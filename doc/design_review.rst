@@ -161,3 +161,117 @@ covers it. The status column says what has been run so far.
        slave has left reset.
      - Testbench run ``resets``, access in the first cycle after hresetn.
      - passed: register file unit testbench and bench run ``resets``
+
+Hand-off acceptance review of release 1.0
+-----------------------------------------
+
+Release 1.0 was read as a chip team reads a block at hand-off, and
+``make signoff`` was run alone from an empty build folder. Release 1.1
+answers each finding on the same layout. The rows use the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 19 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - ``make signoff`` from an empty build folder stops at the equivalence
+       step, because the stage to prove was chosen when make read its
+       files, before the layout existed.
+     - high
+     - The stage is fixed once per make, and ``make signoff`` proves the
+       routed stage by name after building it. CI's flow step is the same
+       single make (``make own-checks``).
+     - ``make signoff`` alone in an empty folder; CI step
+       ``flow-and-own-checks`` (runs/signoff-from-empty.rst)
+     - passed: release 1.1 build
+   * - H2
+     - A long net into a memory pin, or onto a gate joined to its driver
+       only by a higher metal, is not flagged by sign-off's antenna check
+       or by the kit's deck.
+     - medium
+     - ``make antenna-strict`` runs a stricter copy of the kit's deck on the
+       GDS. It found no marker, so no protection was added. The memories'
+       LEF does give every input pin a gate area.
+     - ``make antenna-strict`` and its bad case ``make antenna-strict-bad``
+       (runs/antenna-strict.rst)
+     - passed: 0 markers; bad case flagged at both places
+   * - H3
+     - The kit's extra DRC rules were never run on the GDS.
+     - medium
+     - ``make drc-extra`` runs them from a copy of the configuration.
+     - ``make drc-extra`` (runs/drc-extra-rules.rst)
+     - passed: 862 rules, 0 markers
+   * - H4
+     - The delay line is out of the mutant draw because of one
+       part-select that two readers take differently.
+     - medium
+     - The packer's write and the output select are written as a case on
+       the slot. Synthesis gives the released netlist byte for byte, and
+       the keep entry is removed.
+     - ``make equiv`` of the release netlist against the new RTL; mutant
+       check; ``+test=case +case=relock,fetch`` (runs/rtl-freeze.rst,
+       runs/mutants-1.1.rst)
+     - passed: exit 0; 29 of 30 and 18 of 20 mutants caught
+   * - H5
+     - The start guard is stated as 16 core cycles after ``rst_n`` rises,
+       which a master cannot observe and the design does not meet, and it
+       is not stated in scan capture.
+     - medium
+     - The interface states the guard at the end of the first data-phase
+       cycle: ERROR up to 13 core cycles, performed from 17, and exactly
+       edge 11 and edge 12 of scan_clk in scan capture.
+     - ``+test=start_guard`` on the RTL and both netlists
+       (runs/start-guard.rst)
+     - passed: survivor 7 caught
+   * - H6
+     - Two surviving mutants rest on an argument only.
+     - low
+     - ``+test=resets`` drops ``rst_n`` alone in mid-workload and checks the
+       restart; ``+test=ahb`` writes and reads one table row in successive
+       transfers. The runs that checked the other two are named.
+     - bench runs ``resets`` and ``ahb`` (runs/mutants-1.1.rst)
+     - open: both mutants still survive their tests and stay argued
+       equivalent
+   * - H7
+     - Synthesis warnings of four kinds are answered nowhere, and a read
+       past the end of an array is never compared by the proof.
+     - medium
+     - Index assertions bound into the RTL hold each of the four indices in
+       range; the guide gives each kind's count, why it is safe and the
+       run that shows it.
+     - ``make index-check``, each assertion seen to fail on a forced index
+       (Vizela-PCC verification guide, section Synthesis warnings)
+     - passed: 16 passed, 0 failed
+   * - H8
+     - The equivalence proof gives no answer on a changed gate among
+       registers, and no case shows that it finds a fault in control
+       logic.
+     - medium
+     - A changed gate in the AHB slave's next-state logic is a new bad
+       case. The undecided case stays listed with its cone and limit.
+     - ``make equiv-bad`` (runs/mutants-and-equivalence.rst)
+     - passed: exit 1 at ``hreadyout``; change_gate still exit 2
+   * - H9
+     - The hand-off SDCs source the sign-off helper, the views are of mode
+       func only, ports on the divided clocks are not compared, and outputs
+       read up to 0.093 ns worse through the views.
+     - medium
+     - Self-contained SDCs of each mode and corner, views of both modes,
+       all port groups compared, and the read-back's top derated like flat
+       timing with budgets from the SDC.
+     - ``make handoff`` and ``make handoff-bad`` (runs/handoff.rst)
+     - passed with six listed misses
+   * - H10
+     - Release 1.1 must be built and signed off from a clean clone in the
+       order of the review.
+     - high
+     - ``make signoff`` alone, then ``make handoff``, ``make handoff-bad``
+       and ``make release``.
+     - runs/release-1.1.rst
+     - passed: release 1.1 build
