@@ -1,5 +1,188 @@
-Vizela-PCC release 1.0
-======================
+Vizela-PCC release notes
+========================
+
+Vizela-PCC is the paired-carrier canceller of a satellite terminal modem,
+handed off as a hard block, ``pcc``, in IHP SG13G2: 155 MHz clk_core with
+2:1 and 4:1 divided domains, an asynchronous AHB-Lite clock, 16 scan
+chains, 144,941 placed cells and twelve SRAMs on a die of 3,021.6 x
+2,014.4 um.
+
+Release 1.1
+-----------
+
+Release 1.1 corrects the findings of the hand-off acceptance review of
+release 1.0 on the same layout. The routed DEF is byte for byte that of
+release 1.0 (sha256 5b896c5d...), and the GDS is the same once its dates
+are blanked (605021bf..., ``scripts/gds_checksum.py``).
+
+Commit and build
+~~~~~~~~~~~~~~~~
+
+- Views and sign-off runs: commit 0c1ecc3, built from a clean clone with
+  an empty build folder, in the order ``make signoff`` (alone), ``make
+  handoff``, ``make handoff-bad``, ``make release`` (runs/release-1.1.rst).
+  ``make antenna-strict`` and ``make drc-extra`` ran on the same GDS
+  content in the working build (runs/antenna-strict.rst,
+  runs/drc-extra-rules.rst).
+- Commits after 0c1ecc3 change only documents, records and logs kept with
+  the tools.
+- Release 1.0 stays buildable from commit 9477acd (README, section Status).
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Record
+   * - ``make signoff`` builds the layout and proves the routed stage by
+       name; CI reaches the equivalence step through the same single make
+     - it stopped at the equivalence step in an empty build folder
+     - runs/signoff-from-empty.rst
+   * - ``make antenna-strict``: a stricter copy of the kit's antenna deck
+       on the GDS, with a bad case
+     - neither sign-off's antenna check nor the kit's deck flags a gate
+       joined to its driver only by a higher metal; 0 markers, so no
+       protection was added
+     - runs/antenna-strict.rst
+   * - ``make drc-extra``: the kit's extra DRC rules on the GDS
+     - never run before; 862 rules, 0 markers
+     - runs/drc-extra-rules.rst
+   * - Delay line: the packer's write and the output select as a case on
+       the slot; its keep entry removed from the mutant check
+     - the mutant check read the part-select differently from the RTL;
+       synthesis gives the released netlist byte for byte, and the release
+       netlist is proved equal to the new RTL
+     - runs/rtl-freeze.rst, runs/mutants-1.1.rst
+   * - Start guard stated at the end of the first data-phase cycle, in
+       core cycles and in scan capture; ``+test=start_guard``
+     - the old wording could not be observed and was not met; survivor 7
+       had no test
+     - runs/start-guard.rst
+   * - Tests for the survivors: fetch case, ``rst_n`` alone in
+       mid-workload, same-row table write and read
+     - survivors rested on arguments
+     - runs/mutants-1.1.rst
+   * - Index assertions for the four reads that can pass the end of an
+       array, and the synthesis warnings answered
+     - the warnings were answered nowhere
+     - Vizela-PCC verification guide, section Synthesis warnings
+   * - A changed gate in the AHB slave's next state as a bad netlist
+     - no case showed a fault found in control logic
+     - runs/mutants-and-equivalence.rst
+   * - Self-contained SDCs of each mode and corner, views of mode shift,
+       divided-clock ports read back, the read-back's top derated like
+       flat timing
+     - the SDC sourced the sign-off helper, shift had no view, and the
+       output pessimism came from the read-back's top
+     - runs/handoff.rst
+
+Sign-off verdict
+~~~~~~~~~~~~~~~~
+
+``make release`` on the release layout: **SIGNOFF PASS**, 30 checks
+passed, not applicable: frozen, rebuilt, levels, faults; ``release`` true
+and nothing not run in its report. The whole run of
+``make signoff`` gave SIGNOFF PASS, 30 passed, with the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.1 build
+   * - Setup slack, slow corner (func / shift)
+     - 0 ns
+     - +0.018 ns / +0.428 ns
+   * - Hold slack, fast corner (func / shift)
+     - 0 ns
+     - +0.075 ns / +0.075 ns
+   * - Static IR drop
+     - 3%
+     - 0.89% (10.7 mV)
+   * - Utilization
+     - 63%
+     - 62.91%
+   * - Die area
+     - 6,090,000 um2
+     - 6,086,711 um2
+   * - Coverage, lines and branches
+     - 90%
+     - 99.7% and 99.4%
+   * - Mutants, all and control
+     - 85% and 70%
+     - 96.7% (29 of 30) and 90% (18 of 20)
+   * - DRC, LVS
+     - clean
+     - 0 markers (kit's main rules), LVS clean
+   * - Extra DRC rules, strict antenna deck
+     - clean, ratio 200 (220 may stand)
+     - 0 markers, 0 markers
+   * - Power at the workload, typical
+     - not limited
+     - 228.6 mW
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Mutants 13 (table write-through) and the buffer-valid reset
+     - 13 survives its same-row write and read; the buffer-valid reset,
+       not drawn in 1.1, survives ``rst_n`` alone in mid-workload
+     - no run can tell them from the design, and both stay argued
+       equivalent (runs/mutants-1.1.rst)
+   * - Equivalence of a netlist with one gate changed in the register
+       file's read data
+     - no answer (exit 2) after 600 s and after 2,400 s
+     - the difference needs a write and then a read through both
+       synchronizers, and the proof finds no relation between the
+       registers within its budget (runs/mutants-and-equivalence.rst)
+   * - Timing views: six port groups outside the read-back's tolerance
+     - hold of ``scan_in`` (shift), ``fe_strobe`` and ``mod_*`` (func,
+       fast) up to 0.035 ns better than flat timing; ``fe_q`` setup and
+       ``dsp_*`` hold up to 0.129 ns worse
+     - long input nets driven as one load in the top, and clock
+       pessimism that flat timing removes up to the divider gate
+       (runs/handoff.rst)
+   * - Core Metal5 stripes of the planned grid
+     - not built; IR drop 0.89% of 3% without them
+     - the grid generator left rails near each stripe unjoined
+       (runs/power-grid.rst)
+   * - Setup margin
+     - +0.018 ns, a reset recovery path, slow corner
+     - the outline at 63% left little room for repair
+   * - Utilization margin
+     - 62.91% of 63%
+     - the die is held under the 6.09 mm2 goal
+   * - Metal fill and density
+     - no fill; density not checked
+     - the density rules apply after fill, which the block does not have
+   * - Capture mode of scan and ATPG patterns
+     - simulated at the start guard, not timed; no patterns
+     - sign-off times modes func and shift only
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run on the release 1.1 build: the sign-off command's checks in a whole
+run and again with its release bars, the project's own checks (layout
+checks, scan shift through every chain, four-state reset simulation,
+equivalence of the routed netlist with the RTL, two bad netlists), the
+hand-off views with their read-back and bad inputs. Run on the same GDS
+content in the working build: the strict antenna deck and the kit's extra
+DRC rules. CI ran on a clean clone of commit 28b7209
+(runs/release-1.1.rst). Not run: the density rules, gate-level simulation
+with delays, timing of the capture mode, and any test on silicon.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of the Vizela-PCC paired-carrier
 canceller as a hard block, ``pcc``, in IHP SG13G2: 155 MHz clk_core with
@@ -8,7 +191,7 @@ chains, 144,941 placed cells and twelve SRAMs on a die of 3,021.6 x
 2,014.4 um.
 
 Commit and build
-----------------
+~~~~~~~~~~~~~~~~
 
 - Views and sign-off runs: commit 9477acd, built from a clean clone with
   an empty build folder, in the order ``make ci``, ``make signoff``,
@@ -20,7 +203,7 @@ Commit and build
   ``pin-table`` target that writes the integration notes' pin table.
 
 Contents
---------
+~~~~~~~~
 
 The source tree (RTL, testbench, reference model, constraints, flow, own
 checks, sign-off configuration) and, from ``make handoff``:
@@ -51,7 +234,7 @@ The integration notes (Vizela-PCC integration notes) say how to place,
 feed, clock, time and test the block.
 
 Sign-off verdict
-----------------
+~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/pcc.toml --release`` (``make release``) on the
 release layout: **SIGNOFF PASS**, 30 checks passed, not applicable:
@@ -94,7 +277,7 @@ same verdict and figures. runs/release-1.0.rst has the run's lines.
      - 228.6 mW
 
 Open items
-----------
+~~~~~~~~~~
 
 Each item below stays open in this release, with its best figure and
 cause. None is a failed check of the sign-off command.
@@ -140,7 +323,7 @@ cause. None is a failed check of the sign-off command.
      - sign-off times modes func and shift only
 
 What was run and what was not
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run on the release build: the reference model's self-test, the unit
 testbenches, the sign-off command's checks in a whole run and again with

@@ -56,5 +56,32 @@ Lines of the report on the release GDS::
    antenna markers: PASS
 
 No protection was added, because the deck found nothing to protect, and
-the layout is unchanged. The release 1.1 build runs the deck again on its
-own GDS (runs/release-1.1.rst).
+the layout is unchanged.
+
+Release 1.1
+-----------
+
+``make antenna-strict`` ran again with the sources of release 1.1
+(commit 0c1ecc3, later commits touch documents only). It was started
+beside the release build but, by a slip in the command, in the working
+checkout rather than in the release build's clone. There the flow first
+rebuilt the layout from the changed RTL, which gave the same routed DEF
+(sha256 5b896c5d...) and a GDS whose checksum with its dates blanked,
+605021bf..., is that of the release 1.1 build's GDS. So the deck read the
+release 1.1 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Markers
+     - Time
+   * - release 1.1 GDS content (605021bf...)
+     - 0
+     - 2,669 s for the deck, 2,919 s with the flow's rebuild
+
+Lines of the run::
+
+   antenna: deck ran 2669 s
+   antenna markers: 0 in all, 0 over a ratio of 220
+   antenna markers: PASS

@@ -395,3 +395,14 @@ although the DEF is. The GDS was written again after the sign-off run, and
 this run neither wrote it nor ran sign-off again, so no manifest was
 written and the views' checksums are not recorded here. ``make handoff``
 from an empty build after ``make signoff`` was not run.
+
+Release 1.1 build
+~~~~~~~~~~~~~~~~~
+
+In the release 1.1 build (clean clone of 0c1ecc3, runs/release-1.1.rst),
+``make handoff`` ran after ``make signoff`` alone from an empty build
+folder, took 1,635 s, and wrote the manifest: the sign-off run judged the
+same DEF and GDS. Its read-back gave the figures of the table above, with
+the same six listed misses, and ``make handoff-bad`` rejected all five
+bad inputs in 145 s. The manifest names commit 0c1ecc3 and DEF sha256
+5b896c5d....

@@ -187,3 +187,11 @@ capacity. Area is cells and macros over the core.
      - 50 edges, 51 tracks
      - 0
      - 62.91%
+   * - release-1.1, clean build of 0c1ecc3, same DEF as release-1.0, sign-off and release runs
+     - GDS
+     - +0.018
+     - 0.00
+     - +0.075 (func fast), shift met
+     - 50 edges, 51 tracks
+     - 0
+     - 62.91%
