@@ -333,8 +333,9 @@ Sequence at power-up: hold both resets low while the clocks start. Release
 ``hresetn`` on hclk and ``rst_n`` at any time. Keep ``rst_n`` high for at
 least 8 core cycles before the front end's first ``fe_strobe`` change,
 which starts the divided clocks; sample 0 is captured 12 core cycles after
-that sample edge. Start no AHB access in the first 16 core cycles after
-``rst_n`` rises. Both resets are asserted asynchronously at any time.
+that sample edge. Let the address phase of the first AHB access end 14
+core cycles or more after ``rst_n`` rises (with hclk at 20 ns), or it may
+end with ERROR (Vizela-PCC interface, section Start guard). Both resets are asserted asynchronously at any time.
 
 Scan
 ----
