@@ -150,6 +150,10 @@ EQUIV_BAD_MISS_change_gate = no answer (exit 2) on the register file's read data
     (u_regfile/u_core/response_rdata): no relation between the registers was found in 600 s, \
     and in 2400 s only a difference that needs the clocks out of step after the reset
 
+# The bad netlists start from the synthesized netlist, which make equiv-bad
+# alone in an empty build folder must first synthesize
+$(NETLIST): $(STAMPS)/synth.done ;
+
 # Write the bad netlists
 $(EQUIV_DIR)/bad/invert_port.v: $(EQUIV_BAD_SOURCE) tests/cases/equiv/invert_port.py FORCE
 	@mkdir -p $(dir $@)
