@@ -7,6 +7,8 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/handoff.mk
+include eco/eco1.mk
+include tools/eco1.mk
 
 .PHONY: synth floorplan place cts route detailed-route picture check-floorplan cts-checks layout-checks congestion-picture final-timing versions
 

@@ -203,6 +203,12 @@ nothing. An access inserts wait states until the core side has performed it.
      - RO
      - 0x5043_43nn
      - nn is FINGERS
+   * - 0x0004
+     - VERSION
+     - RO
+     - 0x0000_0102
+     - bits 15:8 major release 1, bits 7:0 minor release 2; added in release
+       1.2 by ECO 1. Release 1.1 answers this address with ERROR.
    * - 0x0008
      - COMMIT
      - WO
@@ -214,7 +220,8 @@ nothing. An access inserts wait states until the core side has performed it.
      - RO, W1C
      - 0
      - bit 0 RESYNC (sticky, write 1 to clear), bit 1 RUNNING (divided clocks
-       started)
+       started), bit 2 CLIP (sticky, write 1 to clear; added in release 1.2
+       by ECO 1, see Clip flag)
    * - 0x0010
      - OWN_CODE
      - RW
@@ -297,6 +304,52 @@ Own finger ``f`` lies in engine ``floor(f / 4)``. Finger and engine numbers
 beyond FINGERS are unmapped. Reserved bits read as 0 and are ignored on
 write.
 
+Clip flag
+~~~~~~~~~
+
+Added in release 1.2 by ECO 1. ``STATUS.CLIP`` is set when a residual
+sample leaves the east port at a code limit: in a clk_div4 cycle with
+``res_valid`` high and ``res_i`` or ``res_q`` at +2047 (0x7FF) or -2048
+(0x800). Codes 2046 and -2047 do not set it. It stays set until a STATUS
+write with bit 2 set clears it, or until ``rst_n``. A set in the same core
+cycle as the clear wins, so no full-scale sample is lost. The clear is
+performed only by a word write that ends OKAY; a refused write, a halfword
+write for one, clears nothing.
+
+Latency. Count from the clk_div4 edge that puts the full-scale sample on
+``res_*`` to the end of the first data-phase cycle of a STATUS read (the
+hclk edge after the one that ends its address phase), in core cycles of
+6.45 ns. A read for which this count is N = -3 or more returns CLIP = 1:
+the read may end its first data-phase cycle up to three core cycles before
+the sample leaves and still see it. The bound follows from the path of
+the read and of the flag:
+
+* At the end of the first data-phase cycle the slave raises its request.
+  The two-flop synchronizer of the core takes it on the first core edge
+  after that hclk edge and passes it on at the next, so the core sees the
+  request at its second core edge, more than one and at most two core cycles
+  after the hclk edge.
+* The core's access state machine then takes one core cycle from idle to
+  decode and one from decode to execute, and in execute it loads the read
+  data from the flag register at the next edge. The flag is therefore
+  sampled at the fifth core edge after the hclk edge, more than four and at
+  most five core cycles after it.
+* The flag register is in clk_core. It takes the comparison of the east
+  output registers at the first core edge after the clk_div4 edge and shows
+  the new value after it, so the read sees it when it samples at the second
+  core edge after the clk_div4 edge or later.
+
+The read samples more than four core cycles after the hclk edge; with the
+hclk edge at -3 core cycles or later, that is after the first core edge that
+follows the clk_div4 edge, so the sample falls on the second or a later one.
+With the hclk edge earlier than -3 core cycles the read can sample on the
+first core edge after the clk_div4 edge, before the flag is set, and
+returns CLIP = 0 unless an earlier sample set it. A synchronizer first stage
+that resolves late only delays the sample by one core cycle, which keeps
+the bound. The read takes its data in one core cycle, so a read that starts
+before the sample has left and returns 0 reports the sample at the next
+read.
+
 Pending and active settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -370,6 +423,17 @@ Requests that meet
      - All are copied in the same core cycle.
    * - STATUS write of 1 to RESYNC in the cycle a new mismatch sets it
      - The bit stays set.
+   * - STATUS write of 1 to CLIP in the core cycle a full-scale sample sets
+       it (added in release 1.2 by ECO 1)
+     - The bit stays set.
+   * - STATUS write of 1 to CLIP in any core cycle of a clk_div4 period with
+       no full-scale sample on ``res_*`` (added in release 1.2 by ECO 1)
+     - The bit reads 0 afterwards, whichever of the four core cycles of the
+       clk_div4 period performs the write.
+   * - Halfword write to STATUS with bit 2 set (added in release 1.2 by ECO 1)
+     - ERROR. CLIP and RESYNC are unchanged.
+   * - Write to VERSION (added in release 1.2 by ECO 1)
+     - ERROR, nothing changes.
 
 Resets
 ------
@@ -386,12 +450,14 @@ Resets
        value, so every finger is disabled and the configuration is cleared.
        The divided clocks stop and restart at the next strobe change. The
        AHB side stays up, and an access in flight ends with ERROR.
-       ``res_valid`` and ``dsp_valid`` are low.
+       ``res_valid`` and ``dsp_valid`` are low. ``STATUS.CLIP`` is cleared
+       (release 1.2).
    * - hresetn alone
      - 8 hclk cycles
      - The AHB side returns to idle. The core keeps running on its last
        committed configuration, and an access in flight is performed whole
-       or not at all.
+       or not at all. ``STATUS.CLIP`` and ``STATUS.RESYNC`` keep their
+       values.
    * - both
      - the longer of the two
      - Everything returns to reset values. Table contents are kept.

@@ -172,6 +172,15 @@ bits. With the captured sample ``x``::
   res_I = sat_12(x_I - S_I)
   res_Q = sat_12(x_Q - S_Q)
 
+Added in release 1.2 by ECO 1: a residual that leaves the east port with
+``res_I`` or ``res_Q`` at a code limit, 2047 or -2048, sets the sticky flag
+``STATUS.CLIP``, so that firmware can tell a residual that saturated from
+one that was cancelled. The register, its clear and the latency at which a
+STATUS read shows it (N = -3 core cycles) are given in the interface
+(Vizela-PCC interface, sections Register map and Clip flag), with the
+derivation of N from the synchronizer and the access state machine. The
+register VERSION (0x0004) reads 0x0000_0102 from release 1.2.
+
 Correlation
 ~~~~~~~~~~~
 

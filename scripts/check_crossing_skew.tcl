@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] load_timing.tcl]
 set skew_limit 0.5
 set pairs [expr {[info exists ::env(PCC_CROSSINGS)] ? $::env(PCC_CROSSINGS) : {clk_core clk_div2 clk_core clk_div4}}]
 set failures 0
+set watch [expr {[info exists ::env(PCC_CROSSING_WATCH)] ? $::env(PCC_CROSSING_WATCH) : ""}]
+set watched 0
 proc pass {text} { puts "crossing skew: pass  $text" }
 proc fail {text} { upvar #0 failures failures; incr failures; puts "crossing skew: FAIL  $text" }
 
@@ -46,6 +48,10 @@ foreach {core divided} $pairs {
             dict set launches [get_full_name $launch] 1
             dict set captures [get_full_name $capture] 1
             if {$worst eq "" || abs($skew) > abs($worst)} { set worst $skew; set worst_pair $key }
+            if {$watch ne "" && [string match $watch [get_full_name $capture]]} {
+                incr watched
+                puts [format "crossing skew: watched pair %s, skew %.3f ns" $key $skew]
+            }
         }
         if {![dict size $pairs_seen]} {
             puts "crossing skew: no register path from $from to $to"
@@ -61,6 +67,9 @@ foreach {core divided} $pairs {
     }
     if {!$pair_paths} { fail "no register path between $core and $divided" }
 }
+
+# A watched capture register must be reached by a crossing
+if {$watch ne "" && !$watched} { fail "no crossing path reaches $watch" }
 
 if {$failures} {
     puts "crossing skew: $failures failed in mode $::env(PCC_MODE) at $::env(PCC_CORNER)"

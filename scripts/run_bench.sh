@@ -3,19 +3,23 @@
 set -u
 
 usage() {
-  echo "usage: scripts/run_bench.sh [--rtl FILELIST] [--four-state] [--only PATTERN] [--build-only]"
+  echo "usage: scripts/run_bench.sh [--rtl FILELIST] [--tb DIR] [--build DIR] [--four-state] [--only PATTERN] [--build-only]"
 }
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 rtl_list=rtl/files.f
+tb_dir=tb
+build=build/bench
 simulator=verilator
 only=""
 build_only=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --rtl) rtl_list=$2; shift 2 ;;
+    --tb) tb_dir=$2; shift 2 ;;
+    --build) build=$2; shift 2 ;;
     --four-state) simulator=four_state; shift ;;
     --only) only=$2; shift 2 ;;
     --build-only) build_only=1; shift ;;
@@ -25,7 +29,6 @@ while [ $# -gt 0 ]; do
 done
 
 period_ns=6.45
-build=build/bench
 
 if [ -z "${PDK_ROOT:-}" ]; then
   echo "PDK_ROOT is not set"
@@ -50,11 +53,11 @@ files=$build/files.f
   echo "$cells/sg13g2_udp.v"
   echo "$cells/sg13g2_stdcell.v"
   echo "-f $rtl_list"
-  echo "tb/pcc_tb_ahb.sv"
-  echo "tb/pcc_tb_front_end.sv"
-  echo "tb/pcc_tb_phase_check.sv"
-  echo "tb/pcc_tb_start_guard.sv"
-  echo "tb/pcc_tb.sv"
+  echo "$tb_dir/pcc_tb_ahb.sv"
+  echo "$tb_dir/pcc_tb_front_end.sv"
+  echo "$tb_dir/pcc_tb_phase_check.sv"
+  echo "$tb_dir/pcc_tb_start_guard.sv"
+  echo "$tb_dir/pcc_tb.sv"
 } > "$files"
 
 # build once
@@ -102,7 +105,7 @@ while IFS= read -r entry; do
     printf "FAIL  %-40s %6.1f s  %s\n" "$name" "$seconds" "$log"
     grep -m 5 -E "BENCH FAIL|%Error|Assertion failed" "$log" | sed 's/^/      /'
   fi
-done < tb/runs.txt
+done < "$tb_dir/runs.txt"
 printf "runs took %.1f s together\n" "$(echo "$(date +%s.%N) - $total_start" | bc)"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

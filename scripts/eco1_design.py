@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+"""Write the design description of the ECO 1 level.
+
+usage: scripts/eco1_design.py design.json PATCHED_ROOT > build/eco1/design.json
+
+The released design.json names rtl/, tb/ and model/. The ECO level reads
+the patched copies of those files under PATCHED_ROOT, and the bench runs
+listed in PATCHED_ROOT/tb/runs.txt. Every other key is kept."""
+import json
+import sys
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    source, root = sys.argv[1], sys.argv[2].rstrip("/")
+    with open(source) as handle:
+        design = json.load(handle)
+
+    def moved(path):
+        for folder in ("rtl/", "tb/", "model/"):
+            if path.startswith(folder):
+                return "%s/%s" % (root, path)
+        return path
+
+    design["files"] = [moved(f) for f in design["files"]]
+    design["bench"]["files"] = [moved(f) for f in design["bench"]["files"]]
+    design["model"] = moved(design["model"])
+    with open("%s/tb/runs.txt" % root) as handle:
+        runs = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+    if not runs or len(runs) > 12:
+        sys.exit("eco1_design: %d bench runs in %s/tb/runs.txt, 1 to 12 allowed" % (len(runs), root))
+    design["bench"]["plusargs"] = runs
+    for path in design["files"] + design["bench"]["files"] + [design["model"]]:
+        if path.startswith(root) is False and path.split("/")[0] in ("rtl", "tb", "model"):
+            sys.exit("eco1_design: %s is not in the patched copy" % path)
+    json.dump(design, sys.stdout, indent=2)
+    sys.stdout.write("\n")
+
+
+if __name__ == "__main__":
+    main()
