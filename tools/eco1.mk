@@ -1,6 +1,8 @@
 # Tool invocations of ECO 1 on the released routed layout
 
 ECO1_FLOW = $(abspath $(ECO1_DIR)/flow)
+ECO1_BASE = $(abspath build/flow)
+ECO1_BASE_RESULTS = $(ECO1_BASE)/results/ihp-sg13g2/pcc/base
 ECO1_LAYOUT = $(ECO1_DIR)/layout
 ECO1_RESULTS = $(ECO1_FLOW)/results/ihp-sg13g2/pcc/base
 ECO1_STAMPS = $(ECO1_FLOW)/stamps
@@ -19,15 +21,15 @@ eco1-synth: $(ECO1_DIR)/synth.sum
 
 # Patch of the routed layout: new cells, placement on freed filler sites,
 # scan stitch, incremental global and detailed route
-$(ECO1_DIR)/layout.sum: $(STAMPS)/detail.sum FORCE
+$(ECO1_DIR)/layout.sum: $(ECO1_BASE)/stamps/detail.sum FORCE
 	@mkdir -p $(ECO1_DIR)
-	@sha256sum $(STAMPS)/detail.sum flow/eco1.tcl flow/parasitics.tcl flow/spef_scale.tcl constraints/pcc_func.sdc > $@.new
+	@sha256sum $(ECO1_BASE)/stamps/detail.sum flow/eco1.tcl flow/parasitics.tcl flow/spef_scale.tcl constraints/pcc_func.sdc > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1: layout inputs changed"; fi
 
-$(ECO1_LAYOUT)/done: $(ECO1_DIR)/layout.sum $(STAMPS)/detail.done
+$(ECO1_LAYOUT)/done: $(ECO1_DIR)/layout.sum $(ECO1_BASE)/stamps/detail.done
 	rm -rf $(ECO1_LAYOUT)
 	@mkdir -p $(ECO1_LAYOUT)
-	$(MODE_ENV) $(ECO_ENV) PCC_ODB_IN=$(ORFS_RESULTS)/6_final.odb PCC_ECO1_WORK=$(ECO1_LAYOUT) $(if $(ECO1_STOP),PCC_ECO1_STOP=$(ECO1_STOP)) \
+	$(MODE_ENV) $(ECO_ENV) PCC_ODB_IN=$(ECO1_BASE_RESULTS)/6_final.odb PCC_ECO1_WORK=$(ECO1_LAYOUT) $(if $(ECO1_STOP),PCC_ECO1_STOP=$(ECO1_STOP)) \
 	    $(PNR_TOOL) -threads $(THREADS) -exit flow/eco1.tcl 2>&1 | tee $(ECO1_LAYOUT)/eco1.log
 	touch $@
 
@@ -44,8 +46,8 @@ ORFS_ECO1 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(ECO1_LAYOUT)/final.done: $(ECO1_LAYOUT)/done $(ECO1_DIR)/synth.sum
 	rm -f $(ECO1_RESULTS)/6_*
 	cp $(ECO1_LAYOUT)/4_route.odb $(ECO1_RESULTS)/6_1_fill.odb
-	cp $(ORFS_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
-	cp $(ORFS_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
+	cp $(ECO1_BASE_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(ECO1_BASE_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
 	$(ORFS_ECO1) do-6_report
 	$(ORFS_ECO1) do-gds
 	cp $(ECO1_RESULTS)/6_final.def $(ECO1_FLOW)/pcc_final.def
@@ -84,10 +86,10 @@ eco1-layout-checks: $(ECO1_DIR)/layout_checks.log
 # The frozen exceptions and derived goals of signoff/pcc_eco1.toml follow
 # the ECO's record; eco1-frozen writes them, the own checks compare them
 eco1-frozen: $(ECO1_LAYOUT)/done
-	python3 scripts/eco1_frozen.py $(ECO1_LAYOUT) signoff/pcc_eco1.toml
+	python3 scripts/eco1_frozen.py $(ECO1_LAYOUT) signoff/pcc_eco1.toml --write
 
 eco1-own-checks: $(ECO1_LAYOUT)/final.done
-	python3 scripts/eco1_frozen.py $(ECO1_LAYOUT) signoff/pcc_eco1.toml --check
+	python3 scripts/eco1_frozen.py $(ECO1_LAYOUT) signoff/pcc_eco1.toml
 	$(MAKE) --no-print-directory eco1-layout-checks eco1-scan-check eco1-reset-check
 	$(MAKE) --no-print-directory eco1-equiv
 	$(MAKE) --no-print-directory eco1-equiv-bad

@@ -9,6 +9,13 @@ HANDOFF_MODES = func shift
 HANDOFF_SIGNOFF = build/signoff/pcc/report.json
 HANDOFF_MISSES = tests/handoff/view_misses.txt
 RELEASE_DIR = build/signoff/release
+RELEASE_CONFIG = signoff/pcc.toml
+
+# Layout that the views come from: by default the flow's, or another
+# layout's stamp, layout checks target and log on the command line
+HANDOFF_LAYOUT = $(STAMPS)/detail.done
+HANDOFF_CHECKS_TARGET = layout-checks
+HANDOFF_CHECKS_LOG = $(BUILD_DIR)/layout_checks.log
 TIMER = sta
 
 # Fill and decap cells join no signal net and are left out of the netlist.
@@ -31,7 +38,7 @@ HANDOFF_READBACK_LOGS = $(foreach set,$(HANDOFF_SETS),$(foreach name,flat source
 set_mode = $(word 1,$(subst _, ,$(1)))
 set_corner = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: handoff handoff-views handoff-readback handoff-bad release
+.PHONY: handoff-layout handoff-views handoff-readback handoff-bad-layout release-level
 
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -40,17 +47,17 @@ handoff-readback: $(HANDOFF_DIR)/readback.txt
 # Layout checks of the hand-off layout
 # The SPEF and the clock reports come from the layout checks, so they are
 # run again unless the record names the checksum of this layout's DEF.
-$(HANDOFF_WORK)/layout_checks.log: $(STAMPS)/detail.done FORCE
+$(HANDOFF_WORK)/layout_checks.log: $(HANDOFF_LAYOUT) FORCE
 	@mkdir -p $(dir $@)
 	@sum=$$(sha256sum < $(HANDOFF_DEF) | cut -d' ' -f1); \
 	if [ -f $@ ] && [ "$$(head -1 $@)" = "layout $$sum" ] \
 	    && [ "$$(sha256sum < $(BUILD_DIR)/pcc_final.slow.spef | cut -d' ' -f1)" = "$$(sed -n 's/^spef slow //p' $@)" ] \
 	    && [ "$$(sha256sum < $(BUILD_DIR)/pcc_final.fast.spef | cut -d' ' -f1)" = "$$(sed -n 's/^spef fast //p' $@)" ]; then \
 	    echo "handoff: layout checks already ran on this layout"; exit 0; fi; \
-	$(MAKE) --no-print-directory layout-checks; \
+	$(MAKE) --no-print-directory $(HANDOFF_CHECKS_TARGET); \
 	{ echo "layout $$sum"; \
 	  for corner in slow fast; do echo "spef $$corner $$(sha256sum < $(BUILD_DIR)/pcc_final.$$corner.spef | cut -d' ' -f1)"; done; \
-	  cat $(BUILD_DIR)/layout_checks.log; } > $@.new; \
+	  cat $(HANDOFF_CHECKS_LOG); } > $@.new; \
 	if [ $$(grep -c '^clock tree: all passed in mode' $@.new) -ne 4 ] \
 	    || [ $$(grep -c '^crossing skew: all passed in mode' $@.new) -ne 2 ] \
 	    || ! grep -q '^utilization: pass' $@.new; then \
@@ -58,18 +65,18 @@ $(HANDOFF_WORK)/layout_checks.log: $(STAMPS)/detail.done FORCE
 	mv $@.new $@
 
 # Layout, abstract and netlist
-$(HANDOFF_DIR)/pcc.gds: $(STAMPS)/detail.done
+$(HANDOFF_DIR)/pcc.gds: $(HANDOFF_LAYOUT)
 	@mkdir -p $(dir $@)
 	cp $(BUILD_DIR)/pcc_final.gds $@
 
-$(HANDOFF_DIR)/pcc.lef: $(STAMPS)/detail.done scripts/write_abstract.tcl
+$(HANDOFF_DIR)/pcc.lef: $(HANDOFF_LAYOUT) scripts/write_abstract.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	PCC_ODB=$(HANDOFF_ODB) PCC_VIEW=$@ \
 	    $(PNR_TOOL) -threads $(THREADS) -exit scripts/write_abstract.tcl > $(HANDOFF_WORK)/lef.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/lef.log; rm -f $@; exit 1; }
 	@grep -q '^MACRO pcc' $@ || { echo "handoff: no MACRO pcc in $@; FAIL"; rm -f $@; exit 1; }
 
-$(HANDOFF_DIR)/pcc.v: $(STAMPS)/detail.done scripts/write_netlist.tcl
+$(HANDOFF_DIR)/pcc.v: $(HANDOFF_LAYOUT) scripts/write_netlist.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	PCC_ODB=$(HANDOFF_ODB) PCC_NETLIST=$@ PCC_PHYSICAL_CELLS="$(HANDOFF_PHYSICAL_CELLS)" \
 	    $(PNR_TOOL) -threads $(THREADS) -exit scripts/write_netlist.tcl > $(HANDOFF_WORK)/netlist.log 2>&1 \
@@ -175,6 +182,8 @@ $(HANDOFF_DIR)/readback.txt: $(HANDOFF_READBACK_LOGS) $(HANDOFF_DIR)/pcc_slow.sp
 	@mv $@.new $@
 	@cat $@
 
+handoff-layout: $(HANDOFF_DIR)/MANIFEST.txt
+
 # Manifest, with the commit, the sign-off run and the producing step of every file
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/readback.txt scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --def $(HANDOFF_DEF) --gds $(BUILD_DIR)/pcc_final.gds \
@@ -184,10 +193,11 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/readback.txt script
 
 # Release run: every sign-off check with the release bars, on the same
 # layout, in a folder of its own
-release: $(STAMPS)/detail.done
-	signoff run signoff/pcc.toml --release --out $(RELEASE_DIR) -j 8
+release-level: $(HANDOFF_LAYOUT)
+	signoff run $(RELEASE_CONFIG) --release --out $(RELEASE_DIR) -j 8 2>&1 | tee $(RELEASE_DIR).log
+	@tail -n 1 $(RELEASE_DIR).log | grep -q '^SIGNOFF PASS' || { echo "release: $(RELEASE_CONFIG) not signed off with the release bars; FAIL"; exit 1; }
 
 # Bad inputs that the read-back and the manifest must reject
-handoff-bad: $(HANDOFF_DIR)/readback.txt
+handoff-bad-layout: $(HANDOFF_DIR)/readback.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LIBS_slow="$(CHECK_LIBS_slow)" \
 	    tests/handoff/run.sh $(HANDOFF_DIR) $(HANDOFF_DEF) $(HANDOFF_SIGNOFF) $(PNR_TOOL) $(TIMER)
