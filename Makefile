@@ -36,7 +36,26 @@ final-timing: $(BUILD_DIR)/final_timing_slow.txt $(BUILD_DIR)/final_timing_fast.
 
 equiv: $(EQUIV_DIR)/$(EQUIV_NAME).pass
 
-handoff: $(HANDOFF_DIR)/MANIFEST.txt
+# Hand-off of release 1.2, from the layout of ECO 1
+ECO1_HANDOFF_VARS = BUILD=$(ECO1_DIR)/flow RTL_LIST=$(ECO1_SRC)/rtl/files.f \
+    HANDOFF_LAYOUT=$(ECO1_LAYOUT)/final.done HANDOFF_CHECKS_TARGET=eco1-layout-checks \
+    HANDOFF_CHECKS_LOG=$(ECO1_DIR)/layout_checks.log HANDOFF_SIGNOFF=build/signoff/pcc_eco1/report.json
+.PHONY: handoff handoff-bad release handoff-released
+handoff: $(ECO1_LAYOUT)/final.done
+	$(MAKE) --no-print-directory handoff-layout $(ECO1_HANDOFF_VARS)
+
+handoff-bad: $(ECO1_LAYOUT)/final.done
+	$(MAKE) --no-print-directory handoff-bad-layout $(ECO1_HANDOFF_VARS)
+
+# Hand-off of the released layout of release 1.1, in a folder of its own
+handoff-released:
+	$(MAKE) --no-print-directory handoff-layout HANDOFF_DIR=build/handoff-released
+
+# Release run of both levels, each with the release bars in a folder of its own
+release: $(ECO1_LAYOUT)/final.done
+	$(MAKE) --no-print-directory release-level RELEASE_CONFIG=signoff/pcc.toml RELEASE_DIR=build/signoff/release
+	$(MAKE) --no-print-directory release-level $(ECO1_HANDOFF_VARS) RELEASE_CONFIG=signoff/pcc_eco1.toml \
+	    RELEASE_DIR=build/signoff/release-eco1
 
 # Pin table of the integration notes, from the hand-off abstract
 .PHONY: pin-table
@@ -59,6 +78,7 @@ test:
 	BUILD=build/test/engine tools/finger_engine_unit.sh
 	scripts/run_bench.sh
 	bash tests/cases/index/run.sh
+	$(MAKE) --no-print-directory eco1-test
 
 # Index assertions on the RTL, with an out-of-range index forced in each
 .PHONY: index-check
@@ -73,9 +93,18 @@ own-checks: detailed-route $(HANDOFF_WORK)/layout_checks.log scan-check reset-ch
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
 	$(MAKE) --no-print-directory equiv-bad
 
-# Whole sign-off from a clean build, with the project's own checks
-signoff: own-checks
-	signoff run signoff/pcc.toml --out build/signoff/pcc -j 8
+# Whole sign-off of the released block and of ECO 1 from a clean build,
+# with the project's own checks of both layouts. Only SIGNOFF PASS passes.
+SIGNOFF_LEVELS = pcc pcc_eco1
+signoff: own-checks eco1-own-checks
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    mkdir -p build/signoff; \
+	    signoff run signoff/$$level.toml --out build/signoff/$$level -j 8 2>&1 | tee build/signoff/$$level.log; \
+	    tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "signoff: SIGNOFF PASS at $(SIGNOFF_LEVELS)"
 
 # The kit's extra DRC rules, which sign-off leaves out at this size, run on
 # the routed GDS from a copy of the configuration with them turned on. The

@@ -456,9 +456,9 @@ margin on them, or time them flat.
 Known limitations
 -----------------
 
-- The core has no Metal5 stripes: the grid generator stopped on them
-  (``PDN-0179``), and the IR figure above holds with the feed points as
-  given.
+- The core has no Metal5 stripes, because the grid generator could not
+  join the rails near each stripe and stopped. The IR figure above holds
+  with the feed points as given.
 - The worst setup slack at sign-off is +0.018 ns, and the routed
   utilization is 62.91% against the specification's 63%.
 - The hand-off SDCs hold numbers for this layout and corner. A changed
@@ -466,6 +466,7 @@ Known limitations
 - Through the views, hold on ``fe_strobe``, ``mod_*`` and ``scan_in`` reads
   up to 0.035 ns optimistic, and ports on the divided clocks read up to
   0.129 ns pessimistic (see Timing).
-- The kit's extra DRC rules, the metal density check and the stricter
-  antenna deck were not run on the GDS, and the block has no metal fill:
-  the chip's fill and density check must cover it.
+- The block has no metal fill, so the kit's density rules were not run.
+  The chip's fill and density check must cover it. The kit's extra DRC
+  rules and a stricter copy of its antenna deck ran on the GDS of release
+  1.1 and found nothing.

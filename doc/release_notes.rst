@@ -290,8 +290,8 @@ cause. None is a failed check of the sign-off command.
      - Cause
    * - Core Metal5 stripes of the planned grid
      - not built; IR drop 0.89% of 3% without them (sign-off)
-     - the grid generator left rails near each stripe unjoined
-       (``PDN-0179``) in three placements (runs/power-grid.rst)
+     - the grid generator left rails near each stripe unjoined and
+       stopped, in three placements (runs/power-grid.rst)
    * - Mutant of the core reset bypass select in scan mode
      - survivor 7 of the 30 mutants: 27 of 30 caught (90%, bar 85%) and
        18 of 20 control mutants (90%, bar 70%); the four other survivors

@@ -510,7 +510,7 @@ take about 6% of Metal5's horizontal tracks, the only horizontal layer that
 crosses the engine bands above Metal3. The grid generator also could not
 build them here: with core Metal5 stripes at a pitch of 75.6 um, both
 centred on rows and on rails of their own net, it left the rails near each
-stripe unconnected (``PDN-0179 Unable to repair all channels``). The core
+stripe unconnected and stopped because it could not repair them. The core
 therefore has no Metal5 stripes. Signals route on Metal1 to Metal5.
 
 Memories

@@ -27,9 +27,14 @@ $(ECO1_SRC)/applied: $(ECO1_DIR)/src.sum
 	python3 scripts/eco1_design.py design.json $(ECO1_SRC) > $(ECO1_DIR)/design.json
 	touch $@
 
-.PHONY: eco1-src eco1-bench eco1-bench-frozen
+.PHONY: eco1-src eco1-bench eco1-bench-frozen eco1-test
 eco1-src: $(ECO1_SRC)/applied
 
 # The patched testbench on the patched RTL
 eco1-bench: $(ECO1_SRC)/applied
 	scripts/run_bench.sh --rtl $(ECO1_SRC)/rtl/files.f --tb $(ECO1_SRC)/tb --build $(ECO1_DIR)/bench
+
+# Model and bench of the patched design
+eco1-test: $(ECO1_SRC)/applied
+	python3 $(ECO1_SRC)/model/test_model.py
+	$(MAKE) --no-print-directory eco1-bench

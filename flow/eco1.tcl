@@ -46,8 +46,8 @@ set touched_nets {}
 set serial 0
 
 proc new_net {name} {
-    set net [odb::dbNet_create $::block eco1_$name]
-    if {$net eq "NULL"} { error "eco1: net eco1_$name exists" }
+    set net [odb::dbNet_create $::block eco1_net_$name]
+    if {$net eq "NULL"} { error "eco1: net eco1_net_$name exists" }
     lappend ::new_nets $net
     return $net
 }
@@ -258,6 +258,7 @@ dict for {y list} $fillers { dict set fillers $y [lsort -integer -index 0 $list]
 # new filler in what is left.
 set removed_fill {}
 set added_fill {}
+set fill_serial 0
 proc land {inst tx ty} {
     set width [[$inst getMaster] getWidth]
     set best ""
@@ -286,7 +287,12 @@ proc land {inst tx ty} {
     set list [dict get $::fillers $y]
     foreach entry [lrange $list $i $j] {
         set filler [lindex $entry 2]
-        lappend ::removed_fill [$filler getName]
+        set index [lsearch -exact $::added_fill $filler]
+        if {$index >= 0} {
+            set ::added_fill [lreplace $::added_fill $index $index]
+        } else {
+            lappend ::removed_fill [$filler getName]
+        }
         odb::dbInst_destroy $filler
     }
     $inst setOrient [dict get $::row_of $y]
@@ -296,7 +302,8 @@ proc land {inst tx ty} {
     set x [expr {$x0 + $width}]
     while {$x < $end} {
         set master [expr {$end - $x >= 2 * $::site_width ? "sg13g2_fill_2" : "sg13g2_fill_1"}]
-        set filler [odb::dbInst_create $::block [$::db findMaster $master] eco1_fill_[llength $::added_fill]]
+        set filler [odb::dbInst_create $::block [$::db findMaster $master] eco1_fill_[incr ::fill_serial]]
+        if {$filler eq "NULL"} { error "eco1: filler eco1_fill_$::fill_serial exists" }
         $filler setOrient [dict get $::row_of $y]
         $filler setLocation $x $y
         $filler setPlacementStatus PLACED
@@ -397,8 +404,8 @@ foreach corner {slow fast} {
     report_checks -corner $corner -path_delay max -through $through -format end -group_path_count 20
     report_checks -corner $corner -path_delay min -through $through -format end -group_path_count 20
 }
-report_checks -corner slow -path_delay max -through [get_nets eco1_clip_next] -fields {slew cap fanout}
-report_checks -corner slow -path_delay max -through [get_nets eco1_version_decode] -fields {slew cap fanout}
+report_checks -corner slow -path_delay max -through [get_nets eco1_net_clip_next] -fields {slew cap fanout}
+report_checks -corner slow -path_delay max -through [get_nets eco1_net_version_decode] -fields {slew cap fanout}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 if {[info exists ::env(PCC_ECO1_STOP)] && $::env(PCC_ECO1_STOP) eq "place"} { exit 0 }
 

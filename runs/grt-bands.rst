@@ -4,10 +4,11 @@ Global route: south band and delay-line channel
 The first global route of the enlarged outline had a south band of 160 um
 under engine 1's tables and a delay-line channel of 100 um. It met setup
 (+0.14 ns) and hold (0.1 ns margin at both corners) after repair, but left
-overflow against the adjusted capacity::
-
-   [INFO GRT-9010] 387 gcell edges exceed the adjusted capacity by 499 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (1166.4, 417.6) (1195.2, 446.4) um: 105% of what detailed routing can fill
+overflow against the adjusted capacity: 387 gcell edges over it by 499
+tracks in all, each with free tracks, and the tightest area, (1166.4, 417.6)
+to (1195.2, 446.4) um, at 105% of what detailed routing can fill. The
+global router's own lines are kept among the tools' log excerpts
+(Global router and grid generator lines quoted by the run records).
 
 Sorting the congestion report by floorplan band gave two places:
 

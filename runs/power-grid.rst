@@ -35,11 +35,12 @@ Metal5 across the core
 
 Three placements of core Metal5 stripes (2 um wide, pitch 75.6 um, joined
 to TopMetal1) were tried at the floorplan, and the grid generator stopped
-on each::
-
-   [WARNING PDN-0178] Remaining channel (30.2400, 30.0200) - (2991.3600, 45.5800) on Metal1 for nets: VSS
-   [WARNING PDN-0178] Remaining channel (30.2400, 64.0400) - (2991.3600, 79.6000) on Metal1 for nets: VDD
-   [ERROR PDN-0179] Unable to repair all channels.
+on each. It left Metal1 rails unjoined in channels along each stripe, the
+first two of them a VSS channel from (30.24, 30.02) to (2991.36, 45.58) um
+and a VDD channel from (30.24, 64.04) to (2991.36, 79.60) um, and then
+stopped because it could not repair every channel. The grid generator's own
+lines are kept among the tools' log excerpts (Global router and grid
+generator lines quoted by the run records).
 
 .. list-table::
    :header-rows: 1

@@ -62,6 +62,21 @@ step antenna-bad make antenna-strict-bad
 # Router checks and slack on the routed layout
 signoff_step layout signoff/pcc.toml --only routing,slack --out build/signoff-ci-layout -j 8
 
+# ECO 1: the patched model and bench, then its level's testbench, coverage
+# and mutants on the patched RTL
+step eco1-test make eco1-test
+signoff_step eco1-function signoff/pcc_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco1 -j 8
+
+# ECO 1 on the routed layout through its routing and finishing steps, then
+# its own checks: frozen record, layout measurements, scan, reset and the
+# equivalence proof of its routed netlist with the bad netlists
+step eco1-layout make eco1-final
+step eco1-own-checks make eco1-own-checks
+
+# ECO 1: constraints and taps, router checks and slack on its layout
+signoff_step eco1-early signoff/pcc_eco1.toml --early build/eco1/flow/pcc_final.def --out build/signoff-early-eco1 -j 8
+signoff_step eco1-layout-signoff signoff/pcc_eco1.toml --only routing,slack --out build/signoff-ci-layout-eco1 -j 8
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
