@@ -311,8 +311,10 @@ Added in release 1.2 by ECO 1. ``STATUS.CLIP`` is set when a residual
 sample leaves the east port at a code limit: in a clk_div4 cycle with
 ``res_valid`` high and ``res_i`` or ``res_q`` at +2047 (0x7FF) or -2048
 (0x800). Codes 2046 and -2047 do not set it. It stays set until a STATUS
-write with bit 2 set clears it, or until ``rst_n``. A set in the same core
-cycle as the clear wins, so no full-scale sample is lost. The clear is
+write with bit 2 set clears it, or until ``rst_n``. The flag is set in every
+core cycle of the clk_div4 period in which such a sample is on ``res_*``, and
+a set in the same core cycle as a clear wins, so a clear performed in that
+period leaves the flag set and no full-scale sample is lost. The clear is
 performed only by a word write that ends OKAY; a refused write, a halfword
 write for one, clears nothing.
 
@@ -423,8 +425,8 @@ Requests that meet
      - All are copied in the same core cycle.
    * - STATUS write of 1 to RESYNC in the cycle a new mismatch sets it
      - The bit stays set.
-   * - STATUS write of 1 to CLIP in the core cycle a full-scale sample sets
-       it (added in release 1.2 by ECO 1)
+   * - STATUS write of 1 to CLIP performed in a clk_div4 period in which a
+       full-scale sample is on ``res_*`` (added in release 1.2 by ECO 1)
      - The bit stays set.
    * - STATUS write of 1 to CLIP in any core cycle of a clk_div4 period with
        no full-scale sample on ``res_*`` (added in release 1.2 by ECO 1)

@@ -38,3 +38,31 @@ eco1-bench: $(ECO1_SRC)/applied
 eco1-test: $(ECO1_SRC)/applied
 	python3 $(ECO1_SRC)/model/test_model.py
 	$(MAKE) --no-print-directory eco1-bench
+	$(MAKE) --no-print-directory eco1-bench-frozen
+
+# Picture of the changed area, with each new cell marked
+ECO1_AREA = 780 30 2120 900
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_DIR)/eco1_area.png
+
+$(ECO1_DIR)/eco1_area.png: $(ECO1_LAYOUT)/final.done flow/eco1_picture.tcl scripts/eco1_overlay.py
+	PCC_LEFS="$(LEF_FILES)" PCC_DEF=$(ECO1_FLOW)/pcc_final.def PCC_PNG=$(ECO1_DIR)/eco1_area_full.png \
+	    PCC_BOXES=$(ECO1_DIR)/eco1_cells.txt PCC_AREA="$(ECO1_AREA)" QT_QPA_PLATFORM=offscreen \
+	    $(VIEW_TOOL) -threads $(THREADS) -no_init -exit flow/eco1_picture.tcl > $(ECO1_DIR)/eco1_picture.log 2>&1 \
+	    || { tail -5 $(ECO1_DIR)/eco1_picture.log; exit 1; }
+	python3 scripts/eco1_overlay.py $(ECO1_DIR)/eco1_cells.txt $(ECO1_AREA) $(ECO1_DIR)/eco1_area_full.png $@
+
+# VERSION tells the releases apart: the patched bench's version check
+# passes on release 1.1's RTL when told to expect that release, and fails
+# there when it expects release 1.2, and on the patched RTL when it
+# expects release 1.1
+eco1-bench-frozen: $(ECO1_SRC)/applied
+	scripts/run_bench.sh --rtl rtl/files.f --tb $(ECO1_SRC)/tb --build $(ECO1_DIR)/bench-frozen \
+	    --runs tests/cases/eco1/version_1_1.txt
+	@if scripts/run_bench.sh --rtl rtl/files.f --tb $(ECO1_SRC)/tb --build $(ECO1_DIR)/bench-frozen \
+	    --runs tests/cases/eco1/version_1_2.txt; then \
+	    echo "eco1: FAIL, release 1.1's RTL passes the release 1.2 version check"; exit 1; fi
+	@if scripts/run_bench.sh --rtl $(ECO1_SRC)/rtl/files.f --tb $(ECO1_SRC)/tb --build $(ECO1_DIR)/bench \
+	    --runs tests/cases/eco1/version_1_1.txt; then \
+	    echo "eco1: FAIL, the patched RTL passes the release 1.1 version check"; exit 1; fi
+	@echo "eco1: PASS, VERSION is refused on release 1.1 and read on release 1.2, and each check fails on the other"

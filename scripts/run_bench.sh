@@ -3,7 +3,7 @@
 set -u
 
 usage() {
-  echo "usage: scripts/run_bench.sh [--rtl FILELIST] [--tb DIR] [--build DIR] [--four-state] [--only PATTERN] [--build-only]"
+  echo "usage: scripts/run_bench.sh [--rtl FILELIST] [--tb DIR] [--runs FILE] [--build DIR] [--four-state] [--only PATTERN] [--build-only]"
 }
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -11,6 +11,7 @@ cd "$root"
 
 rtl_list=rtl/files.f
 tb_dir=tb
+runs_file=""
 build=build/bench
 simulator=verilator
 only=""
@@ -19,6 +20,7 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --rtl) rtl_list=$2; shift 2 ;;
     --tb) tb_dir=$2; shift 2 ;;
+    --runs) runs_file=$2; shift 2 ;;
     --build) build=$2; shift 2 ;;
     --four-state) simulator=four_state; shift ;;
     --only) only=$2; shift 2 ;;
@@ -105,7 +107,7 @@ while IFS= read -r entry; do
     printf "FAIL  %-40s %6.1f s  %s\n" "$name" "$seconds" "$log"
     grep -m 5 -E "BENCH FAIL|%Error|Assertion failed" "$log" | sed 's/^/      /'
   fi
-done < "$tb_dir/runs.txt"
+done < "${runs_file:-$tb_dir/runs.txt}"
 printf "runs took %.1f s together\n" "$(echo "$(date +%s.%N) - $total_start" | bc)"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
