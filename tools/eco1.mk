@@ -1,9 +1,7 @@
 # Tool invocations of ECO 1 on the released routed layout
 
-ECO1_FLOW = $(abspath $(ECO1_DIR)/flow)
 ECO1_BASE = $(abspath build/flow)
 ECO1_BASE_RESULTS = $(ECO1_BASE)/results/ihp-sg13g2/pcc/base
-ECO1_LAYOUT = $(ECO1_DIR)/layout
 ECO1_RESULTS = $(ECO1_FLOW)/results/ihp-sg13g2/pcc/base
 ECO1_STAMPS = $(ECO1_FLOW)/stamps
 ECO1_NETLIST = $(ECO1_FLOW)/synth/pcc.v
