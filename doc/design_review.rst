@@ -275,3 +275,81 @@ answers each finding on the same layout. The rows use the same columns.
        and ``make release``.
      - runs/release-1.1.rst
      - passed: release 1.1 build
+
+Review of ECO 1 (release 1.2)
+-----------------------------
+
+The plan of ECO 1, the clip flag and the version register, was reviewed
+before the patches were written. The rows use the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 19 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - CLIP kept in clk_div4: the core performs a write in one core cycle
+       and clk_div4 samples one core cycle in four, so three clears in four
+       are lost while the write ends OKAY. Timing passes the path.
+     - high
+     - The sticky register is in clk_core beside the resync flag. The only
+       crossing is the set path from the clk_div4 residual registers.
+     - Bench run ``clip``, part ``clear_phase``: a clear in each of the
+       four core cycles of a clk_div4 period, each read back as 0.
+     - passed on the patched RTL and on the ECO's netlists (sign-off bench
+       and gate runs)
+   * - E2
+     - A clear decoded from the held address and data alone stays asserted
+       after the access and removes a later set, and a refused halfword
+       write to STATUS would clear.
+     - medium
+     - The clear is qualified as the resync flag's: execute state, no
+       access error, a write, the STATUS target and write data bit 2.
+     - Bench run ``clip``, part ``set_after_clear``: a full-scale sample
+       after a clear reads 1, and halfword and byte writes end with ERROR
+       and leave CLIP at 1. Planted fault ``clear_unqualified``. The
+       equivalence proof of the ECO's routed netlist with the patched RTL.
+     - passed
+   * - E3
+     - Every free site of the routed database holds filler, so new cells
+       land on filler, and reusing the repair stage's filler removal would
+       rename all filler and let the legalizer move start cells.
+     - medium
+     - The layout patch places each new cell on a run of filler near its
+       logic, takes out only that filler and puts new filler in what the
+       cell leaves. No start cell is moved. Sign-off's frozen check does
+       not count filler as a start cell, so the 216 filler cells taken out
+       need no exception there; the ECO record lists them, and its own
+       check bounds them by the 407 sites under the new cells.
+     - Sign-off's frozen check and goals (cells_added 51, cells_moved,
+       cells_removed and cells_resized 0, nets_rerouted at most 230), and
+       ``make eco1-own-checks``.
+     - passed
+   * - E4
+     - Firmware for release 1.2 on a release 1.1 part sees STATUS bit 2 as
+       reserved and reading 0, and the ID is the same, so a saturating
+       residual goes unreported.
+     - low
+     - VERSION at 0x0004 reads 0x0000_0102. Release 1.1 answers that
+       address with ERROR.
+     - Bench run ``clip``, part ``version``, and ``make eco1-bench-frozen``:
+       the same read ends with ERROR on release 1.1's RTL. Planted fault
+       ``version_value``.
+     - passed
+   * - E5
+     - A latency bound counted from an internal event cannot be checked at
+       the ports, and a test that waits 8 cycles to start its read samples
+       about 12 cycles after the edge, so it passes a flag that is one
+       sample late.
+     - low
+     - The bound is stated from the end of the read's first data-phase
+       cycle (N = -3 core cycles) and derived in the interface, section
+       Clip flag.
+     - Bench run ``clip``, part ``latency``: reads at N and at N - 1, each
+       placed and checked at the ports. Planted fault ``late_flag``.
+     - passed

@@ -393,3 +393,45 @@ With the select held at 0 in a copy of the RTL, each of the five writes on
 edge 12 ended with ERROR and the run failed, so the test catches the
 mutant (runs/start-guard.rst), and the sign-off mutant check of release
 1.1 counts it as caught.
+
+ECO 1
+-----
+
+ECO 1 (release 1.2) is verified on the patched copy of the sources that
+``make eco1-src`` writes into ``build/eco1/src`` (see ``eco/README.rst``).
+Its level ``pcc_eco1`` runs the patched testbench, and its own checks run
+on the ECO's routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+   * - bench run ``+test=clip``, with parts ``version``, ``full_scale``,
+       ``clear_phase``, ``set_after_clear``, ``same_cycle``, ``resets`` and
+       ``latency``
+     - the rows E1 to E5 of the design review; each access is placed
+       against the clk_div4 edge that puts a full-scale sample on
+       ``res_*``, and the bench checks at the ports that the edges fall
+       where it intended
+   * - the STATUS read at the end of every case
+     - CLIP equals whether any residual of the model's ``res.hex`` lies at
+       a code limit; no case has one, so only 0 is expected there
+   * - ``make eco1-bench-frozen``
+     - the version check passes on release 1.1's RTL when it expects
+       ERROR, and fails there when it expects release 1.2, and on the
+       patched RTL when it expects release 1.1
+   * - four planted faults in ``signoff/pcc_eco1.toml``
+     - an unqualified clear, a clear that wins over a set, a wrong VERSION
+       and a flag one clk_div4 cycle late, each as a ninth patch; the
+       sign-off faults check needs the bench to fail on each
+   * - ``make eco1-own-checks``
+     - the ECO record against its goals, the layout checks with the new
+       crossing pair watched, the scan check (chain 9 now has 1,455 flops),
+       the reset check, and the equivalence proof of the routed netlist
+       with the patched RTL and its bad netlists
+
+The twelve-run limit of the sign-off bench holds the ECO's checks in one
+run with a list of named parts, and the drift case joins the case run.
+The case run starts its window and despread counts afresh for each case,
+which the relock case needs after drift.

@@ -7,6 +7,8 @@
 
 ECO1_DIR = build/eco1
 ECO1_SRC = $(ECO1_DIR)/src
+ECO1_FLOW = $(abspath $(ECO1_DIR)/flow)
+ECO1_LAYOUT = $(ECO1_DIR)/layout
 ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
 ECO1_BASE_FILES = $(sort $(wildcard rtl/* tb/* model/*.py))
 

@@ -1,0 +1,62 @@
+Functional ECOs
+===============
+
+Release 1.1 is frozen. Its RTL, model and testbench stay in ``rtl/``,
+``model/`` and ``tb/`` as released, and make rebuilds its routed layout from
+them byte for byte. A functional change after release is an ECO: a set of
+patches to those sources and a scripted stage on the released routed
+database.
+
+ECO 1: clip flag and version register
+-------------------------------------
+
+ECO 1 adds ``STATUS.CLIP`` and the VERSION register of release 1.2 (see the
+interface, sections Register map and Clip flag). Its patches are applied in
+the order of their names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Changes
+   * - ``eco1/1-rtl.patch``
+     - the subtractor flags a full-scale sample on the east output
+       registers, and the register file's core keeps the sticky flag in
+       clk_core beside the resync flag, decodes VERSION and returns both
+   * - ``eco1/2-model.patch``
+     - the reference model sets and clears CLIP and answers VERSION, with
+       two model tests
+   * - ``eco1/3-tb.patch``
+     - the testbench checks CLIP and VERSION from the ports (run
+       ``+test=clip`` and the STATUS reads of every run), and folds the
+       drift case into the case run to stay within twelve runs
+
+``make eco1-src`` copies ``rtl/``, ``tb/`` and ``model/`` into
+``build/eco1/src`` and applies the patches there. It never writes the
+released files. The copy is made again when the content of a patch or of a
+released file changes. To change the ECO, edit the patched copy in a
+scratch folder and write the patch again with ``diff -ruN``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco1-test``
+     - model tests, every bench run on the patched RTL, and the version
+       check on release 1.1's RTL
+   * - ``make eco1-synth``
+     - the patched RTL synthesized with the released script
+   * - ``make eco1-final``
+     - the layout patch on release 1.1's routed database
+       (``flow/eco1.tcl``), then the final report, extraction and GDS
+       in ``build/eco1/flow``
+   * - ``make eco1-own-checks``
+     - the ECO record against its goals, utilization, clock tree and
+       crossing skew, scan shift, reset, and the equivalence proof of the
+       routed netlist with its bad netlists
+   * - ``make eco1-picture``
+     - the changed area with each new cell marked
+
+The sign-off level of the ECO is ``signoff/pcc_eco1.toml``. Its ``[frozen]``
+table compares the ECO layout with release 1.1's routed DEF.
