@@ -14,3 +14,18 @@ pcc,setup_slack_ns,0.018315
 pcc,synth_cells,121822
 pcc,timed_endpoints,125387
 pcc,wire_length_um,8.83911e+06
+pcc_eco1,bench_cycles_per_sample,4
+pcc_eco1,cell_area_um2,2.4307e+06
+pcc_eco1,core_area_um2,5.77561e+06
+pcc_eco1,die_area_um2,6.08671e+06
+pcc_eco1,excepted_endpoints,41043
+pcc_eco1,exceptions,13
+pcc_eco1,hold_slack_ns,0.075227
+pcc_eco1,max_delays_ns,6.45
+pcc_eco1,multicycles,2
+pcc_eco1,period_ns,6.45
+pcc_eco1,power_mw,228.674
+pcc_eco1,setup_slack_ns,0.017825
+pcc_eco1,synth_cells,121794
+pcc_eco1,timed_endpoints,125393
+pcc_eco1,wire_length_um,8.85914e+06

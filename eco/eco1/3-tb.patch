@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-24 23:20:55.310121315 +0000
-+++ b/tb/README.rst	2026-12-24 23:20:55.315306630 +0000
+--- a/tb/README.rst	2026-12-25 00:10:59.191123215 +0000
++++ b/tb/README.rst	2026-12-25 00:10:59.195431890 +0000
 @@ -60,9 +60,13 @@
         per finger, the residual power limit over the measuring window, and
         ``FIGURE cycles_per_sample``, the core cycles of the measuring window
@@ -135,8 +135,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Timing of the ports
  -------------------
 diff -ruN a/tb/pcc_tb.sv b/tb/pcc_tb.sv
---- a/tb/pcc_tb.sv	2026-12-24 23:20:55.310696060 +0000
-+++ b/tb/pcc_tb.sv	2026-12-24 23:20:55.316067394 +0000
+--- a/tb/pcc_tb.sv	2026-12-25 00:10:59.191447722 +0000
++++ b/tb/pcc_tb.sv	2026-12-25 00:10:59.194935250 +0000
 @@ -10,6 +10,7 @@
  
    // register map
@@ -598,7 +598,7 @@ diff -ruN a/tb/pcc_tb.sv b/tb/pcc_tb.sv
      check_registers("far settings before the stream");
  
      // every far finger from sample 0, so with its first p = 0
-@@ -1754,7 +1976,344 @@
+@@ -1754,7 +1976,350 @@
      end
      $display("far fingers enabled before the stream: %0d windows matched the bench despreader",
               ref_head[0] / 3);
@@ -759,19 +759,19 @@ diff -ruN a/tb/pcc_tb.sv b/tb/pcc_tb.sv
 +    expect_clip(1, "set_after_clear: after clearing RESYNC alone");
 +  endtask
 +
-+  // A clear performed one core cycle before and in the core cycle in which a
-+  // full-scale residual sets CLIP, and one in the clk_div4 period after it.
-+  // Taking the access path of the interface, a write is performed on the
-+  // fifth core edge after the end of its first data-phase cycle, and CLIP
-+  // takes the residual on the first core edge after the clk_div4 edge, so the
-+  // two meet when the first data-phase cycle ends between four and three core
-+  // cycles before that edge. The interface fixes no outcome for a clear in
-+  // the other three core cycles of the residual's period, so none is tried.
++  // Clears performed in the core cycle before the clk_div4 period of a
++  // full-scale residual, in each of its four core cycles and in the first two
++  // of the next period. A write is taken to be performed on the fifth core
++  // edge after the end of its first data-phase cycle, where a read is
++  // sampled, so an offset between lead and lead + 1 puts the clear in core
++  // cycle lead + 4 counted from the residual's clk_div4 edge. CLIP is set on
++  // the edge that ends each core cycle of that period, the last one included,
++  // so every clear up to core cycle 3 must leave it set.
 +  task automatic clip_same_cycle();
-+    int lead [3] = '{-5, -4, 1};
-+    bit want [3] = '{1, 1, 0};
-+    string label [3] = '{"clear one core cycle before the set", "clear in the core cycle of the set",
-+                         "clear in the next clk_div4 period"};
++    int lead [7] = '{-5, -4, -3, -2, -1, 0, 1};
++    int cycle;
++    bit want;
++    string where;
 +    longint n;
 +    realtime data_end;
 +    realtime edge_time;
@@ -779,8 +779,14 @@ diff -ruN a/tb/pcc_tb.sv b/tb/pcc_tb.sv
 +    int result;
 +    real offset;
 +
-+    $display("same_cycle: clears around the core cycle in which a full-scale residual sets CLIP");
-+    for (int k = 0; k < 3; k++) begin
++    $display("same_cycle: clears in and next to the clk_div4 period of a full-scale residual");
++    foreach (lead[k]) begin
++      cycle = lead[k] + 4;
++      want = cycle < 4;
++      if (cycle < 0) where = "clear in the core cycle before the residual's clk_div4 period";
++      else if (cycle < 4) where = $sformatf("clear in core cycle %0d of the residual's clk_div4 period", cycle);
++      else where = $sformatf("clear in core cycle %0d of the next clk_div4 period", cycle - 4);
++
 +      set_clip($sformatf("same_cycle %0d: CLIP set before the trial", lead[k]));
 +      find_slot(dut_sample + 6, lead[k] + 0.35, lead[k] + 0.65, n, data_end);
 +      if (n < 0) return;
@@ -793,7 +799,7 @@ diff -ruN a/tb/pcc_tb.sv b/tb/pcc_tb.sv
 +      check_placement($sformatf("same_cycle %0d", lead[k]), edge_time, ahb.last_data_end,
 +                      lead[k] + 0.35, lead[k] + 0.65, offset);
 +      wait_core(8);
-+      expect_clip(want[k], $sformatf("same_cycle %0d: %s", lead[k], label[k]));
++      expect_clip(want, $sformatf("same_cycle %0d: %s", lead[k], where));
 +    end
 +  endtask
 +
@@ -944,7 +950,7 @@ diff -ruN a/tb/pcc_tb.sv b/tb/pcc_tb.sv
    endtask
  
    initial begin
-@@ -1770,6 +2329,8 @@
+@@ -1770,6 +2335,8 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      if (!$value$plusargs("case=%s", case_name)) case_name = "";
      if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
@@ -953,7 +959,7 @@ diff -ruN a/tb/pcc_tb.sv b/tb/pcc_tb.sv
      trace_dsp = $test$plusargs("trace_dsp");
      if (!$value$plusargs("max_failures=%d", max_failures)) max_failures = MAX_FAILURES;
      if (!$value$plusargs("trace_until_ns=%f", trace_until_ns)) trace_until_ns = 0.0;
-@@ -1782,7 +2343,13 @@
+@@ -1782,7 +2349,13 @@
          finish_run();
        end
      join_none
@@ -968,7 +974,7 @@ diff -ruN a/tb/pcc_tb.sv b/tb/pcc_tb.sv
      case (test)
        "workload": test_case("workload", 1);
        "drift":    test_case("drift", 0);
-@@ -1794,6 +2361,7 @@
+@@ -1794,6 +2367,7 @@
        "early":    test_early();
        "start_guard": start_guard.run();
        "case":     test_case_list(case_name);
@@ -977,8 +983,8 @@ diff -ruN a/tb/pcc_tb.sv b/tb/pcc_tb.sv
      endcase
      finish_run();
 diff -ruN a/tb/pcc_tb_ahb.sv b/tb/pcc_tb_ahb.sv
---- a/tb/pcc_tb_ahb.sv	2026-12-24 23:20:55.310870687 +0000
-+++ b/tb/pcc_tb_ahb.sv	2026-12-24 23:20:55.316247682 +0000
+--- a/tb/pcc_tb_ahb.sv	2026-12-25 00:10:59.191559692 +0000
++++ b/tb/pcc_tb_ahb.sv	2026-12-25 00:10:59.195155583 +0000
 @@ -33,17 +33,23 @@
    logic [31:0] seq_rdata  [MAX_TRANSFERS];
    int          seq_result [MAX_TRANSFERS];
@@ -1036,8 +1042,8 @@ diff -ruN a/tb/pcc_tb_ahb.sv b/tb/pcc_tb_ahb.sv
  
    task automatic write(input logic [13:0] addr, input logic [31:0] wdata, output int result);
 diff -ruN a/tb/runs.txt b/tb/runs.txt
---- a/tb/runs.txt	2026-12-24 23:20:55.311436687 +0000
-+++ b/tb/runs.txt	2026-12-24 23:20:55.316734763 +0000
+--- a/tb/runs.txt	2026-12-25 00:10:59.192059157 +0000
++++ b/tb/runs.txt	2026-12-25 00:10:59.195205817 +0000
 @@ -1,5 +1,4 @@
  +test=workload
 -+test=drift
