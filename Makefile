@@ -154,3 +154,15 @@ antenna-strict-bad: $(ANTENNA_DIR)/strict.drc scripts/antenna_markers.py tests/c
 	$(ANTENNA_RUN) -rd input=$(abspath $(ANTENNA_DIR))/bad.gds -rd topcell=antenna_bad -rd report=$(abspath $(ANTENNA_DIR))/bad.lyrdb \
 	    > $(ANTENNA_DIR)/bad.log 2>&1 || { tail -20 $(ANTENNA_DIR)/bad.log; echo "antenna: the deck stopped; FAIL"; exit 1; }
 	python3 scripts/antenna_markers.py $(ANTENNA_DIR)/bad.lyrdb --expect=-11,-1,2,45 --expect=100,500,884.48,564.36
+
+# Strict antenna deck on the ECO layout's GDS
+.PHONY: eco1-antenna-strict
+eco1-antenna-strict: $(ECO1_LAYOUT)/final.done $(ANTENNA_DIR)/strict.drc scripts/antenna_markers.py
+	@mkdir -p $(ECO1_DIR)/antenna
+	python3 scripts/gds_checksum.py $(ECO1_FLOW)/pcc_final.gds | tee $(ECO1_DIR)/antenna/gds.txt
+	@echo "antenna: strict deck on $(ECO1_FLOW)/pcc_final.gds, about 45 minutes"
+	@start=$$(date +%s); \
+	$(ANTENNA_RUN) -rd input=$(ECO1_FLOW)/pcc_final.gds -rd topcell=pcc -rd report=$(abspath $(ECO1_DIR))/antenna/pcc.lyrdb \
+	    > $(ECO1_DIR)/antenna/pcc.log 2>&1 || { tail -20 $(ECO1_DIR)/antenna/pcc.log; echo "antenna: the deck stopped; FAIL"; exit 1; }; \
+	echo "antenna: deck ran $$(( $$(date +%s) - start )) s"
+	python3 scripts/antenna_markers.py $(ECO1_DIR)/antenna/pcc.lyrdb | tee $(ECO1_DIR)/antenna/pcc.txt

@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-25 00:10:59.191123215 +0000
-+++ b/tb/README.rst	2026-12-25 00:10:59.195431890 +0000
+--- a/tb/README.rst	2026-12-25 00:38:45.900933159 +0000
++++ b/tb/README.rst	2026-12-25 00:38:45.906216759 +0000
 @@ -60,9 +60,13 @@
         per finger, the residual power limit over the measuring window, and
         ``FIGURE cycles_per_sample``, the core cycles of the measuring window
@@ -35,7 +35,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
         the stopped-fetch case: fingers 3 and 7 stopped four times, each just
         after its code phase has entered a new symbol, so that it still
         waits for a symbol from the delay line, and started again on that
-@@ -133,12 +139,82 @@
+@@ -133,12 +139,84 @@
         ends on scan_clk edge 11 must end ERROR and one on edge 12 OKAY.
         Every write is read back, so an ERROR must leave OWN_CODE at 0 and an
         OKAY must have written it.
@@ -76,14 +76,16 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       ERROR and leave both bits set, and a word write of 0x1 clears RESYNC
 +       alone.
 +   * - ``same_cycle``
-+     - With CLIP set, clears at offsets -4.65 to -4.35 and -3.65 to -3.35
-+       from the edge of a full-scale residual must leave CLIP set, and one
-+       at 1.35 to 1.65, in the next clk_div4 period, must clear it. A read
-+       is sampled on the fifth core edge after the end of its first
-+       data-phase cycle, and CLIP takes a residual on the first core edge
-+       after its clk_div4 edge. If a write is performed on the same core
-+       edge as a read, the first clear falls one core cycle before the set
-+       and the second in the core cycle of the set.
++     - With CLIP set, seven clears at offsets L + 0.35 to L + 0.65 from
++       the edge of a full-scale residual, for L from -5 to 1. Read back
++       once the residual has gone, the clears at L = -5 to -1 must leave
++       CLIP set and those at 0 and 1 must clear it. A read is sampled on
++       the fifth core edge after the end of its first data-phase cycle. If
++       a write is performed on the same core edge, the clear at L falls in
++       core cycle L + 4 counted from the residual's clk_div4 edge. The
++       trials then cover the core cycle before the residual's period, each
++       of the four core cycles in which the residual sets CLIP, and the
++       first two core cycles of the next period.
 +   * - ``resets``
 +     - CLIP set, ``hresetn`` alone, and a STATUS read in the first cycle
 +       after it that must end OKAY with CLIP set. Then a clear, and a
@@ -119,7 +121,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  watchdog, ``+max_failures=N`` and ``+trace_dsp``, which prints every
  despread result.
  
-@@ -169,6 +245,14 @@
+@@ -169,6 +247,14 @@
    is low, and no despread result leaves a far finger that is not enabled.
  * Every AHB error response takes two cycles, and the slave answers an idle
    bus with HREADYOUT high and OKAY.
@@ -135,8 +137,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Timing of the ports
  -------------------
 diff -ruN a/tb/pcc_tb.sv b/tb/pcc_tb.sv
---- a/tb/pcc_tb.sv	2026-12-25 00:10:59.191447722 +0000
-+++ b/tb/pcc_tb.sv	2026-12-25 00:10:59.194935250 +0000
+--- a/tb/pcc_tb.sv	2026-12-25 00:38:45.901203876 +0000
++++ b/tb/pcc_tb.sv	2026-12-25 00:38:45.905571822 +0000
 @@ -10,6 +10,7 @@
  
    // register map
@@ -983,8 +985,8 @@ diff -ruN a/tb/pcc_tb.sv b/tb/pcc_tb.sv
      endcase
      finish_run();
 diff -ruN a/tb/pcc_tb_ahb.sv b/tb/pcc_tb_ahb.sv
---- a/tb/pcc_tb_ahb.sv	2026-12-25 00:10:59.191559692 +0000
-+++ b/tb/pcc_tb_ahb.sv	2026-12-25 00:10:59.195155583 +0000
+--- a/tb/pcc_tb_ahb.sv	2026-12-25 00:38:45.901268557 +0000
++++ b/tb/pcc_tb_ahb.sv	2026-12-25 00:38:45.905862216 +0000
 @@ -33,17 +33,23 @@
    logic [31:0] seq_rdata  [MAX_TRANSFERS];
    int          seq_result [MAX_TRANSFERS];
@@ -1042,8 +1044,8 @@ diff -ruN a/tb/pcc_tb_ahb.sv b/tb/pcc_tb_ahb.sv
  
    task automatic write(input logic [13:0] addr, input logic [31:0] wdata, output int result);
 diff -ruN a/tb/runs.txt b/tb/runs.txt
---- a/tb/runs.txt	2026-12-25 00:10:59.192059157 +0000
-+++ b/tb/runs.txt	2026-12-25 00:10:59.195205817 +0000
+--- a/tb/runs.txt	2026-12-25 00:38:45.901499560 +0000
++++ b/tb/runs.txt	2026-12-25 00:38:45.905934511 +0000
 @@ -1,5 +1,4 @@
  +test=workload
 -+test=drift
