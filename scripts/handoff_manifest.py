@@ -66,11 +66,13 @@ def main():
         fail(f"no sign-off run at {args.signoff}: run make signoff first")
     with open(args.signoff) as text:
         report = json.load(text)
-    judged = {os.path.basename(path): value for path, value in report.get("inputs", {}).items()}
-    if judged.get(os.path.basename(args.layout)) != layout_sum:
+    # Inputs by real path, since a level may also read another layout of
+    # the same file name (the start of its frozen check)
+    judged = {os.path.realpath(path): value for path, value in report.get("inputs", {}).items()}
+    if judged.get(os.path.realpath(args.layout)) != layout_sum:
         fail(f"the sign-off run at {args.signoff} judged another layout than {args.layout}")
     gds = os.path.join(args.handoff, "pcc.gds")
-    if not os.path.isfile(gds) or judged.get(os.path.basename(args.gds)) != sha256(gds):
+    if not os.path.isfile(gds) or judged.get(os.path.realpath(args.gds)) != sha256(gds):
         fail(f"the sign-off run at {args.signoff} judged another GDS than {gds}")
 
     lines = [
