@@ -166,3 +166,12 @@ eco1-antenna-strict: $(ECO1_LAYOUT)/final.done $(ANTENNA_DIR)/strict.drc scripts
 	    > $(ECO1_DIR)/antenna/pcc.log 2>&1 || { tail -20 $(ECO1_DIR)/antenna/pcc.log; echo "antenna: the deck stopped; FAIL"; exit 1; }; \
 	echo "antenna: deck ran $$(( $$(date +%s) - start )) s"
 	python3 scripts/antenna_markers.py $(ECO1_DIR)/antenna/pcc.lyrdb | tee $(ECO1_DIR)/antenna/pcc.txt
+
+# Port timing of release 1.2 against release 1.1, from the flat read-back
+# of each layout's hand-off views; run after make handoff
+RELEASED_FLAT = $(foreach set,func_slow func_fast shift_slow shift_fast,build/handoff-released/work/readback/flat_$(set).log)
+.PHONY: port-timing-change
+port-timing-change:
+	$(MAKE) --no-print-directory HANDOFF_DIR=build/handoff-released $(RELEASED_FLAT)
+	python3 scripts/compare_port_timing.py build/handoff-released/work/readback build/handoff/work/readback \
+	    | tee build/handoff/port_timing_change.txt

@@ -10,8 +10,9 @@ block's architecture in the specification (Vizela-PCC specification).
 Where the figures come from
 ---------------------------
 
-Every figure below names its run. Three runs are used, all on the release
-layout of release 1.0 (see the release notes, Vizela-PCC release 1.0):
+Every figure below names its run. Three runs are used, all on the layout
+of release 1.2, which is release 1.1's routed layout with ECO 1 (see the
+release notes, Vizela-PCC release 1.2):
 
 - **sign-off**: the whole run of the sign-off command, ``make signoff``,
   which extracts the layout itself and times it at the slow, typical and
@@ -115,6 +116,27 @@ Using the views
 - **Abstract** (LEF): the obstructions cover the whole block on every
   layer, so the chip routes no signal over it. The TopMetal2 supply
   stripes are the only pins above Metal3.
+
+Release 1.2
+-----------
+
+Release 1.2 adds two registers by ECO 1 (Vizela-PCC interface, sections
+Register map and Clip flag). Firmware reads VERSION (0x0004) to tell the
+parts apart: release 1.2 answers 0x0000_0102, and release 1.1 answers the
+same read with ERROR. ``STATUS.CLIP`` (bit 2) is set by a residual that
+leaves at a code limit, +2047 or -2048, and is cleared by writing 1 to bit
+2. A STATUS read whose first data-phase cycle ends three core cycles
+before the clk_div4 edge that puts such a sample on ``res_*``, or later,
+returns it. ``rst_n`` clears CLIP, and ``hresetn`` alone keeps it.
+
+The layout, pins, pin order, outline, macros and supply grid are those of
+release 1.1. ECO 1 adds 51 cells on free sites and moves none. One scan
+chain is longer (chain 9, 1,455 flops). The detector loads the east output
+registers, so the paths to ``res_*`` are up to 0.55 ns slower at slow and
+0.17 ns at fast, and their hold is up to 0.37 ns better; The worst ``res_*``
+setup slack is +10.47 ns at slow (release 1.1: +11.02 ns). Every other port
+group moved by 0.016 ns or less (flat read-back of both layouts' views,
+``make port-timing-change``).
 
 Placement
 ---------
@@ -349,7 +371,8 @@ Scan
      - 16, from ``scan_in[n]`` to ``scan_out[n]``
    * - Chain lengths
      - chain 0 (the hclk registers): 114 flops; chains 1 to 15: 797 to
-       1,454 flops (20,453 flops in all)
+       1,455 flops (20,454 flops in all); chain 9 gained the clip flag in
+       release 1.2
    * - Shift clock
      - ``scan_clk``, 25 MHz (40 ns), timed in mode shift
    * - Shift mode
@@ -372,7 +395,7 @@ through a mux on ``scan_mode``. The tester must therefore:
 - hold the functional inputs still while it shifts; the scan outputs are
   held low while ``scan_en`` is 0.
 
-Shift timing (sign-off, mode shift): setup +0.428 ns at the slow corner,
+Shift timing (sign-off, mode shift): setup +0.427 ns at the slow corner,
 hold +0.075 ns at the fast corner, with 10 ns in and out on the scan and
 functional ports against scan_clk. A capture cycle (``scan_mode`` = 1,
 ``scan_en`` = 0) is not a timed mode of this release, and no ATPG
@@ -403,12 +426,12 @@ Sign-off against the flat read-back of the hand-off views (OpenROAD's
      - +0.075
      - +0.070
    * - shift, slow
-     - +0.428
-     - +0.498
+     - +0.427
+     - +0.497
      - +0.223
      - +0.218
    * - shift, fast
-     - +3.978
+     - +3.977
      - +4.066
      - +0.075
      - +0.070
@@ -423,7 +446,7 @@ the same netlist and SPEF, every port bit and the worst setup and hold
 slack agreed within 0.0001 ns in both modes at both corners (read-back).
 
 Through the timing views, each port group was compared with flat timing
-(ns, view less flat; release 1.1 read-back):
+(ns, view less flat; release 1.2 read-back):
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +483,7 @@ Known limitations
   join the rails near each stripe and stopped. The IR figure above holds
   with the feed points as given.
 - The worst setup slack at sign-off is +0.018 ns, and the routed
-  utilization is 62.91% against the specification's 63%.
+  utilization is 62.92% against the specification's 63%.
 - The hand-off SDCs hold numbers for this layout and corner. A changed
   layout needs SDCs generated again.
 - Through the views, hold on ``fe_strobe``, ``mod_*`` and ``scan_in`` reads
@@ -469,4 +492,4 @@ Known limitations
 - The block has no metal fill, so the kit's density rules were not run.
   The chip's fill and density check must cover it. The kit's extra DRC
   rules and a stricter copy of its antenna deck ran on the GDS of release
-  1.1 and found nothing.
+  1.1 and found nothing. ANTENNA_ECO
