@@ -492,4 +492,5 @@ Known limitations
 - The block has no metal fill, so the kit's density rules were not run.
   The chip's fill and density check must cover it. The kit's extra DRC
   rules and a stricter copy of its antenna deck ran on the GDS of release
-  1.1 and found nothing.
+  1.1 and found nothing, and the stricter deck found nothing on release
+  1.2's GDS either. The extra rules were not run on release 1.2's GDS.

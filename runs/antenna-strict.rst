@@ -85,3 +85,13 @@ Lines of the run::
    antenna: deck ran 2669 s
    antenna markers: 0 in all, 0 over a ratio of 220
    antenna markers: PASS
+
+Release 1.2: the ECO layout
+---------------------------
+
+``make eco1-antenna-strict`` ran the same strict deck on the GDS of the ECO
+layout in the working build (content checksum be1a6153... with the dates
+blanked, the GDS of release 1.2): 0 markers, 0 over a ratio of 220, after
+2,967 s on one core. The ECO's longest new nets, from the residual
+registers to the detector and from the decode to the target registers,
+therefore need no protection.
