@@ -68,3 +68,13 @@ eco1-bench-frozen: $(ECO1_SRC)/applied
 	    --runs tests/cases/eco1/version_1_1.txt; then \
 	    echo "eco1: FAIL, the patched RTL passes the release 1.1 version check"; exit 1; fi
 	@echo "eco1: PASS, VERSION is refused on release 1.1 and read on release 1.2, and each check fails on the other"
+
+# Picture of the ECO layout for the documents, drawn as the released one
+.PHONY: eco1-layout-picture
+eco1-layout-picture: $(ECO1_DIR)/pcc_final.png
+
+$(ECO1_DIR)/pcc_final.png: $(ECO1_LAYOUT)/final.done flow/picture.tcl
+	PCC_DEF=$(ECO1_FLOW)/pcc_final.def PCC_PNG=$(ECO1_DIR)/pcc_final_full.png PCC_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	    PCC_LEFS="$(LEF_FILES)" $(VIEW_TOOL) -threads $(THREADS) -no_init -exit flow/picture.tcl > $(ECO1_DIR)/pcc_final_png.log 2>&1 \
+	    || { tail -5 $(ECO1_DIR)/pcc_final_png.log; exit 1; }
+	convert $(ECO1_DIR)/pcc_final_full.png -resize 900x -colors 32 PNG8:$@
