@@ -406,3 +406,55 @@ same DEF and GDS. Its read-back gave the figures of the table above, with
 the same six listed misses, and ``make handoff-bad`` rejected all five
 bad inputs in 145 s. The manifest names commit 0c1ecc3 and DEF sha256
 5b896c5d....
+
+Release 1.2: views of the ECO layout
+------------------------------------
+
+``make handoff`` now writes every view from the layout of ECO 1 (DEF
+sha256 772a24f4...), with the read-back against the whole sign-off run of
+level ``pcc_eco1``. In the working build it read every view back: the
+abstract has 221 signal pins and the die of the layout, the hand-off SDCs
+agree with their source within 0.0001 ns on every port bit, and the SPEF
+holds 2.05% more capacitance than sign-off's extraction, as in release
+1.1. The six listed misses, measured again on the ECO layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set, check, ports
+     - View less flat (ns), release 1.2
+     - Release 1.1
+   * - func slow, setup, ``fe_q[*]``
+     - -0.1018
+     - -0.102
+   * - func slow, hold, ``dsp_*``
+     - -0.1294
+     - -0.129
+   * - func fast, hold, ``fe_strobe``
+     - +0.0147
+     - +0.015
+   * - func fast, hold, ``mod_*``
+     - +0.0112
+     - +0.011
+   * - shift slow, hold, ``scan_in[*]``
+     - +0.0348
+     - +0.035
+   * - shift fast, hold, ``scan_in[*]``
+     - +0.0200
+     - +0.020
+
+Every other port group lies within the read-back's tolerance. Against the
+same flat read-back of release 1.1's layout (``make port-timing-change``,
+which writes release 1.1's flat logs in ``build/handoff-released``), only
+``res_*`` moved by more than 0.016 ns: its setup slack fell by 0.549 ns at
+slow and 0.175 ns at fast (to +10.470 and +12.404 ns in func), and its hold
+slack rose by 0.369 and 0.153 ns. The full-scale detector loads the east
+output registers and the net behind the ``res_valid`` port.
+
+The first manifest of this hand-off stopped: the manifest matched the
+sign-off run's inputs by file name, and level ``pcc_eco1`` reads two files
+named ``pcc_final.def`` (its layout and release 1.1's, the start of its
+frozen check). The script now matches them by real path. Four views left
+over from an older hand-off in the working build's folder then stopped it
+once more as files without a step, and were removed; a clean build does
+not have them.

@@ -195,3 +195,38 @@ capacity. Area is cells and macros over the core.
      - 50 edges, 51 tracks
      - 0
      - 62.91%
+   * - eco1, first placement: each new cell at the middle of all placed
+       pins of its nets (runs/eco1.rst)
+     - placement of the ECO's 51 cells
+     - -1.41 (new paths, estimates)
+     - not read
+     - +0.36 (new paths, fast)
+     - not routed
+     - not routed
+     - 62.92%
+   * - eco1, second placement: middle of drivers and loads, in order
+     - placement of the ECO's cells
+     - -0.01 (new paths, estimates)
+     - not read
+     - met
+     - not routed
+     - not routed
+     - 62.92%
+   * - eco1, relaxation and X2 cells on wires over 250 um, incremental
+       global and detailed route (runs/eco1.rst)
+     - GDS
+     - +0.018 (sign-off; new paths +0.88 on the stage's extraction)
+     - 0.00
+     - +0.075 (func fast), shift met
+     - not read
+     - 0
+     - 62.92%
+   * - release-1.2, clean build of 6ed7c1f: release 1.1's DEF again, then
+       the ECO layout (runs/release-1.2.rst)
+     - GDS
+     - +0.018 (both levels)
+     - 0.00
+     - +0.075 (func fast), shift met
+     - not read
+     - 0
+     - 62.91% / 62.92%
