@@ -4,8 +4,190 @@ Vizela-PCC release notes
 Vizela-PCC is the paired-carrier canceller of a satellite terminal modem,
 handed off as a hard block, ``pcc``, in IHP SG13G2: 155 MHz clk_core with
 2:1 and 4:1 divided domains, an asynchronous AHB-Lite clock, 16 scan
-chains, 144,941 placed cells and twelve SRAMs on a die of 3,021.6 x
-2,014.4 um.
+chains, 144,992 placed cells (release 1.2) and twelve SRAMs on a die of
+3,021.6 x 2,014.4 um.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1, which adds the residual clip flag
+``STATUS.CLIP`` and the read-only register VERSION (0x0004, 0x0000_0102).
+Firmware reads VERSION to tell a release 1.2 part, which has the flag, from
+a release 1.1 part, which answers that address with ERROR. ECO 1 was made
+as a functional ECO on release 1.1's routed database: the released RTL,
+model, testbench and layout scripts are unchanged, make still rebuilds
+release 1.1's layout from them (DEF sha256 5b896c5d...), and the change is
+the patches of ``eco/eco1`` and a scripted layout stage with its own
+sign-off level, ``pcc_eco1`` (runs/eco1.rst). The hand-off views of
+release 1.2 come from the ECO layout (DEF sha256 772a24f4..., GDS
+be1a6153... with its dates blanked).
+
+Commit and build
+~~~~~~~~~~~~~~~~
+
+- Sign-off: ``make signoff`` alone on commit 6ed7c1f, from a clean clone
+  with an empty build folder, gave SIGNOFF PASS at ``pcc`` and at
+  ``pcc_eco1`` (runs/release-1.2.rst).
+- Views and release runs: the same clone moved to commit e2530c9, which
+  fixes the hand-off manifest for a level that reads two DEFs of one name;
+  no layout stage reran. ``make handoff``, ``make handoff-bad`` and ``make
+  release`` ran there (runs/release-1.2.rst).
+- Commits after e2530c9 change only documents, records, pictures and the
+  make target that draws the layout picture of the ECO layout.
+- Release 1.1 stays buildable from commit 1c5e989 and release 1.0 from
+  commit 9477acd (README, section Status).
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Record
+   * - ``STATUS.CLIP``: sticky in clk_core beside the resync flag, set by a
+       residual at +2047 or -2048 on the east port, cleared by writing 1,
+       a set wins over a clear in the same core cycle; latency stated at
+       the ports (N = -3 core cycles)
+     - firmware could not tell a residual that saturated from one that was
+       cancelled
+     - Vizela-PCC interface, section Clip flag; runs/eco1.rst
+   * - VERSION at 0x0004
+     - firmware must tell the releases apart
+     - Vizela-PCC interface, section Register map
+   * - Layout stage on release 1.1's routed database: 51 cells on free
+       sites, 216 filler cells taken out under them, 136 nets rerouted, no
+       start cell moved
+     - the change comes after release, without a new floorplan or
+       placement
+     - runs/eco1.rst
+   * - Testbench: run ``+test=clip`` with seven named parts, CLIP checked
+       at the end of every case, the drift case joins the case run
+     - the ECO's review (rows E1 to E5) asks for each test; the bench
+       holds twelve runs at most
+     - Vizela-PCC verification guide, section ECO 1
+   * - ``make signoff`` signs off both levels and needs SIGNOFF PASS at
+       each; ``make handoff`` and ``make release`` work on the ECO layout;
+       CI gains the ECO's steps
+     - release 1.2 is the ECO's layout, and release 1.1's must stay
+       rebuildable
+     - README, section Building and testing
+   * - Tool message lines in two run records and three documents said in
+       the project's words, the lines kept with the tools' logs;
+       ``make equiv-bad`` synthesizes its netlist in an empty build folder
+     - corrections from the review of release 1.1
+     - tools/logs
+
+Sign-off verdict
+~~~~~~~~~~~~~~~~
+
+``make signoff``: **SIGNOFF PASS** at ``pcc``, 30 checks passed (release
+1.1's layout, with its figures), and at ``pcc_eco1``, 32 checks passed
+(not applicable: rebuilt, levels). ``make release``: **SIGNOFF PASS** with
+the release bars at both levels, the same counts, ``release`` true and
+nothing not run in either report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.2 (``pcc_eco1``)
+   * - Setup slack, slow corner (func / shift)
+     - 0 ns
+     - +0.018 ns / +0.427 ns
+   * - Hold slack, fast corner (func / shift)
+     - 0 ns
+     - +0.075 ns / +0.075 ns
+   * - ECO targets: cells added, removed, moved, resized; nets rerouted
+     - 51, 0, 0, 0; at most 230
+     - 51, 0, 0, 0; 136
+   * - Static IR drop
+     - 3%
+     - 0.89% (10.7 mV)
+   * - Utilization
+     - 63%
+     - 62.92%
+   * - Die area
+     - 6,090,000 um2
+     - 6,086,711 um2
+   * - Coverage, lines and branches
+     - 90%
+     - 99.7% and 99.4%
+   * - Mutants, all and control
+     - 85% and 70%
+     - 96.7% (29 of 30) and 90% (18 of 20)
+   * - Planted faults of the ECO
+     - each caught
+     - 4 of 4
+   * - DRC, LVS
+     - clean
+     - 0 markers (kit's main rules), LVS clean
+   * - Power at the workload, typical
+     - not limited
+     - 228.7 mW
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Mutants 13 (table write-through) and the buffer-valid reset
+     - as in release 1.1; the ECO level draws the same 30 and 20 mutants,
+       none of them in ECO 1's logic
+     - no run can tell them from the design (runs/mutants-1.1.rst); the
+       planted faults stand for the ECO's logic
+   * - Equivalence of a netlist with one gate changed in the register
+       file's read data
+     - no answer (exit 2) after 600 s and after 2,400 s, on release 1.1
+     - as in release 1.1 (runs/mutants-and-equivalence.rst); not run on
+       the ECO netlist
+   * - Timing views: six port groups outside the read-back's tolerance
+     - the same six groups, remeasured on the ECO layout: hold of
+       ``scan_in`` up to 0.035 ns and of ``fe_strobe`` and ``mod_*`` up to
+       0.015 ns better than flat timing; ``fe_q`` setup and ``dsp_*`` hold
+       up to 0.129 ns worse
+     - long input nets driven as one load in the top, and clock
+       pessimism that flat timing removes up to the divider gate
+       (runs/handoff.rst)
+   * - CLIP at the end of the bench's cases
+     - only 0 is ever expected
+     - no case has a residual at a code limit; the clip run covers 1
+   * - Same-cycle clears in ``+test=clip``
+     - rest on a write being performed on the core edge on which a read
+       samples
+     - the interface derives that edge for reads only
+   * - Core Metal5 stripes, setup and utilization margins, metal fill,
+       capture mode and ATPG
+     - as in release 1.1: IR drop 0.89%, +0.018 ns, 62.92% of 63%, no
+       fill, capture simulated but not timed
+     - unchanged by ECO 1
+   * - The kit's extra DRC rules on the ECO layout
+     - not run; 0 markers on release 1.1's GDS
+     - they take about 90 minutes with 4 jobs; the strict antenna deck
+       found 0 markers on release 1.2's GDS (runs/antenna-strict.rst)
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run on the release 1.2 build: the sign-off command's checks of both
+levels in whole runs and again with the release bars, the project's own
+checks of both layouts (the ECO record, layout checks, scan shift through
+every chain, four-state reset simulation, equivalence of each routed
+netlist with its RTL, two bad netlists each), the hand-off views of the
+ECO layout with their read-back and bad inputs. Run in the working build on
+the same layouts: the strict antenna deck on the ECO layout's GDS, and the
+comparison of port timing with release 1.1 (``make port-timing-change``).
+CI ran on clean clones of commits 6ed7c1f (17 passed, 0 failed) and
+e2530c9 (17 passed, 0 failed, 5,456 s). Not run: the kit's extra DRC rules on the ECO
+layout, the density rules, gate-level simulation with delays, timing of the
+capture mode, the equivalence case that ends without an answer on the ECO
+netlist, and any test on silicon.
 
 Release 1.1
 -----------
