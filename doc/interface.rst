@@ -352,6 +352,18 @@ the bound. The read takes its data in one core cycle, so a read that starts
 before the sample has left and returns 0 reports the sample at the next
 read.
 
+Clear. A STATUS write takes the read's path. The slave raises its request,
+with the write data, at the end of the write's first data-phase cycle, and
+the core's access state machine goes from idle to decode and to execute as
+for a read. In execute the core performs the write at the next core edge,
+the same fifth core edge after that hclk edge at which a read would sample
+the flag, and the clear acts on that edge. The flag is set on each of the
+first to fourth core edges after the clk_div4 edge of a full-scale sample,
+so a clear that acts on one of them leaves the flag set, and a clear on a
+later edge, with no further full-scale sample, leaves it 0. A synchronizer
+first stage that resolves late moves the clear by one core edge, as it
+moves a read's sample.
+
 Pending and active settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
