@@ -32,9 +32,15 @@ $(ECO1_SRC)/applied: $(ECO1_DIR)/src.sum
 .PHONY: eco1-src eco1-bench eco1-bench-frozen eco1-test
 eco1-src: $(ECO1_SRC)/applied
 
-# The patched testbench on the patched RTL
-eco1-bench: $(ECO1_SRC)/applied
+# The patched testbench on the patched RTL, then the clip case of
+# tests/cases/eco1 on the same build
+ECO1_CLIP_CASE = tests/cases/eco1/clip_case.txt
+ECO1_CLIP_FILES = $(wildcard tests/cases/eco1/clip/*.hex)
+
+eco1-bench: $(ECO1_SRC)/applied $(ECO1_CLIP_CASE) $(ECO1_CLIP_FILES)
 	scripts/run_bench.sh --rtl $(ECO1_SRC)/rtl/files.f --tb $(ECO1_SRC)/tb --build $(ECO1_DIR)/bench
+	scripts/run_bench.sh --rtl $(ECO1_SRC)/rtl/files.f --tb $(ECO1_SRC)/tb --build $(ECO1_DIR)/bench --no-build \
+	    --runs $(ECO1_CLIP_CASE)
 
 # Model and bench of the patched design
 eco1-test: $(ECO1_SRC)/applied
@@ -58,9 +64,23 @@ $(ECO1_DIR)/eco1_area.png: $(ECO1_LAYOUT)/final.done flow/eco1_picture.tcl scrip
 # passes on release 1.1's RTL when told to expect that release, and fails
 # there when it expects release 1.2, and on the patched RTL when it
 # expects release 1.1
-eco1-bench-frozen: $(ECO1_SRC)/applied
+#
+# The clip case on release 1.1's RTL, where the bench expects release 1.2,
+# must fail on CLIP alone: every residual matches, and CLIP reads 0 where the
+# model's residuals reach a code limit
+eco1-bench-frozen: $(ECO1_SRC)/applied $(ECO1_CLIP_CASE) $(ECO1_CLIP_FILES)
 	scripts/run_bench.sh --rtl rtl/files.f --tb $(ECO1_SRC)/tb --build $(ECO1_DIR)/bench-frozen \
 	    --runs tests/cases/eco1/version_1_1.txt
+	@log=$(ECO1_DIR)/bench-frozen/logs/verilator/test_case_case_clip_cases_tests_cases_eco1.log; rm -f $$log; \
+	if scripts/run_bench.sh --rtl rtl/files.f --tb $(ECO1_SRC)/tb --build $(ECO1_DIR)/bench-frozen --no-build \
+	    --runs $(ECO1_CLIP_CASE); then \
+	    echo "eco1: FAIL, release 1.1's RTL passes the clip case"; exit 1; fi; \
+	grep -q "CLIP reads 0 at the end of the case, the model's residuals give 1" $$log \
+	    && grep -q "^run case ended at .* $$(sed -n 2p tests/cases/eco1/clip/info.hex | xargs -I{} printf '%d' 0x{}) residuals checked" $$log \
+	    && test $$(grep -c '^BENCH FAIL [0-9.]* ns' $$log) -eq 2 \
+	    && grep -q '^BENCH FAIL [0-9.]* ns case: STATUS at the end of the case: 0x000c reads 0x00000002, expected 0x00000006' $$log \
+	    || { echo "eco1: FAIL, the clip case on release 1.1's RTL did not fail on CLIP alone, see $$log"; exit 1; }
+	@echo "eco1: the clip case fails on release 1.1's RTL on CLIP alone, as it must"
 	@if scripts/run_bench.sh --rtl rtl/files.f --tb $(ECO1_SRC)/tb --build $(ECO1_DIR)/bench-frozen \
 	    --runs tests/cases/eco1/version_1_2.txt; then \
 	    echo "eco1: FAIL, release 1.1's RTL passes the release 1.2 version check"; exit 1; fi

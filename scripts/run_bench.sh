@@ -3,7 +3,7 @@
 set -u
 
 usage() {
-  echo "usage: scripts/run_bench.sh [--rtl FILELIST] [--tb DIR] [--runs FILE] [--build DIR] [--four-state] [--only PATTERN] [--build-only]"
+  echo "usage: scripts/run_bench.sh [--rtl FILELIST] [--tb DIR] [--runs FILE] [--build DIR] [--four-state] [--only PATTERN] [--build-only] [--no-build]"
 }
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,6 +16,7 @@ build=build/bench
 simulator=verilator
 only=""
 build_only=0
+no_build=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --rtl) rtl_list=$2; shift 2 ;;
@@ -25,6 +26,7 @@ while [ $# -gt 0 ]; do
     --four-state) simulator=four_state; shift ;;
     --only) only=$2; shift 2 ;;
     --build-only) build_only=1; shift ;;
+    --no-build) no_build=1; shift ;;
     -h|--help) usage; exit 0 ;;
     *) usage; exit 2 ;;
   esac
@@ -62,8 +64,15 @@ files=$build/files.f
   echo "$tb_dir/pcc_tb.sv"
 } > "$files"
 
-# build once
-if [ "$simulator" = verilator ]; then
+# build once, or use the build of an earlier call with the same --build
+if [ "$simulator" = verilator ] && [ "$no_build" = 1 ]; then
+  if [ ! -x "$build/obj/pcc_tb" ]; then
+    echo "no testbench built in $build/obj"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  echo "using the testbench built in $build/obj"
+elif [ "$simulator" = verilator ]; then
   echo "building the testbench with Verilator into $build/obj"
   start=$(date +%s)
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
@@ -86,7 +95,7 @@ while IFS= read -r entry; do
   case "$entry" in \#*) continue ;; esac
   name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
   if [ -n "$only" ] && ! echo "$name" | grep -q -- "$only"; then continue; fi
-  log=$logs/$(echo "$name" | tr ',=+' '_-_').log
+  log=$logs/$(echo "$name" | tr ',=+/' '_-__').log
   start=$(date +%s.%N)
   seed=$(echo "$entry" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
   # shellcheck disable=SC2086
