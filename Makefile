@@ -120,6 +120,18 @@ drc-extra: $(STAMPS)/detail.done signoff/pcc.toml
 	sha256sum $(BUILD_DIR)/pcc_final.gds | tee $(DRC_EXTRA_DIR)/gds.sha256
 	signoff run $(DRC_EXTRA_DIR)/pcc_extra.toml --only drc --out build/signoff/drc-extra -j 4
 
+# The same run on the ECO layout's GDS, from a copy of signoff/pcc_eco1.toml
+ECO1_DRC_EXTRA_DIR = $(ECO1_DIR)/drc-extra
+.PHONY: eco1-drc-extra
+eco1-drc-extra: $(ECO1_LAYOUT)/final.done signoff/pcc_eco1.toml
+	@mkdir -p $(ECO1_DRC_EXTRA_DIR)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1i name = "pcc_eco1-extra-rules"' \
+	    signoff/pcc_eco1.toml > $(ECO1_DRC_EXTRA_DIR)/pcc_eco1_extra.toml
+	@grep -q '^extra_rules = true$$' $(ECO1_DRC_EXTRA_DIR)/pcc_eco1_extra.toml \
+	    || { echo "drc-extra: the copy does not turn the extra rules on; FAIL"; exit 1; }
+	python3 scripts/gds_checksum.py $(ECO1_FLOW)/pcc_final.gds | tee $(ECO1_DRC_EXTRA_DIR)/gds.txt
+	signoff run $(ECO1_DRC_EXTRA_DIR)/pcc_eco1_extra.toml --only drc --out build/signoff/eco1-drc-extra -j 4
+
 # Antenna check with a stricter copy of the kit's deck
 # The kit's deck credits a gate with a diode that only a higher metal joins
 # to it. The copy, written here at run time, credits no diode and takes the
