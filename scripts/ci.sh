@@ -33,6 +33,17 @@ signoff_step() {
   step "$name" signoff run "$@"
 }
 
+# Free disk for the build folder, which grows to about 19 GB in a run
+# (runs/ci-disk.rst). Without it the run stops nothing short of the end and
+# fails late on a full disk, so it ends here.
+CI_DISK_NEED_GB=${CI_DISK_NEED_GB:-25}
+step disk bash scripts/disk_check.sh build "$CI_DISK_NEED_GB"
+if [ "$failed" -ne 0 ]; then
+  echo "ci: not started, the disk is too full for the run"
+  echo "$passed passed, $failed failed"
+  exit 1
+fi
+
 # Reference model
 step model-test python3 model/test_model.py
 
@@ -77,6 +88,7 @@ step eco1-own-checks make eco1-own-checks
 signoff_step eco1-early signoff/pcc_eco1.toml --early build/eco1/flow/pcc_final.def --out build/signoff-early-eco1 -j 8
 signoff_step eco1-layout-signoff signoff/pcc_eco1.toml --only routing,slack --out build/signoff-ci-layout-eco1 -j 8
 
+echo "ci: build folder holds $(du -s -B1G build/ | cut -f1) GB, $(df -P -k build | awk 'NR == 2 { print int($4 / 1048576) }') GB left free"
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

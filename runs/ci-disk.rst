@@ -1,0 +1,56 @@
+CI and free disk
+================
+
+A CI run (``bash .ci/run`` on a clean clone) of commit b72c7f7 failed after
+3,558 s. The first fifteen steps passed. Then ``eco1-own-checks`` failed in
+the layout checks, whose extraction for the clock-tree and crossing-skew
+scripts stopped with an error, and ``eco1-early`` failed with every item
+in error, the sign-off command ending with ``OSError: [Errno 28] No space
+left on device``. The disk was full: the build folders of earlier release
+builds and CI runs on the same machine (about 80 GB) and the working build
+folder (26 GB) had left about 15 GB free, and the clone's build folder
+grows beyond that.
+
+Those folders were removed, and the same commit was run again on a clean
+clone with an empty HOME, beside ``make eco1-drc-extra`` and ``make
+eco1-test`` in the working build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - CI of b72c7f7, disk full
+     - 15 passed, 2 failed
+     - 3,558 s
+   * - CI of b72c7f7, 94 GB free at the start
+     - 17 passed, 0 failed
+     - 5,266 s
+
+The clone's build folder, sampled once a minute with ``du`` during the
+second run, grew to 17,814 MB and held 17,799 MB at the end. A sample a
+minute can miss a short peak of temporary files, so the figure is a lower
+bound on the peak.
+
+CI now starts with a step ``disk`` (``scripts/disk_check.sh``), which needs
+25 GB free under ``build``, and ends the run at once when they are not
+there, so that a full disk is reported as such and not as a layout or
+sign-off failure an hour later. ``CI_DISK_NEED_GB`` sets another need. The
+step was seen to fail::
+
+   $ CI_DISK_NEED_GB=100000 bash scripts/ci.sh
+   ci: disk: bash scripts/disk_check.sh build 100000
+   ci: disk: FAIL (0 s), last lines of build/ci/disk.log:
+       disk: 82 GB free under build, the run needs 100000 GB; FAIL
+   ci: not started, the disk is too full for the run
+   0 passed, 1 failed
+
+and ``scripts/disk_check.sh`` fails as well on a missing folder and on a
+need that is not a whole number. CI's last lines now also give the build
+folder's size and the space left.
+
+A whole ``make signoff`` needs more: the release 1.2 build folder held
+about 28 GB after ``make release`` (both levels' whole runs, the hand-off
+views and their read-back), and each whole sign-off run peaks near 24 GB
+of memory.
