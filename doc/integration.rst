@@ -493,4 +493,6 @@ Known limitations
   The chip's fill and density check must cover it. The kit's extra DRC
   rules and a stricter copy of its antenna deck ran on the GDS of release
   1.1 and found nothing, and the stricter deck found nothing on release
-  1.2's GDS either. The extra rules were not run on release 1.2's GDS.
+  1.2's GDS either. The extra rules ran on release 1.2's GDS after its
+  release build, with the same GDS content, and found nothing either
+  (``make eco1-drc-extra``, runs/drc-extra-rules.rst).

@@ -43,8 +43,9 @@ scratch folder and write the patch again with ``diff -ruN``.
    * - Target
      - Result
    * - ``make eco1-test``
-     - model tests, every bench run on the patched RTL, and the version
-       check on release 1.1's RTL
+     - model tests, every bench run on the patched RTL and the clip case
+       of ``tests/cases/eco1`` there, then the version check and the clip
+       case on release 1.1's RTL
    * - ``make eco1-synth``
      - the patched RTL synthesized with the released script
    * - ``make eco1-final``
