@@ -27,6 +27,10 @@ eco1-test`` in the working build:
    * - CI of b72c7f7, 94 GB free at the start
      - 17 passed, 0 failed
      - 5,266 s
+   * - CI of 346f3ba, with the disk step and the clip case, alone on the
+       machine
+     - 18 passed, 0 failed; "build folder holds 18 GB, 74 GB left free"
+     - 4,410 s
 
 The clone's build folder, sampled once a minute with ``du`` during the
 second run, grew to 17,814 MB and held 17,799 MB at the end. A sample a
