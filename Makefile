@@ -8,7 +8,9 @@ include tools/equiv.mk
 include tools/checks.mk
 include tools/handoff.mk
 include eco/eco1.mk
+include derivative/pcc4.mk
 include tools/eco1.mk
+include tools/pcc4.mk
 
 .PHONY: synth floorplan place cts route detailed-route picture check-floorplan cts-checks layout-checks congestion-picture final-timing versions
 
@@ -93,17 +95,26 @@ own-checks: detailed-route $(HANDOFF_WORK)/layout_checks.log scan-check reset-ch
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
 	$(MAKE) --no-print-directory equiv-bad
 
-# Whole sign-off of the released block and of ECO 1 from a clean build,
-# with the project's own checks of both layouts. Only SIGNOFF PASS passes.
-SIGNOFF_LEVELS = pcc pcc_eco1
-signoff: own-checks eco1-own-checks
-	@failed=""; \
+# Released layouts, which must come out of the flow byte for byte
+.PHONY: released-defs
+released-defs: detailed-route eco1-final
+	sha256sum -c signoff/released-defs.sha256
+
+# Whole sign-off of the released block, of ECO 1 and of the derivative
+# pcc4 from a clean build, with the project's own checks of each layout.
+# Every level is run whatever the verdicts. Only SIGNOFF PASS passes.
+SIGNOFF_LEVELS = pcc pcc_eco1 pcc4
+signoff: own-checks eco1-own-checks released-defs
+	@own=0; $(MAKE) --no-print-directory pcc4-own-checks || own=1; \
+	failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    mkdir -p build/signoff; \
 	    signoff run signoff/$$level.toml --out build/signoff/$$level -j 8 2>&1 | tee build/signoff/$$level.log; \
 	    tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
+	if [ $$own -ne 0 ]; then echo "signoff: the own checks of pcc4 failed"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
+	if [ $$own -ne 0 ]; then exit 1; fi; \
 	echo "signoff: SIGNOFF PASS at $(SIGNOFF_LEVELS)"
 
 # The kit's extra DRC rules, which sign-off leaves out at this size, run on

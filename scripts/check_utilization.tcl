@@ -2,6 +2,7 @@
 
 # Read the layout, from a DEF with its LEFs or from a database
 set limit [expr {[info exists ::env(PCC_UTILIZATION_LIMIT)] ? $::env(PCC_UTILIZATION_LIMIT) : 63.0}]
+set floor [expr {[info exists ::env(PCC_UTILIZATION_FLOOR)] ? $::env(PCC_UTILIZATION_FLOOR) : 0.0}]
 if {[info exists ::env(PCC_DEF)]} {
     foreach lef $::env(PCC_LEFS) { read_lef $lef }
     read_def $::env(PCC_DEF)
@@ -47,7 +48,8 @@ puts [format "utilization: core %.0f um2" $core_area]
 
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set line [format "utilization %.2f%% of the core, limit %.1f%%" $utilization $limit]
-if {$cells == 0 || $utilization > $limit} {
+if {$floor > 0.0} { append line [format ", floor %.1f%%" $floor] }
+if {$cells == 0 || $utilization > $limit || $utilization < $floor} {
     puts "utilization: FAIL  $line"
     exit 1
 }

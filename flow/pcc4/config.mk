@@ -1,0 +1,13 @@
+# Vizela-PCC pcc4 layout settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
+
+# Floorplan
+export DIE_AREA = 0 0 2430.24 1620.16
+export CORE_AREA = 30 30 2400.24 1590.16
+export IO_CONSTRAINTS = $(PCC_FLOW)/pcc4/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PCC_FLOW)/pcc4/macros.tcl
+
+# Table arrangement: row (two tables in a row, the third below the west
+# one) or column (all three in the west column)
+export PCC4_TABLES ?= row
