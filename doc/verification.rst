@@ -416,17 +416,18 @@ on the ECO's routed layout.
        where it intended
    * - the STATUS read at the end of every case
      - CLIP equals whether any residual of the model's ``res.hex`` lies at
-       a code limit; no case of the sign-off bench has one, so only 0 is
-       expected there
-   * - the clip case ``tests/cases/eco1/clip`` in ``make eco1-bench``
-       (added after release 1.2)
+       a code limit; the clip case alone has one, so it expects 1 and
+       every other case 0
+   * - the clip case ``tests/cases/clip``, last in the case run
+       ``+test=case +case=drift,relock,fetch,clip`` (added after release
+       1.2)
      - a case from the reference model whose residual reaches +2047 and
        -2048 on I and on Q in a burst at the input codes' limits: every
        residual of the patched RTL matches the model's, saturation
-       included, and CLIP reads 1 at the end of the case. On release 1.1's
-       RTL (``make eco1-bench-frozen``) the same run must fail on CLIP
-       alone, and does. It is not a run of the sign-off bench, whose
-       twelve runs are taken
+       included, and CLIP reads 1 at the end of the case. Being in the
+       sign-off bench, it also runs under every mutant. On release 1.1's
+       RTL (``make eco1-bench-frozen``) the case alone must fail on CLIP
+       alone, and does
    * - ``make eco1-bench-frozen``
      - the version check passes on release 1.1's RTL when it expects
        ERROR, and fails there when it expects release 1.2, and on the

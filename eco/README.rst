@@ -29,7 +29,9 @@ the order of their names:
    * - ``eco1/3-tb.patch``
      - the testbench checks CLIP and VERSION from the ports (run
        ``+test=clip`` and the STATUS reads of every run), and folds the
-       drift case into the case run to stay within twelve runs
+       drift case and the clip case into the case run
+       (``+test=case +case=drift,relock,fetch,clip``) to stay within twelve
+       runs
 
 ``make eco1-src`` copies ``rtl/``, ``tb/`` and ``model/`` into
 ``build/eco1/src`` and applies the patches there. It never writes the
@@ -43,9 +45,10 @@ scratch folder and write the patch again with ``diff -ruN``.
    * - Target
      - Result
    * - ``make eco1-test``
-     - model tests, every bench run on the patched RTL and the clip case
-       of ``tests/cases/eco1`` there, then the version check and the clip
-       case on release 1.1's RTL
+     - model tests and every bench run on the patched RTL, where the case
+       run must end the clip case with CLIP set, then the version check
+       and the clip case alone on release 1.1's RTL, where it must fail on
+       CLIP alone
    * - ``make eco1-synth``
      - the patched RTL synthesized with the released script
    * - ``make eco1-final``

@@ -32,15 +32,19 @@ $(ECO1_SRC)/applied: $(ECO1_DIR)/src.sum
 .PHONY: eco1-src eco1-bench eco1-bench-frozen eco1-test
 eco1-src: $(ECO1_SRC)/applied
 
-# The patched testbench on the patched RTL, then the clip case of
-# tests/cases/eco1 on the same build
+# The patched testbench on the patched RTL, whose case run must end the clip
+# case of tests/cases/clip with CLIP set. Remove the case run's log first,
+# since a log left by an earlier list of runs would pass the check.
 ECO1_CLIP_CASE = tests/cases/eco1/clip_case.txt
-ECO1_CLIP_FILES = $(wildcard tests/cases/eco1/clip/*.hex)
+ECO1_CLIP_FILES = $(wildcard tests/cases/clip/*.hex)
+ECO1_CASE_LOG = $(ECO1_DIR)/bench/logs/verilator/test_case_case_drift_relock_fetch_clip.log
 
-eco1-bench: $(ECO1_SRC)/applied $(ECO1_CLIP_CASE) $(ECO1_CLIP_FILES)
+eco1-bench: $(ECO1_SRC)/applied $(ECO1_CLIP_FILES)
+	rm -f $(ECO1_CASE_LOG)
 	scripts/run_bench.sh --rtl $(ECO1_SRC)/rtl/files.f --tb $(ECO1_SRC)/tb --build $(ECO1_DIR)/bench
-	scripts/run_bench.sh --rtl $(ECO1_SRC)/rtl/files.f --tb $(ECO1_SRC)/tb --build $(ECO1_DIR)/bench --no-build \
-	    --runs $(ECO1_CLIP_CASE)
+	@awk '/^case run: clip$$/ { clip = 1 } clip && /^CLIP at the end of the case reads 1 / { seen = 1 } END { exit !seen }' \
+	    $(ECO1_CASE_LOG) || { echo "eco1: FAIL, the case run did not end the clip case with CLIP set, see $(ECO1_CASE_LOG)"; exit 1; }
+	@echo "eco1: the case run ends the clip case with CLIP set"
 
 # Model and bench of the patched design
 eco1-test: $(ECO1_SRC)/applied
@@ -71,12 +75,12 @@ $(ECO1_DIR)/eco1_area.png: $(ECO1_LAYOUT)/final.done flow/eco1_picture.tcl scrip
 eco1-bench-frozen: $(ECO1_SRC)/applied $(ECO1_CLIP_CASE) $(ECO1_CLIP_FILES)
 	scripts/run_bench.sh --rtl rtl/files.f --tb $(ECO1_SRC)/tb --build $(ECO1_DIR)/bench-frozen \
 	    --runs tests/cases/eco1/version_1_1.txt
-	@log=$(ECO1_DIR)/bench-frozen/logs/verilator/test_case_case_clip_cases_tests_cases_eco1.log; rm -f $$log; \
+	@log=$(ECO1_DIR)/bench-frozen/logs/verilator/test_case_case_clip.log; rm -f $$log; \
 	if scripts/run_bench.sh --rtl rtl/files.f --tb $(ECO1_SRC)/tb --build $(ECO1_DIR)/bench-frozen --no-build \
 	    --runs $(ECO1_CLIP_CASE); then \
 	    echo "eco1: FAIL, release 1.1's RTL passes the clip case"; exit 1; fi; \
 	grep -q "CLIP reads 0 at the end of the case, the model's residuals give 1" $$log \
-	    && grep -q "^run case ended at .* $$(sed -n 2p tests/cases/eco1/clip/info.hex | xargs -I{} printf '%d' 0x{}) residuals checked" $$log \
+	    && grep -q "^run case ended at .* $$(sed -n 2p tests/cases/clip/info.hex | xargs -I{} printf '%d' 0x{}) residuals checked" $$log \
 	    && test $$(grep -c '^BENCH FAIL [0-9.]* ns' $$log) -eq 2 \
 	    && grep -q '^BENCH FAIL [0-9.]* ns case: STATUS at the end of the case: 0x000c reads 0x00000002, expected 0x00000006' $$log \
 	    || { echo "eco1: FAIL, the clip case on release 1.1's RTL did not fail on CLIP alone, see $$log"; exit 1; }

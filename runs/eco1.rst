@@ -225,3 +225,72 @@ from the first testbench patch and its faults check from the second,
 since the patch changed while it ran. That run gave SIGNOFF PASS, 31
 passed, and wrote the level's rows of the sign-off record; the release
 build's run compared its figures with them.
+
+Clip case in the sign-off bench
+-------------------------------
+
+After release 1.2 the clip case ran only in ``make eco1-bench``, so the
+twelve runs of the sign-off bench, and the mutants run on them, never saw a
+residual at a code limit. The testbench patch now plays the clip case last
+in the case run, ``+test=case +case=drift,relock,fetch,clip``, and the bench
+stays at twelve runs. The generator writes the case into ``tests/cases/clip``
+beside the other eight-finger cases, since the case run reads one case
+folder, and its files came out the same as before. ``make eco1-bench`` no
+longer runs the case on its own. It fails unless the case run's log shows
+the clip case ending with CLIP read as 1, a check that fails on the case
+run's log of the earlier list and on the clip log of release 1.1's RTL.
+``make eco1-bench-frozen`` runs the case alone (``+test=case +case=clip``)
+on release 1.1's RTL, where it still fails on CLIP alone.
+
+The runs were ``make eco1-test`` (10 s, every step passed) and::
+
+   signoff run signoff/pcc_eco1.toml --only lock,design,bench,coverage,mutants -j 4
+
+with its own output folder. The earlier figures come from the same checks
+in the working build before the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Case run drift, relock, fetch
+     - Case run drift, relock, fetch, clip
+   * - bench runs passed
+     - 12 of 12
+     - 12 of 12
+   * - case run, simulated (watchdog 3,000 us)
+     - 1,825 us
+     - 2,415 us
+   * - case run, wall time
+     - 1.1 s
+     - 1.6 s
+   * - twelve runs together (rtl_simulation_s, 40 s allowed)
+     - 5.6 s
+     - 5.0 s
+   * - end-of-case CLIP reads in the sign-off bench that expect 1
+     - none
+     - the clip case
+   * - lines, branches
+     - 99.7%, 99.4%
+     - 99.7%, 99.4%
+   * - mutants caught, all and control
+     - 96.7% (29 of 30), 90% (18 of 20)
+     - 96.7% (29 of 30), 90% (18 of 20)
+   * - survivors
+     - 13, 94, 100
+     - 13, 94, 100
+
+The draw holds the same mutants with the same verdicts. The clip case
+adds no covered line and catches no further mutant, because the draw has
+no mutant in the detector or the flag, and ``+test=clip`` already covers
+them. What it adds is that a mutant that the earlier cases miss now meets
+a full-scale residual and an end-of-case read that expects 1. The run
+without a mutant reads CLIP as 1 at the end of the clip case, as do the
+eight mutant runs that reach it.
+
+The checks took 157 s (bench), 158 s (coverage) and 578 s (mutants), 9 min
+39 s in all, against 63, 65 and 374 s before. The machine was shared with
+other runs, so these times do not measure the change. Gate-level
+simulation, the faults check and the rest of the level were not run. On
+the netlists the case run now simulates 1.32 times as long, and it took
+174 to 185 s per start on the final netlist in the release 1.2 build.

@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-25 00:38:45.900933159 +0000
-+++ b/tb/README.rst	2026-12-25 00:38:45.906216759 +0000
+--- a/tb/README.rst	2026-12-25 11:17:15.559730481 +0000
++++ b/tb/README.rst	2026-12-25 11:17:20.127621846 +0000
 @@ -60,9 +60,13 @@
         per finger, the residual power limit over the measuring window, and
         ``FIGURE cycles_per_sample``, the core cycles of the measuring window
@@ -18,7 +18,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``+test=restart``
       - The restart case, whose writes marked for ERROR must end with ERROR.
     * - ``+test=resets``
-@@ -110,10 +114,12 @@
+@@ -110,15 +114,20 @@
         ones) and committed before the first strobe change. Each must start
         at its first ``p = 0`` from sample 0 and match the bench's own
         despreader in every window.
@@ -26,7 +26,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 -     - The relock case: all eight fingers running, then fingers 0 and 4 and
 -       fingers 2 and 6 restarted on each other's paths in one COMMIT while
 -       their neighbours in the engine keep running. Then, from both resets,
-+   * - ``+test=case +case=drift,relock,fetch``
++   * - ``+test=case +case=drift,relock,fetch,clip``
 +     - The drift case, checked as in the workload run but without the
 +       figure. Then, from both resets, the relock case: all eight fingers
 +       running, then fingers 0 and 4 and fingers 2 and 6 restarted on each
@@ -35,7 +35,16 @@ diff -ruN a/tb/README.rst b/tb/README.rst
         the stopped-fetch case: fingers 3 and 7 stopped four times, each just
         after its code phase has entered a new symbol, so that it still
         waits for a symbol from the delay line, and started again on that
-@@ -133,12 +139,84 @@
+        symbol after two or three windows, while the other fingers keep
+-       reading the delay line. Every residual is checked as in the workload
++       reading the delay line. Then, from both resets, the clip case: a
++       burst of front-end samples at the input codes' limits drives the
++       residual to +2047 and -2048 on I and on Q, so the STATUS read at its
++       end must find CLIP set. Every residual is checked as in the workload
+        run.
+    * - ``+test=start_guard``
+      - The start guard of the interface specification at its bounds. In
+@@ -133,12 +142,84 @@
         ends on scan_clk edge 11 must end ERROR and one on edge 12 OKAY.
         Every write is read back, so an ERROR must leave OWN_CODE at 0 and an
         OKAY must have written it.
@@ -121,7 +130,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  watchdog, ``+max_failures=N`` and ``+trace_dsp``, which prints every
  despread result.
  
-@@ -169,6 +247,14 @@
+@@ -169,6 +250,14 @@
    is low, and no despread result leaves a far finger that is not enabled.
  * Every AHB error response takes two cycles, and the slave answers an idle
    bus with HREADYOUT high and OKAY.
@@ -137,8 +146,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Timing of the ports
  -------------------
 diff -ruN a/tb/pcc_tb.sv b/tb/pcc_tb.sv
---- a/tb/pcc_tb.sv	2026-12-25 00:38:45.901203876 +0000
-+++ b/tb/pcc_tb.sv	2026-12-25 00:38:45.905571822 +0000
+--- a/tb/pcc_tb.sv	2026-12-25 11:17:15.559972334 +0000
++++ b/tb/pcc_tb.sv	2026-12-25 11:17:15.565645172 +0000
 @@ -10,6 +10,7 @@
  
    // register map
@@ -985,8 +994,8 @@ diff -ruN a/tb/pcc_tb.sv b/tb/pcc_tb.sv
      endcase
      finish_run();
 diff -ruN a/tb/pcc_tb_ahb.sv b/tb/pcc_tb_ahb.sv
---- a/tb/pcc_tb_ahb.sv	2026-12-25 00:38:45.901268557 +0000
-+++ b/tb/pcc_tb_ahb.sv	2026-12-25 00:38:45.905862216 +0000
+--- a/tb/pcc_tb_ahb.sv	2026-12-25 11:17:15.560049498 +0000
++++ b/tb/pcc_tb_ahb.sv	2026-12-25 11:17:15.566387491 +0000
 @@ -33,17 +33,23 @@
    logic [31:0] seq_rdata  [MAX_TRANSFERS];
    int          seq_result [MAX_TRANSFERS];
@@ -1044,8 +1053,8 @@ diff -ruN a/tb/pcc_tb_ahb.sv b/tb/pcc_tb_ahb.sv
  
    task automatic write(input logic [13:0] addr, input logic [31:0] wdata, output int result);
 diff -ruN a/tb/runs.txt b/tb/runs.txt
---- a/tb/runs.txt	2026-12-25 00:38:45.901499560 +0000
-+++ b/tb/runs.txt	2026-12-25 00:38:45.905934511 +0000
+--- a/tb/runs.txt	2026-12-25 11:17:15.560312941 +0000
++++ b/tb/runs.txt	2026-12-25 11:17:20.138455955 +0000
 @@ -1,5 +1,4 @@
  +test=workload
 -+test=drift
@@ -1057,6 +1066,6 @@ diff -ruN a/tb/runs.txt b/tb/runs.txt
  +test=strobe +seed=9 +case=workload
  +test=early +seed=13
 -+test=case +case=relock,fetch
-++test=case +case=drift,relock,fetch
+++test=case +case=drift,relock,fetch,clip
  +test=start_guard +seed=17
 ++test=clip +seed=19 +verilator+rand+reset+2 +verilator+seed+19 +check=version,full_scale,clear_phase,set_after_clear,same_cycle,resets,latency

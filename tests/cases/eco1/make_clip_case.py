@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 """Clip case of ECO 1: residuals at both code limits on I and on Q in a run
 
-Writes tests/cases/eco1/clip from the reference model, which gives the
+Writes tests/cases/clip from the reference model, which gives the
 residual of every sample. Four fingers of engine 0 cancel their own paths,
 a burst of front-end samples at the input codes' limits drives the residual
 to +2047 and -2048 on I and on Q, and the loops then settle again before
-the measuring window. The testbench's case run compares every residual
-with res.hex and, on release 1.2, expects STATUS.CLIP to read 1 at the end
-of the case, since some residual lies at a code limit. The residual does
-not depend on the release, so the released model writes the case.
+the measuring window. The case sits beside the other eight-finger cases,
+since the sign-off bench's case run reads one case folder. The case run
+compares every residual with res.hex and, on release 1.2, expects
+STATUS.CLIP to read 1 at the end of the case, since some residual lies at a
+code limit. The residual does not depend on the release, so the released
+model writes the case.
 
 Run from the repository root:
 
@@ -75,7 +77,7 @@ def clip(fingers):
 
 
 def main():
-    output = os.path.join(ROOT, "tests", "cases", "eco1")
+    output = os.path.join(ROOT, "tests", "cases")
     case, burst = clip(8)
     case.run()
 
