@@ -3,8 +3,8 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 
 # Floorplan
-export DIE_AREA = 0 0 2430.24 1620.16
-export CORE_AREA = 30 30 2400.24 1590.16
+export DIE_AREA = 0 0 2440.8 1627.2
+export CORE_AREA = 30 30 2410.8 1597.2
 export IO_CONSTRAINTS = $(PCC_FLOW)/pcc4/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PCC_FLOW)/pcc4/macros.tcl
 

@@ -34,7 +34,7 @@ set ::plan_low_row [expr {$::plan_middle_row - $::plan_back_gap - $::plan_bank_h
 # their own, and the engine's logic takes the height between the tables and
 # the south band.
 set ::plan_south_band 80.0
-set ::plan_under_banks 60.0
+set ::plan_under_banks 120.0
 set ::plan_capture_band 70.0
 set ::plan_table_top [expr {$::plan_low_row - $::plan_under_banks - $::plan_table_height}]
 set ::plan_table_bottom [expr {$::plan_core_y + $::plan_south_band}]
