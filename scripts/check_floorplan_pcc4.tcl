@@ -18,10 +18,6 @@ proc read_settings {path} {
     }
 }
 read_settings $settings_file
-
-# Take the table arrangement from the environment where make passed one,
-# as the settings' ?= lets it
-if {[info exists ::env(PCC4_TABLES)]} { dict set settings PCC4_TABLES $::env(PCC4_TABLES) }
 foreach lib $::env(PCC_LIBS) { read_liberty $lib }
 read_db $::env(PCC_ODB)
 read_sdc $::env(PCC_SDC)

@@ -10,4 +10,6 @@ export MACRO_PLACEMENT_TCL = $(PCC_FLOW)/pcc4/macros.tcl
 
 # Table arrangement: row (two tables in a row, the third below the west
 # one) or column (all three in the west column)
-export PCC4_TABLES ?= row
+export PCC4_TABLES = row
+
+

@@ -71,6 +71,19 @@ foreach inst [$block getInsts] {
         [expr {[$box xMax] + [um $halo]}] [expr {[$box yMax] + [um $north]}]
 }
 
+# Keep cells out of the band between the lowest banks and a table under
+# them. Logic placed there is cut off from the engine below the table, and
+# with a 120 um band the multiplier's paths crossed the table three times
+# and missed setup by 1.2 ns on the routed wires.
+foreach column {0 1} {
+    set below [lsearch -all -inline -index 0 [dict values $table_places] $column]
+    if {![llength [lsearch -all -inline -index 1 $below $::plan_table_top]]} continue
+    set x [column_x $column]
+    odb::dbBlockage_create $block [um $x] [um [expr {$::plan_table_top + $::plan_table_height}]] \
+        [um [expr {$x + $::plan_macro_width}]] [um $::plan_low_row]
+    puts [format "macros: no cells between the banks and the table in column %d" $column]
+}
+
 # Keep each table's read registers in a band in front of its pins, as at
 # full size, where their other loads pulled them far from the table
 set word_band 15.12
@@ -108,7 +121,7 @@ dict for {kind inst} $tables {
 set gap_density 30.0
 set gap_west [expr {[column_x 0] + $::plan_macro_width}]
 set gap_east [column_x 1]
-set lowest [expr {min($::plan_table_bottom, $::plan_table_stack2)}]
+set lowest [tcl::mathfunc::min {*}[lmap place [dict values $table_places] { lindex $place 1 }]]
 set blockage [odb::dbBlockage_create $block [um $gap_west] [um $lowest] [um $gap_east] [um $::plan_core_top]]
 $blockage setMaxDensity $gap_density
 puts [format "macros: gap %.2f to %.2f at most %.0f%% full" $gap_west $gap_east $gap_density]

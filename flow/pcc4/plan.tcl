@@ -30,11 +30,11 @@ set ::plan_channel_low [expr {$::plan_top_row - $::plan_channel}]
 set ::plan_middle_row [expr {$::plan_channel_low - $::plan_bank_height}]
 set ::plan_low_row [expr {$::plan_middle_row - $::plan_back_gap - $::plan_bank_height}]
 
-# Table rows under the delay line. The lowest banks' pins face a band of
-# their own, and the engine's logic takes the height between the tables and
-# the south band.
+# Table rows under the delay line. The lowest banks' pins face a routing
+# band of their own, and the engine's logic takes the height between the
+# tables and the south band.
 set ::plan_south_band 80.0
-set ::plan_under_banks 120.0
+set ::plan_under_banks 80.0
 set ::plan_capture_band 70.0
 set ::plan_table_top [expr {$::plan_low_row - $::plan_under_banks - $::plan_table_height}]
 set ::plan_table_bottom [expr {$::plan_core_y + $::plan_south_band}]
