@@ -24,7 +24,38 @@ pcc4-route: $(PCC4_SRC)/applied
 	$(MAKE) --no-print-directory route $(PCC4_VARS)
 
 pcc4-detailed-route: $(PCC4_SRC)/applied
-	$(MAKE) --no-print-directory detailed-route $(PCC4_VARS)
+	$(MAKE) --no-print-directory routed-eco $(PCC4_VARS)
+
+# Repair of the routed layout in func once more, on every failing path and
+# not only on the cells of the worst, then shift's hold again, the final
+# report and GDS. After the flow's routed repair the engine's deep paths
+# still missed setup here by up to 0.2 ns.
+$(STAMPS)/routed_eco.sum: $(STAMPS)/detail.sum FORCE
+	$(call checksum,$(STAMPS)/detail.sum flow/eco.tcl tools/pcc4.mk)
+
+$(STAMPS)/routed_eco.done: $(STAMPS)/routed_eco.sum $(STAMPS)/detail.done
+	$(MODE_ENV) $(ECO_ENV) PCC_FEW_CELLS= PCC_MODE_SDC=constraints/pcc_func.sdc PCC_ECO_SETUP=1 PCC_RESET_BOUND=1 \
+	    PCC_ODB_IN=$(BUILD_DIR)/eco/func.odb PCC_ODB_OUT=$(BUILD_DIR)/eco/func_again.odb \
+	    $(PNR_TOOL) -threads $(THREADS) -exit flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco_func_again.txt
+	# The script ends with an error on its early return when a mode needs
+	# nothing, after copying the layout
+	rm -f $(BUILD_DIR)/eco/shift_again.odb
+	$(MODE_ENV) $(ECO_ENV) PCC_MODE_SDC=constraints/pcc_shift.sdc PCC_ECO_SETUP=0 \
+	    PCC_ODB_IN=$(BUILD_DIR)/eco/func_again.odb PCC_ODB_OUT=$(BUILD_DIR)/eco/shift_again.odb \
+	    $(PNR_TOOL) -threads $(THREADS) -exit flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco_shift_again.txt \
+	    || { grep -q '^eco: nothing to repair in this mode$$' $(BUILD_DIR)/eco_shift_again.txt \
+	        && grep -q 'invoked "return" outside of a proc' $(BUILD_DIR)/eco_shift_again.txt \
+	        && test -f $(BUILD_DIR)/eco/shift_again.odb; }
+	cp $(BUILD_DIR)/eco/shift_again.odb $(ORFS_RESULTS)/5_route.odb
+	rm -f $(ORFS_RESULTS)/6_*
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	cp $(ORFS_RESULTS)/6_final.def $(BUILD_DIR)/pcc_final.def
+	cp $(ORFS_RESULTS)/6_final.gds $(BUILD_DIR)/pcc_final.gds
+	touch $@
+
+.PHONY: routed-eco
+routed-eco: $(STAMPS)/routed_eco.done
 
 # Floorplan and scan check of the placed layout
 pcc4-check-floorplan: $(PCC4_SRC)/applied scripts/check_floorplan_pcc4.tcl
@@ -74,7 +105,7 @@ pcc4-scan-check: pcc4-detailed-route
 pcc4-reset-check: pcc4-detailed-route
 	$(MAKE) --no-print-directory reset-check $(PCC4_CHECK_VARS)
 
-$(PCC4_DIR)/layout_checks.log: $(PCC4_FLOW)/stamps/detail.done scripts/check_utilization.tcl scripts/check_clock_tree.tcl scripts/check_crossing_skew.tcl
+$(PCC4_DIR)/layout_checks.log: $(PCC4_FLOW)/stamps/routed_eco.done scripts/check_utilization.tcl scripts/check_clock_tree.tcl scripts/check_crossing_skew.tcl
 	$(call layout_checks,PCC_DEF=$(PCC4_FLOW)/pcc_final.def PCC_PARASITICS=extract PCC_UTILIZATION_FLOOR=$(PCC4_UTILIZATION_FLOOR),$@.new)
 	mv $@.new $@
 
@@ -113,3 +144,21 @@ pcc4-utilization-bad: $(PCC4_SRC)/applied
 	    cat $(PCC4_OVERSIZED)/utilization.log; echo "pcc4: FAIL, the utilization check passes an oversized die"; exit 1; fi
 	@grep '^utilization: FAIL' $(PCC4_OVERSIZED)/utilization.log
 	@echo "pcc4: the utilization check fails on the oversized die, as it must"
+
+# The tables in one column, the arrangement compared at placement, through
+# the clock tree stage, with its table paths and pictures
+PCC4_COLUMN = $(PCC4_DIR)/column
+PCC4_COLUMN_VARS = $(PCC4_VARS) BUILD=$(PCC4_COLUMN) ORFS_DESIGN=$(abspath flow/pcc4/column.mk) \
+    FLOORPLAN_INPUTS="$(PCC4_FLOORPLAN_INPUTS) flow/pcc4/column.mk" SETTINGS=flow/pcc4/column.mk
+.PHONY: pcc4-column-trial
+pcc4-column-trial: $(PCC4_SRC)/applied
+	$(MAKE) --no-print-directory cts $(PCC4_COLUMN_VARS)
+	$(MAKE) --no-print-directory $(PCC4_COLUMN)/table_paths.txt $(PCC4_COLUMN)/pcc_place.png PCC4_FLOW=$(PCC4_COLUMN)
+
+# Congestion map of the clock tree stage's placement, routed globally by
+# OpenROAD, for comparing arrangements whose global route may not finish
+%/congestion_cts.png: %/stamps/cts.done flow/pcc4/congestion_picture.tcl flow/routing_layers.tcl
+	PCC_DEF=$*/pcc_cts.def PCC_PNG=$@ PCC_REPORT=$*/congestion_cts.rpt \
+	    PCC_LEFS="$(LEF_FILES)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 QT_QPA_PLATFORM=offscreen \
+	    $(VIEW_TOOL) -threads 2 -no_init -exit flow/pcc4/congestion_picture.tcl > $*/congestion_cts.log 2>&1 \
+	    || { tail -5 $*/congestion_cts.log; exit 1; }
