@@ -33,16 +33,37 @@ signoff_step() {
   step "$name" signoff run "$@"
 }
 
-# Free disk for the build folder, which grows to about 19 GB in a run
-# (runs/ci-disk.rst). Without it the run stops nothing short of the end and
+# Free disk for the build folder, which grows to about 19 GB in a run at
+# two levels (runs/ci-disk.rst) and 8 GB more with pcc4. Without it the run
 # fails late on a full disk, so it ends here.
-CI_DISK_NEED_GB=${CI_DISK_NEED_GB:-25}
+CI_DISK_NEED_GB=${CI_DISK_NEED_GB:-35}
 step disk bash scripts/disk_check.sh build "$CI_DISK_NEED_GB"
 if [ "$failed" -ne 0 ]; then
   echo "ci: not started, the disk is too full for the run"
   echo "$passed passed, $failed failed"
   exit 1
 fi
+
+# Copy the sources of ECO 1 and pcc4 once, before the lanes share them
+step sources make eco1-src pcc4-src
+
+# Derivative pcc4, in a lane of its own beside the released levels
+pcc4_lane() {
+  passed=0
+  failed=0
+  failures=()
+  step pcc4-test make pcc4-test
+  signoff_step pcc4-function signoff/pcc4.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-pcc4 -j 6
+  step pcc4-flow-and-own-checks make pcc4-own-checks
+  signoff_step pcc4-early signoff/pcc4.toml --early build/pcc4/flow/pcc_place.def --out build/signoff-early-pcc4 -j 6
+  step pcc4-floorplan make pcc4-check-floorplan pcc4-check-floorplan-bad pcc4-utilization-bad
+  signoff_step pcc4-layout-signoff signoff/pcc4.toml --only routing,slack --out build/signoff-ci-layout-pcc4 -j 6
+  echo "$passed $failed ${failures[*]:-}" > build/ci/pcc4-lane.result
+}
+rm -f build/ci/pcc4-lane.result
+pcc4_lane > build/ci/pcc4-lane.out 2>&1 &
+lane=$!
+echo "ci: pcc4 lane started, log build/ci/pcc4-lane.out"
 
 # Reference model
 step model-test python3 model/test_model.py
@@ -87,6 +108,20 @@ step eco1-own-checks make eco1-own-checks
 # ECO 1: constraints and taps, router checks and slack on its layout
 signoff_step eco1-early signoff/pcc_eco1.toml --early build/eco1/flow/pcc_final.def --out build/signoff-early-eco1 -j 8
 signoff_step eco1-layout-signoff signoff/pcc_eco1.toml --only routing,slack --out build/signoff-ci-layout-eco1 -j 8
+
+# Join the pcc4 lane
+wait $lane
+sed 's/^/pcc4 lane: /' build/ci/pcc4-lane.out
+if [ -f build/ci/pcc4-lane.result ]; then
+  read -r lane_passed lane_failed lane_failures < build/ci/pcc4-lane.result
+  passed=$((passed + lane_passed))
+  failed=$((failed + lane_failed))
+  [ -n "$lane_failures" ] && failures+=($lane_failures)
+else
+  failed=$((failed + 1))
+  failures+=("pcc4-lane")
+  echo "ci: the pcc4 lane left no result"
+fi
 
 echo "ci: build folder holds $(du -s -B1G build/ | cut -f1) GB, $(df -P -k build | awk 'NR == 2 { print int($4 / 1048576) }') GB left free"
 echo "ci: failed steps: ${failures[*]:-none}"
