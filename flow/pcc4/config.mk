@@ -13,3 +13,8 @@ export MACRO_PLACEMENT_TCL = $(PCC_FLOW)/pcc4/macros.tcl
 export PCC4_TABLES = row
 
 
+# Clock tree
+# Bound the tree builder's skew tighter than at full size. With 0.2 ns the
+# routed tree clocked the early table's capture registers up to 0.435 ns
+# after the table, over the 0.3 ns that the floorplan allows.
+export PCC4_CTS_MAX_SKEW = 0.15
