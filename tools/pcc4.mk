@@ -5,13 +5,20 @@ PCC4_CONFIG = flow/pcc4/config.mk
 PCC4_FLOORPLAN_INPUTS = $(FLOORPLAN_INPUTS) $(PCC4_CONFIG) flow/pcc4/plan.tcl flow/pcc4/macros.tcl flow/pcc4/pins.tcl
 PCC4_THREADS ?= 8
 
+# Skew bound of the tree builder, from the derivative's settings, which the
+# floorplan stage's checksum covers
+PCC4_MAX_SKEW := $(shell awk '$$2 == "PCC4_CTS_MAX_SKEW" { print $$4 }' $(PCC4_CONFIG))
+PCC4_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew $(PCC4_MAX_SKEW)
+
 # Settings of the derivative's flow, for the released recipes
 PCC4_VARS = BUILD=$(PCC4_FLOW) RTL_LIST=$(PCC4_SRC)/rtl/files.f ORFS_DESIGN=$(abspath $(PCC4_CONFIG)) \
-    FLOORPLAN_INPUTS="$(PCC4_FLOORPLAN_INPUTS)" SETTINGS=$(PCC4_CONFIG) THREADS=$(PCC4_THREADS)
+    FLOORPLAN_INPUTS="$(PCC4_FLOORPLAN_INPUTS)" SETTINGS=$(PCC4_CONFIG) THREADS=$(PCC4_THREADS) \
+    CTS_ARGS="$(PCC4_CTS_ARGS)"
 
 .PHONY: pcc4-synth pcc4-place pcc4-cts pcc4-route pcc4-detailed-route pcc4-check-floorplan
 
 pcc4-synth: $(PCC4_SRC)/applied
+	@test -n "$(PCC4_MAX_SKEW)" || { echo "pcc4: no PCC4_CTS_MAX_SKEW in $(PCC4_CONFIG); FAIL"; exit 1; }
 	$(MAKE) --no-print-directory synth $(PCC4_VARS)
 
 pcc4-place: $(PCC4_SRC)/applied
@@ -24,38 +31,7 @@ pcc4-route: $(PCC4_SRC)/applied
 	$(MAKE) --no-print-directory route $(PCC4_VARS)
 
 pcc4-detailed-route: $(PCC4_SRC)/applied
-	$(MAKE) --no-print-directory routed-eco $(PCC4_VARS)
-
-# Repair of the routed layout in func once more, on every failing path and
-# not only on the cells of the worst, then shift's hold again, the final
-# report and GDS. After the flow's routed repair the engine's deep paths
-# still missed setup here by up to 0.2 ns.
-$(STAMPS)/routed_eco.sum: $(STAMPS)/detail.sum FORCE
-	$(call checksum,$(STAMPS)/detail.sum flow/eco.tcl tools/pcc4.mk)
-
-$(STAMPS)/routed_eco.done: $(STAMPS)/routed_eco.sum $(STAMPS)/detail.done
-	$(MODE_ENV) $(ECO_ENV) PCC_FEW_CELLS= PCC_MODE_SDC=constraints/pcc_func.sdc PCC_ECO_SETUP=1 PCC_RESET_BOUND=1 \
-	    PCC_ODB_IN=$(BUILD_DIR)/eco/func.odb PCC_ODB_OUT=$(BUILD_DIR)/eco/func_again.odb \
-	    $(PNR_TOOL) -threads $(THREADS) -exit flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco_func_again.txt
-	# The script ends with an error on its early return when a mode needs
-	# nothing, after copying the layout
-	rm -f $(BUILD_DIR)/eco/shift_again.odb
-	$(MODE_ENV) $(ECO_ENV) PCC_MODE_SDC=constraints/pcc_shift.sdc PCC_ECO_SETUP=0 \
-	    PCC_ODB_IN=$(BUILD_DIR)/eco/func_again.odb PCC_ODB_OUT=$(BUILD_DIR)/eco/shift_again.odb \
-	    $(PNR_TOOL) -threads $(THREADS) -exit flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco_shift_again.txt \
-	    || { grep -q '^eco: nothing to repair in this mode$$' $(BUILD_DIR)/eco_shift_again.txt \
-	        && grep -q 'invoked "return" outside of a proc' $(BUILD_DIR)/eco_shift_again.txt \
-	        && test -f $(BUILD_DIR)/eco/shift_again.odb; }
-	cp $(BUILD_DIR)/eco/shift_again.odb $(ORFS_RESULTS)/5_route.odb
-	rm -f $(ORFS_RESULTS)/6_*
-	$(ORFS) do-finish
-	$(ORFS) do-gds
-	cp $(ORFS_RESULTS)/6_final.def $(BUILD_DIR)/pcc_final.def
-	cp $(ORFS_RESULTS)/6_final.gds $(BUILD_DIR)/pcc_final.gds
-	touch $@
-
-.PHONY: routed-eco
-routed-eco: $(STAMPS)/routed_eco.done
+	$(MAKE) --no-print-directory detailed-route $(PCC4_VARS)
 
 # Floorplan and scan check of the placed layout
 pcc4-check-floorplan: $(PCC4_SRC)/applied scripts/check_floorplan_pcc4.tcl
@@ -105,7 +81,7 @@ pcc4-scan-check: pcc4-detailed-route
 pcc4-reset-check: pcc4-detailed-route
 	$(MAKE) --no-print-directory reset-check $(PCC4_CHECK_VARS)
 
-$(PCC4_DIR)/layout_checks.log: $(PCC4_FLOW)/stamps/routed_eco.done scripts/check_utilization.tcl scripts/check_clock_tree.tcl scripts/check_crossing_skew.tcl
+$(PCC4_DIR)/layout_checks.log: $(PCC4_FLOW)/stamps/detail.done scripts/check_utilization.tcl scripts/check_clock_tree.tcl scripts/check_crossing_skew.tcl
 	$(call layout_checks,PCC_DEF=$(PCC4_FLOW)/pcc_final.def PCC_PARASITICS=extract PCC_UTILIZATION_FLOOR=$(PCC4_UTILIZATION_FLOOR),$@.new)
 	mv $@.new $@
 
