@@ -353,3 +353,84 @@ before the patches were written. The rows use the same columns.
      - Bench run ``clip``, part ``latency``: reads at N and at N - 1, each
        placed and checked at the ports. Planted fault ``late_flag``.
      - passed
+
+Review of the derivative pcc4 (release 1.3)
+-------------------------------------------
+
+The plan of the four-finger derivative in an outline of its own was
+reviewed before its scripts were written. The rows use the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 19 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - The tables are as wide as the delay-line strips (784.48 um). With
+       about 1.27 mm2 of routed cells the 63% core is about 2,366 um wide,
+       and three tables west to east leave 13 um for two gaps, two margins
+       and 20 um halos.
+     - high
+     - Every macro stands in one of two columns with a central north-south
+       gap of 160 um. The tables stand two in a row with the third below
+       the west one, chosen over one column by comparison at placement.
+     - Placement and global route of both arrangements
+       (runs/pcc4-floorplan.rst), ``make pcc4-check-floorplan``, and the
+       routed layout with 0 router violations.
+     - passed: row chosen, column stopped in global route
+   * - D2
+     - The released plan script sets the side margin to (core - 3 x 784.48
+       - 2 x 100) / 2, which is negative at this core, and the floorplan
+       check assumes three columns. Editing those scripts reruns the
+       released floorplan and changes the DEF that the ECO level starts
+       from.
+     - high
+     - The derivative has floorplan, macro, pin and floorplan-check
+       scripts of its own (``flow/pcc4``, ``scripts/check_floorplan_pcc4.tcl``)
+       and feed points written for its die. The released scripts are
+       shared only unchanged. ``make signoff`` confirms both released DEF
+       checksums (``signoff/released-defs.sha256``).
+     - ``make released-defs`` in ``make signoff``; ``make
+       pcc4-check-floorplan-bad``, where the check must report the tables
+       off their planned places.
+     - passed
+   * - D3
+     - Four-finger cases generated into tests/cases overwrite the
+       eight-finger ones, the relock and fetch generators of the testbench
+       refuse four fingers, and a counterpart of every run plus the clip
+       run makes 13 runs, over twelve.
+     - medium
+     - Cases in ``tests/cases/pcc4``, named by ``+cases``. One-engine
+       relock (fingers 0 and 2 swap) and stopped-fetch (fingers 1 and 3
+       stop) generators outside ``tb/``. The bench runs are release 1.2's
+       twelve, with drift and clip in the case run's list.
+     - The pcc4 bench (twelve runs) and ``make pcc4-test``; the pcc and
+       pcc_eco1 benches in the same build.
+     - passed
+   * - D4
+     - The cells setting is the planned size, and the size check passes up
+       to 1.5 times it, so 134,000 lets 201,000 cells through.
+     - medium
+     - Not adopted. The cells value is twice the estimate by the rule of
+       ``pcc``, since synthesis settings alone move the count by half. A
+       wrong finger count is caught by the bench's ID check and the
+       four-finger cases.
+     - The bench's ID check at four fingers; the size figure of the pcc4
+       sign-off run.
+     - passed
+   * - D5
+     - The outline is in no locked limit, and the own check failed only
+       above 63%, so an oversized die passed both.
+     - medium
+     - The layout check holds the routed utilization between 62.5% and
+       63%. The die joins the pcc4 limits as a goal once the first routed
+       layout has set it.
+     - ``make pcc4-layout-checks`` (62.76%), and ``make
+       pcc4-utilization-bad``, which places the design on the
+       2,700 x 1,800 um die and needs the check to fail.
+     - passed; the die goal waits for the next revision of the limits
