@@ -104,12 +104,14 @@ released-defs: detailed-route eco1-final
 # pcc4 from a clean build, with the project's own checks of each layout.
 # Every level is run whatever the verdicts. Only SIGNOFF PASS passes.
 SIGNOFF_LEVELS = pcc pcc_eco1 pcc4
+# Set to --record to write the runs' figures into runs/signoff.csv
+SIGNOFF_RECORD ?=
 signoff: own-checks eco1-own-checks released-defs
 	@own=0; $(MAKE) --no-print-directory pcc4-own-checks || own=1; \
 	failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    mkdir -p build/signoff; \
-	    signoff run signoff/$$level.toml --out build/signoff/$$level -j 8 2>&1 | tee build/signoff/$$level.log; \
+	    signoff run signoff/$$level.toml --out build/signoff/$$level -j 8 $(SIGNOFF_RECORD) 2>&1 | tee build/signoff/$$level.log; \
 	    tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
 	if [ $$own -ne 0 ]; then echo "signoff: the own checks of pcc4 failed"; fi; \
