@@ -54,6 +54,7 @@ $(PCC4_FLOW)/pcc_place.png: $(PCC4_FLOW)/stamps/place.done flow/picture.tcl
 
 .PHONY: pcc4-pictures
 pcc4-pictures: $(PCC4_FLOW)/congestion.png $(PCC4_FLOW)/pcc_place.png
+	$(MAKE) --no-print-directory $(abspath $(PCC4_FLOW))/pcc_final.png $(PCC4_VARS)
 
 # Table read paths of the placed layout, at the slow corner
 $(PCC4_FLOW)/table_paths.txt: $(PCC4_FLOW)/stamps/place.done flow/pcc4/table_paths.tcl
