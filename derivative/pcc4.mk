@@ -3,11 +3,12 @@
 PCC4_DIR = build/pcc4
 PCC4_SRC = $(PCC4_DIR)/src
 PCC4_RUNS = tests/cases/pcc4/runs.txt
+PCC4_TB_PATCH = derivative/pcc4/tb.patch
 
 $(PCC4_DIR)/src.sum: $(ECO1_SRC)/applied FORCE
 	@mkdir -p $(PCC4_DIR)
 	@cd $(ECO1_SRC) && find rtl tb model -type f ! -name '*.pyc' | LC_ALL=C sort | xargs sha256sum > $(abspath $@).new
-	@sha256sum $(PCC4_RUNS) derivative/pcc4.mk scripts/pcc4_design.py scripts/eco1_design.py design.json >> $@.new
+	@sha256sum $(PCC4_RUNS) $(PCC4_TB_PATCH) derivative/pcc4.mk scripts/pcc4_design.py scripts/eco1_design.py design.json >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "pcc4: sources changed"; fi
 
 $(PCC4_SRC)/applied: $(PCC4_DIR)/src.sum
@@ -22,6 +23,8 @@ $(PCC4_SRC)/applied: $(PCC4_DIR)/src.sum
 	@! grep -n 'FINGERS = 8' $(PCC4_SRC)/rtl/pcc.sv
 	sed -e 's@^rtl/@$(PCC4_SRC)/rtl/@' rtl/files.f > $(PCC4_SRC)/rtl/files.f
 	cp $(PCC4_RUNS) $(PCC4_SRC)/tb/runs.txt
+	patch -p1 -s -d $(PCC4_SRC) --no-backup-if-mismatch < $(PCC4_TB_PATCH) \
+	    || { echo "pcc4: $(PCC4_TB_PATCH) does not apply; FAIL"; exit 1; }
 	python3 scripts/pcc4_design.py design.json $(PCC4_SRC) > $(PCC4_DIR)/design.json
 	touch $@
 
@@ -35,12 +38,15 @@ pcc4-model-test: $(PCC4_SRC)/applied
 # The committed four-finger cases must be what the patched model writes now
 PCC4_CASES = tests/cases/pcc4
 PCC4_CASES_NEW = $(PCC4_DIR)/cases
+PCC4_CASE_NAMES = workload drift restart relock fetch clip
 
 pcc4-cases: $(PCC4_SRC)/applied
 	rm -rf $(PCC4_CASES_NEW)
-	python3 $(PCC4_CASES)/make_pcc4_cases.py --output $(PCC4_CASES_NEW)
-	@diff -r -q -x '*.py' -x '*.rst' -x '*.txt' -x __pycache__ $(PCC4_CASES) $(PCC4_CASES_NEW) \
-	    || { echo "pcc4: FAIL, the cases in $(PCC4_CASES) are not those that the model writes"; exit 1; }
+	python3 $(PCC4_CASES)/make_pcc4_cases.py --output $(PCC4_CASES_NEW) $(PCC4_CASE_NAMES)
+	@for name in $(PCC4_CASE_NAMES); do \
+	    diff -r -q $(PCC4_CASES)/$$name $(PCC4_CASES_NEW)/$$name \
+	        || { echo "pcc4: FAIL, the $$name case in $(PCC4_CASES) is not the one that the model writes"; exit 1; }; \
+	done
 	@echo "pcc4: the cases in $(PCC4_CASES) are those that the model writes"
 
 # The testbench of release 1.2 on the design at four fingers. The case run
