@@ -6,10 +6,10 @@ PCC4_RUNS = tests/cases/pcc4/runs.txt
 PCC4_TB_PATCH = derivative/pcc4/tb.patch
 
 $(PCC4_DIR)/src.sum: $(ECO1_SRC)/applied FORCE
-	@mkdir -p $(PCC4_DIR)
-	@cd $(ECO1_SRC) && find rtl tb model -type f ! -name '*.pyc' | LC_ALL=C sort | xargs sha256sum > $(abspath $@).new
-	@sha256sum $(PCC4_RUNS) $(PCC4_TB_PATCH) derivative/pcc4.mk scripts/pcc4_design.py scripts/eco1_design.py design.json >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "pcc4: sources changed"; fi
+	@mkdir -p $(PCC4_DIR); new=$(abspath $@).$$$$; \
+	(cd $(ECO1_SRC) && find rtl tb model -type f ! -name '*.pyc' | LC_ALL=C sort | xargs sha256sum) > $$new; \
+	sha256sum $(PCC4_RUNS) $(PCC4_TB_PATCH) derivative/pcc4.mk scripts/pcc4_design.py scripts/eco1_design.py design.json >> $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "pcc4: sources changed"; fi
 
 $(PCC4_SRC)/applied: $(PCC4_DIR)/src.sum
 	rm -rf $(PCC4_SRC)

@@ -13,9 +13,10 @@ ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
 ECO1_BASE_FILES = $(sort $(wildcard rtl/* tb/* model/*.py))
 
 $(ECO1_DIR)/src.sum: FORCE
-	@mkdir -p $(ECO1_DIR)
-	@sha256sum $(ECO1_PATCHES) $(ECO1_BASE_FILES) scripts/eco1_design.py design.json > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1: patched sources changed"; fi
+	@# Write to a file of this shell's own, since makes side by side check the copy too
+	@mkdir -p $(ECO1_DIR); new=$@.$$$$; \
+	sha256sum $(ECO1_PATCHES) $(ECO1_BASE_FILES) scripts/eco1_design.py design.json > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "eco1: patched sources changed"; fi
 
 $(ECO1_SRC)/applied: $(ECO1_DIR)/src.sum
 	rm -rf $(ECO1_SRC)
