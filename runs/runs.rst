@@ -230,3 +230,53 @@ capacity. Area is cells and macros over the core.
      - not read
      - 0
      - 62.91% / 62.92%
+   * - pcc4-floorplan, row, 60 um band, die 2,448 x 1,632 um
+       (runs/pcc4-floorplan.rst)
+     - GDS
+     - +0.06 (flow's extraction)
+     - 0.00
+     - +0.08 (func)
+     - 1,123 on 555 edges, 40 short
+     - 0
+     - 61.97%
+   * - pcc4-floorplan, column, 60 um band, die 2,448 x 1,632 um
+     - global route, stopped
+     - -5.29 (placement)
+     - -158.94 (placement)
+     - not routed
+     - 5,381 on 3,716 edges, 2,083 short
+     - not routed
+     - not routed
+   * - pcc4-floorplan, row, 60 um band, die 2,436 x 1,624 um
+     - global route, stopped
+     - not routed
+     - not routed
+     - not routed
+     - 3,746 on 1,962 edges, 113 short
+     - not routed
+     - not routed
+   * - pcc4-floorplan, row, 120 um band with cells, die 2,440.8 x 1,627.2 um
+     - GDS
+     - -1.09 (flow's extraction)
+     - -18.11
+     - +0.06 (func)
+     - 805 on 483 edges, none short
+     - 0
+     - 62.65%
+   * - pcc4-floorplan, row, 80 um band without cells, tree bound 0.15 ns
+       (runs/pcc4-first-pass.rst)
+     - GDS
+     - -0.08 (flow's extraction)
+     - -0.08
+     - +0.07 (func)
+     - 3,430 on 1,275 edges, none short
+     - 0
+     - 62.76%
+   * - pcc4-floorplan, column, 80 um band without cells, final die
+     - global route, stopped
+     - -4.41 (placement)
+     - -42.13 (placement)
+     - not routed
+     - 4,375 on 2,483 edges, 649 short
+     - not routed
+     - not routed
