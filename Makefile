@@ -81,6 +81,7 @@ test:
 	scripts/run_bench.sh
 	bash tests/cases/index/run.sh
 	$(MAKE) --no-print-directory eco1-test
+	$(MAKE) --no-print-directory pcc4-test
 
 # Index assertions on the RTL, with an out-of-range index forced in each
 .PHONY: index-check
