@@ -112,7 +112,7 @@ signoff: own-checks eco1-own-checks released-defs
 	failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    mkdir -p build/signoff; \
-	    signoff run signoff/$$level.toml --out build/signoff/$$level -j 8 $(SIGNOFF_RECORD) 2>&1 | tee build/signoff/$$level.log; \
+	    signoff run signoff/$$level.toml --out build/signoff/$$level -j 8 $(SIGNOFF_RECORD) 2>&1 | tee build/signoff/$$level.log || true; \
 	    tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
 	if [ $$own -ne 0 ]; then echo "signoff: the own checks of pcc4 failed"; fi; \
