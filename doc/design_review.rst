@@ -422,7 +422,7 @@ reviewed before its scripts were written. The rows use the same columns.
        four-finger cases.
      - The bench's ID check at four fingers; the size figure of the pcc4
        sign-off run.
-     - passed
+     - passed: 59,942 logic cells of 134,000 in the first whole run
    * - D5
      - The outline is in no locked limit, and the own check failed only
        above 63%, so an oversized die passed both.

@@ -662,9 +662,10 @@ vertical TopMetal1 stripes of 2.2 um and horizontal TopMetal2 stripes of
 4 um at 75.6 um, and Metal5 stripes over the memories. The block's supply
 pins are the TopMetal2 stripes, 21 of VDD and 21 of VSS, fed at both ends
 2 um inside the west and east die edges. Sign-off reads these 84 feed
-points from the level's configuration. The flow's final report estimates
-108 mW without the workload's activity. This is an
-estimate until the sign-off run measures the workload's power.
+points from the level's configuration. The flow's final report estimated
+108 mW without the workload's activity. Sign-off measures 123.1 mW for the
+workload on the first routed layout, and a static drop of 0.57% (6.9 mV)
+against the 3% budget.
 
 The scan chains, clock trees, constraints and repair settings are those of
 the full size. The tree builder's skew bound is 0.15 ns in place of 0.2 ns,

@@ -81,14 +81,76 @@ kept.
 Sign-off
 --------
 
-``signoff run signoff/pcc4.toml --only routing,slack`` on the routed
-layout::
+The whole sign-off of ``pcc4`` ran in ``make signoff
+SIGNOFF_RECORD=--record`` in the working build, started on commit cee8c3d
+with the derivative's cases and testbench patch of commit 4196b38 already
+in the working tree, on the layout of commit 023c59a. It came after
+SIGNOFF PASS at ``pcc`` (29 checks) and ``pcc_eco1`` (31 checks) in the
+same build, and ``sha256sum -c`` confirmed both released DEFs. The
+three levels with their own checks took 6,198 s, and make ended with an
+error, as it must while pcc4 is not signed off::
 
-   FAIL  slack        38 of 39 items passed, 261 s
-           fail setup/func/slow_1p08V_125C: -0.027785 ns (at least 0), g_engine[0].u_engine/e3_negate_i[22]$_DFF_PN0_/Q to g_engine[0].u_engine/queue[1544]$_DFF_PN0_/D; 1 of 22596 endpoints miss, by 0.02779 ns in all
-   PASS  routing      6 of 6 items passed, 307 s
-   figures: wire_length_um=5.1287e+06 period_ns=6.45 setup_slack_ns=-0.027785 hold_slack_ns=0.044888
+   SIGNOFF FAIL pcc4 (not signed off): 25 passed; failed: power, ir, electrical; open: slack; not applicable: frozen, rebuilt, levels, faults, record
 
-The miss is listed in ``signoff/pending``. Early sign-off of the placed
-layout passed its constraint and structure checks (SIGNOFF PARTIAL, 4
-passed).
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, antenna, placement, grid, crossings,
+       equiv, parasitics, corners, macros, bench, coverage, clocks,
+       exceptions, constrained, sdc, routing, rtl, gatesim, lvs, drc,
+       mutants, goals
+     - passed (25)
+   * - slack
+     - open: one endpoint of 22,596 misses setup by 0.028 ns in func at
+       the slow corner (below); hold +0.045 ns
+   * - electrical
+     - failed: 68 read-data pins of delay-line banks 4 and 5 load up to
+       291.4 fF against 64 fF, and one write-data pin of bank 5 has a slew
+       of 0.501 ns against 0.476 ns (typical) and 0.427 against 0.38 ns
+       (fast)
+   * - power, ir
+     - error: ``[power] workload`` named ``test=workload``, which no bench
+       run of the derivative is, since each names its cases folder
+
+Figures of the run: 62,949 cells at synthesis (59,942 logic cells, 10,865
+registers) against the ceiling of 134,000, 75,788 placed cells, 62.76% of
+the core, 5.13 m of wire, 0 router and 0 DRC violations, clock skew 0.415
+ns and clock slew 75 ps at sign-off, mutants 90% and 95%, coverage 99.73%
+and 99.43%, and 4.0 core cycles per sample.
+
+The setup miss, ``g_engine[0].u_engine/e3_negate_i[22]`` to
+``queue[1544]``, is the flow's worst path as well, which its routed repair
+left 0.08 ns short on the flow's extraction::
+
+   fail setup/func/slow_1p08V_125C: -0.027785 ns (at least 0), g_engine[0].u_engine/e3_negate_i[22]$_DFF_PN0_/Q to g_engine[0].u_engine/queue[1544]$_DFF_PN0_/D; 1 of 22596 endpoints miss, by 0.02779 ns in all
+
+The electrical misses have one cause. Banks 4 and 5 face south onto the
+80 um band that holds no cells, so their capture registers were placed
+below the early and prompt tables, for example
+``u_delay_line/g_bank[4].captured[49]`` at (1,048.3, 589.7) um, about
+230 um below its pin, and no buffer could stand near the pins. The next
+layout keeps those registers in a band in front of the banks' pins, as
+the tables' read registers are. All three misses are listed in
+``signoff/pending`` with these figures.
+
+The power workload now names the derivative's run (``+test=workload
++cases=tests/cases/pcc4``); power and ir were run again alone on the same
+layout (below).
+
+``signoff run signoff/pcc4.toml --only power,ir --record`` on the same
+layout, with the workload named as above::
+
+   PASS  power        5 of 5 items passed, 189 s
+   PASS  ir           2 of 2 items passed, 425 s
+   figures: power_mw=123.08
+
+The workload takes 123.1 mW (25.4 mW of it in the clock tree and 11.6 mW
+in the memories), and the static drop is 0.573% (6.9 mV) against the
+budget of 3%, with the 84 feed points of ``signoff/pcc4.toml``. The whole
+run's power and ir are therefore not listed as misses. The run wrote the
+power figure into ``runs/signoff.csv`` beside the whole run's.
+
+Not run on pcc4: hand-off views and their read-back, the strict antenna
+deck, the kit's extra DRC rules, and the release bars.

@@ -24,6 +24,7 @@ pcc4,hold_slack_ns,0.044888
 pcc4,max_delays_ns,6.45
 pcc4,multicycles,2
 pcc4,period_ns,6.45
+pcc4,power_mw,123.084
 pcc4,setup_slack_ns,-0.027785
 pcc4,synth_cells,62949
 pcc4,timed_endpoints,67035
