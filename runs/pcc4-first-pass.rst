@@ -53,7 +53,7 @@ Own checks
    * - four-state reset simulation
      - PASS on the copy's RTL and the routed netlist
    * - equivalence with the copy's RTL
-     - eqcheck exit 0 after 15 s; invert_port and change_next_state
+     - the proof passed (exit 0) after 15 s; invert_port and change_next_state
        rejected
 
 Each check was seen to fail once: ``make pcc4-check-floorplan-bad`` runs
