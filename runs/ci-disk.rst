@@ -31,6 +31,10 @@ eco1-test`` in the working build:
        machine
      - 18 passed, 0 failed; "build folder holds 18 GB, 74 GB left free"
      - 4,410 s
+   * - CI of 70fc65a, with the pcc4 lane, alone on the machine but for a
+       sign-off run of pcc4's power and drop in its first ten minutes
+     - 25 passed, 0 failed; "build folder holds 24 GB, 57 GB left free"
+     - 4,567 s
 
 The clone's build folder, sampled once a minute with ``du`` during the
 second run, grew to 17,814 MB and held 17,799 MB at the end. A sample a
@@ -38,7 +42,8 @@ minute can miss a short peak of temporary files, so the figure is a lower
 bound on the peak.
 
 CI now starts with a step ``disk`` (``scripts/disk_check.sh``), which needs
-25 GB free under ``build``, and ends the run at once when they are not
+35 GB free under ``build`` since pcc4 joined it (25 GB before), and ends
+the run at once when they are not
 there, so that a full disk is reported as such and not as a layout or
 sign-off failure an hour later. ``CI_DISK_NEED_GB`` sets another need. The
 step was seen to fail::

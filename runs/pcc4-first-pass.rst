@@ -86,7 +86,9 @@ SIGNOFF_RECORD=--record`` in the working build, started on commit cee8c3d
 with the derivative's cases and testbench patch of commit 4196b38 already
 in the working tree, on the layout of commit 023c59a. It came after
 SIGNOFF PASS at ``pcc`` (29 checks) and ``pcc_eco1`` (31 checks) in the
-same build, and ``sha256sum -c`` confirmed both released DEFs. The
+same build (one check fewer each than in the release build, since with
+``--record`` the record check writes the figures and is not counted), and
+``sha256sum -c`` confirmed both released DEFs. The
 three levels with their own checks took 6,198 s, and make ended with an
 error, as it must while pcc4 is not signed off::
 
@@ -154,3 +156,13 @@ power figure into ``runs/signoff.csv`` beside the whole run's.
 
 Not run on pcc4: hand-off views and their read-back, the strict antenna
 deck, the kit's extra DRC rules, and the release bars.
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of commit 70fc65a with an empty HOME
+gave 25 passed, 0 failed in 4,567 s, with a build folder of 24 GB. Its
+pcc4 lane (tests, function checks, flow with own checks, early sign-off,
+floorplan checks with their bad inputs, router and slack) passed its six
+steps in 1,440 s beside the released levels, and rebuilt the routed DEF
+byte for byte (sha256 7af6fa5f...).
