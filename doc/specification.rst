@@ -640,7 +640,7 @@ That band holds no cells and carries the lower banks' wires and the
 west-east traffic. The late table stands above the 80 um south band under
 the early table, facing up. The engine's logic, the summer and the
 subtractor take the height between the tables, the sample port lies west
-at the fe_ pins, and the despreader bank east at the dsp_ pins. Each
+at the ``fe_`` pins, and the despreader bank east at the ``dsp_`` pins. Each
 table's 64 read registers are kept in a band of four rows along its pins,
 as at full size.
 
