@@ -163,6 +163,52 @@ foreach inst $cells {
 }
 if {$intruders} { fail "$intruders cells in macro halos" } else { pass "no cell in [llength $hard] halos" }
 
+# Hold each memory's read registers and write-data drivers near its pins
+set read_reach [setting PCC4_READ_REACH]
+set write_reach [setting PCC4_WRITE_REACH]
+proc centre {box} { list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] }
+proc reach {from to} {
+    lassign $from x1 y1
+    lassign $to x2 y2
+    expr {(abs($x1 - $x2) + abs($y1 - $y2)) / $::dbu}
+}
+foreach inst $macros {
+    set name [plain [$inst getName]]
+    set farthest_read 0.0
+    set farthest_write 0.0
+    set read_pins 0
+    set unread 0
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set here [centre [$iterm getBBox]]
+        if {[string match A_DOUT* $pin]} {
+            incr read_pins
+            set registers 0
+            foreach load [$net getITerms] {
+                if {[$load getInst] eq $inst || ![$load isInputSignal]} continue
+                set far [reach $here [centre [[$load getInst] getBBox]]]
+                set farthest_read [expr {max($farthest_read, $far)}]
+                if {[[[$load getInst] getMaster] isSequential]} { incr registers }
+            }
+            if {!$registers} { incr unread }
+        } elseif {[string match A_DIN* $pin]} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set far [reach $here [centre [[$driver getInst] getBBox]]]
+            set farthest_write [expr {max($farthest_write, $far)}]
+        }
+    }
+    set line [format "%s: read data %.1f um to its loads, %d of %d pins without a register on the pin, write data %.1f um from its drivers" \
+        $name $farthest_read $unread $read_pins $farthest_write]
+    if {$read_reach eq "" || $write_reach eq "" || $farthest_read > $read_reach || $unread || $farthest_write > $write_reach} {
+        fail "$line, at most $read_reach and $write_reach um"
+    } else {
+        pass $line
+    }
+}
+
 # Hold each port to its edge
 set sides {
     {fe_* mod_* phase_west} west

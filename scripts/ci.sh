@@ -56,7 +56,7 @@ pcc4_lane() {
   signoff_step pcc4-function signoff/pcc4.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-pcc4 -j 6
   step pcc4-flow-and-own-checks make pcc4-own-checks
   signoff_step pcc4-early signoff/pcc4.toml --early build/pcc4/flow/pcc_place.def --out build/signoff-early-pcc4 -j 6
-  step pcc4-floorplan make pcc4-check-floorplan pcc4-check-floorplan-bad pcc4-utilization-bad
+  step pcc4-floorplan make pcc4-check-floorplan pcc4-check-floorplan-bad pcc4-check-floorplan-first-pass pcc4-utilization-bad
   signoff_step pcc4-layout-signoff signoff/pcc4.toml --only routing,slack --out build/signoff-ci-layout-pcc4 -j 6
   echo "$passed $failed ${failures[*]:-}" > build/ci/pcc4-lane.result
 }

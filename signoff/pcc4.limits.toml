@@ -95,3 +95,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 4.0
+
+# outline at 63% utilization: routed cells and macros of the derivative's
+# first layout (2.34 mm2) over a 1.5:1 outline with a 30 um margin, on the
+# placement grid
+[[goal]]
+figure = "die_area_um2"
+max = 3975000
