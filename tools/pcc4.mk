@@ -112,6 +112,23 @@ pcc4-check-floorplan-bad: pcc4-detailed-route
 	    || { echo "pcc4: FAIL, the floorplan check did not report the misplaced table"; exit 1; }
 	@echo "pcc4: the floorplan check fails on the misplaced table, as it must"
 
+# The floorplan check on a placement with the first layout's settings, whose
+# memories' data stood far from their pins; it must fail on that
+PCC4_FIRST_PASS = $(PCC4_DIR)/first_pass
+PCC4_FIRST_PASS_ODB = $(abspath $(PCC4_FIRST_PASS))/results/ihp-sg13g2/pcc/base/3_place.odb
+.PHONY: pcc4-check-floorplan-first-pass
+pcc4-check-floorplan-first-pass: $(PCC4_SRC)/applied
+	$(MAKE) --no-print-directory place $(PCC4_VARS) BUILD=$(PCC4_FIRST_PASS) \
+	    ORFS_DESIGN=$(abspath tests/cases/pcc4/floorplan/first_pass.mk)
+	@if PCC_ODB=$(PCC4_FIRST_PASS_ODB) PCC_SDC=$(abspath $(PCC4_FIRST_PASS))/results/ihp-sg13g2/pcc/base/3_place.sdc \
+	    PCC_LIBS="$(SLOW_LIBS)" PCC_SETTINGS=tests/cases/pcc4/floorplan/first_pass.mk \
+	    $(PNR_TOOL) -threads $(PCC4_THREADS) -exit scripts/check_floorplan_pcc4.tcl > $(PCC4_FIRST_PASS)/check_floorplan.log 2>&1; then \
+	    echo "pcc4: FAIL, the floorplan check passes the first layout's placement"; exit 1; fi
+	@grep '^check: FAIL' $(PCC4_FIRST_PASS)/check_floorplan.log
+	@grep -q '^check: FAIL  u_delay_line/g_bank\[[45]\].u_bank/u_macro: read data' $(PCC4_FIRST_PASS)/check_floorplan.log \
+	    || { echo "pcc4: FAIL, the floorplan check did not report the lowest banks' read data"; exit 1; }
+	@echo "pcc4: the floorplan check fails on the first layout's read data, as it must"
+
 pcc4-utilization-bad: $(PCC4_SRC)/applied
 	$(MAKE) --no-print-directory place $(PCC4_VARS) BUILD=$(PCC4_OVERSIZED) \
 	    ORFS_DESIGN=$(abspath tests/cases/pcc4/floorplan/oversized.mk)
