@@ -38,7 +38,7 @@ pcc4-model-test: $(PCC4_SRC)/applied
 # The committed four-finger cases must be what the patched model writes now
 PCC4_CASES = tests/cases/pcc4
 PCC4_CASES_NEW = $(PCC4_DIR)/cases
-PCC4_CASE_NAMES = workload drift restart relock fetch clip
+PCC4_CASE_NAMES = workload drift restart relock fetch loopshift clip
 
 pcc4-cases: $(PCC4_SRC)/applied
 	rm -rf $(PCC4_CASES_NEW)
