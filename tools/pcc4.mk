@@ -156,3 +156,10 @@ pcc4-column-trial: $(PCC4_SRC)/applied
 	    PCC_LEFS="$(LEF_FILES)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 QT_QPA_PLATFORM=offscreen \
 	    $(VIEW_TOOL) -threads 2 -no_init -exit flow/pcc4/congestion_picture.tcl > $*/congestion_cts.log 2>&1 \
 	    || { tail -5 $*/congestion_cts.log; exit 1; }
+
+# Flow against sign-off slack on the sign-off run's worst paths of the
+# derivative's routed layout, from the layout checks' extraction
+PCC4_SIGNOFF_DIR ?= build/signoff/pcc4
+.PHONY: pcc4-correlation
+pcc4-correlation: pcc4-layout-checks
+	$(MAKE) --no-print-directory correlation $(PCC4_VARS) SIGNOFF_SLACK_DIR=$(PCC4_SIGNOFF_DIR)
