@@ -193,6 +193,28 @@ eco1-antenna-strict: $(ECO1_LAYOUT)/final.done $(ANTENNA_DIR)/strict.drc scripts
 	echo "antenna: deck ran $$(( $$(date +%s) - start )) s"
 	python3 scripts/antenna_markers.py $(ECO1_DIR)/antenna/pcc.lyrdb | tee $(ECO1_DIR)/antenna/pcc.txt
 
+# Extra DRC rules and the strict antenna deck on the derivative's GDS
+PCC4_DRC_EXTRA_DIR = $(PCC4_DIR)/drc-extra
+.PHONY: pcc4-drc-extra pcc4-antenna-strict
+pcc4-drc-extra: pcc4-detailed-route signoff/pcc4.toml
+	@mkdir -p $(PCC4_DRC_EXTRA_DIR)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1i name = "pcc4-extra-rules"' \
+	    signoff/pcc4.toml > $(PCC4_DRC_EXTRA_DIR)/pcc4_extra.toml
+	@grep -q '^extra_rules = true$$' $(PCC4_DRC_EXTRA_DIR)/pcc4_extra.toml \
+	    || { echo "drc-extra: the copy does not turn the extra rules on; FAIL"; exit 1; }
+	python3 scripts/gds_checksum.py $(PCC4_FLOW)/pcc_final.gds | tee $(PCC4_DRC_EXTRA_DIR)/gds.txt
+	signoff run $(PCC4_DRC_EXTRA_DIR)/pcc4_extra.toml --only drc --out build/signoff/pcc4-drc-extra -j 4
+
+pcc4-antenna-strict: pcc4-detailed-route $(ANTENNA_DIR)/strict.drc scripts/antenna_markers.py
+	@mkdir -p $(PCC4_DIR)/antenna
+	python3 scripts/gds_checksum.py $(PCC4_FLOW)/pcc_final.gds | tee $(PCC4_DIR)/antenna/gds.txt
+	@echo "antenna: strict deck on $(PCC4_FLOW)/pcc_final.gds, about 30 minutes"
+	@start=$$(date +%s); \
+	$(ANTENNA_RUN) -rd input=$(PCC4_FLOW)/pcc_final.gds -rd topcell=pcc -rd report=$(abspath $(PCC4_DIR))/antenna/pcc.lyrdb \
+	    > $(PCC4_DIR)/antenna/pcc.log 2>&1 || { tail -20 $(PCC4_DIR)/antenna/pcc.log; echo "antenna: the deck stopped; FAIL"; exit 1; }; \
+	echo "antenna: deck ran $$(( $$(date +%s) - start )) s"
+	python3 scripts/antenna_markers.py $(PCC4_DIR)/antenna/pcc.lyrdb | tee $(PCC4_DIR)/antenna/pcc.txt
+
 # Port timing of release 1.2 against release 1.1, from the flat read-back
 # of each layout's hand-off views; run after make handoff
 RELEASED_FLAT = $(foreach set,func_slow func_fast shift_slow shift_fast,build/handoff-released/work/readback/flat_$(set).log)
