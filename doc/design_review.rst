@@ -381,8 +381,11 @@ reviewed before its scripts were written. The rows use the same columns.
        the west one, chosen over one column by comparison at placement.
      - Placement and global route of both arrangements
        (runs/pcc4-floorplan.rst), ``make pcc4-check-floorplan``, and the
-       routed layout with 0 router violations.
-     - passed: row chosen, column stopped in global route
+       closed layout of runs/pcc4-closure.rst: 0 router violations, and
+       global routing ends with no edge over its physical tracks but 429
+       tracks over the adjusted capacity on 332 edges.
+     - passed: row chosen, column stopped in global route; the overflow
+       into the adjusted capacity's reserve stays open after four trials
    * - D2
      - The released plan script sets the side margin to (core - 3 x 784.48
        - 2 x 100) / 2, which is negative at this core, and the floorplan
@@ -430,7 +433,10 @@ reviewed before its scripts were written. The rows use the same columns.
      - The layout check holds the routed utilization between 62.5% and
        63%. The die joins the pcc4 limits as a goal once the first routed
        layout has set it.
-     - ``make pcc4-layout-checks`` (62.76%), and ``make
+     - ``make pcc4-layout-checks`` (62.68% on the closed layout), ``make
        pcc4-utilization-bad``, which places the design on the
-       2,700 x 1,800 um die and needs the check to fail.
-     - passed; the die goal waits for the next revision of the limits
+       2,700 x 1,800 um die and needs the check to fail, and the goals
+       check of the whole pcc4 run in ``make signoff``, which holds the
+       die (3,971,590 um2) to the locked goal of at most 3,975,000 um2
+       (runs/pcc4-closure.rst).
+     - passed

@@ -595,15 +595,17 @@ Size and outline
 
 Synthesis of the copy gives 62,958 cells and 1.017 mm2 of cells beside
 1.052 mm2 of macros (six 512x64 and three 64x64). The routed layout holds
-75,788 cells of 1.286 mm2, 1.26 times the synthesized cell area, against
+76,195 cells of 1.283 mm2, 1.26 times the synthesized cell area, against
 1.29 times at full size.
 
 The die is 1.5:1 with the core 30 um inside it, and the routed cells and
 macros must fill between 62.5% and 63% of the core. A die of 2,436 x
 1,624 um gave 63.08%, and the next one tried, 2,440.8 x 1,627.2 um
-(3.972 mm2, its width a whole number of 0.48 um sites), gives 62.76%
-(2.338 mm2 of 3.725 mm2 in 414 rows). ``make pcc4-layout-checks`` holds
-the routed utilization within that band.
+(3.972 mm2, its width a whole number of 0.48 um sites), gave 62.76% in
+the first layout and gives 62.68% (2.335 mm2 of 3.725 mm2 in 414 rows) in
+the closed one. ``make pcc4-layout-checks`` holds the routed utilization
+within that band, and the level's locked limits hold the die to at most
+3,975,000 um2.
 
 Floorplan
 ~~~~~~~~~
@@ -615,7 +617,7 @@ Floorplan
           |        delay-line channel, 140 um                      |
           |   DL2 MX (pins up)          DL3 MX                     |
           |   DL4 R0                    DL5 R0                     |
-    west  |   routing band, 80 um, no cells                        |  east
+    west  |   band, 80 um: capture strips at DL4 and DL5 pins      |  east
     fe_   |   E R0 (pins down)          P R0 (pins down)           |  res_
     mod_  |                                                        |  dsp_
           |  sample port   engine   summer, subtractor  despreader |
@@ -636,13 +638,21 @@ face banks 2 and 3 across the 140 um channel, which holds the packer, the
 fetch port and the output multiplexer, as at full size. Banks 4 and 5
 stand back to back with banks 2 and 3, 40 um below them, with their pins
 facing south. The early and prompt tables hang 80 um below banks 4 and 5.
-That band holds no cells and carries the lower banks' wires and the
-west-east traffic. The late table stands above the 80 um south band under
-the early table, facing up. The engine's logic, the summer and the
-subtractor take the height between the tables, the sample port lies west
-at the ``fe_`` pins, and the despreader bank east at the ``dsp_`` pins. Each
-table's 64 read registers are kept in a band of four rows along its pins,
-as at full size.
+That band carries the lower banks' wires and the west-east traffic, and
+holds no cells except in a strip of 30.24 um (eight rows) along the pins of
+banks 4 and 5. The strip holds those banks' capture registers and a kept
+buffer at each of their write-data pins, so that no pin faces a band where
+its own registers and buffers may not stand. The late table stands above
+the 80 um south band under the early table, facing up. The engine's logic,
+the summer and the subtractor take the height between the tables, the
+sample port lies west at the ``fe_`` pins, and the despreader bank east at
+the ``dsp_`` pins.
+
+Every memory's 64 read registers are kept in front of their own pins, in
+eight regions of eight bits, each as wide as its bits' pins and four rows
+deep. At placement no read-data pin then reaches more than 120 um to a
+load, and no write-data pin more than 600 um to its driver, which the
+floorplan check holds.
 
 The tables could also stand in one column, west, early and prompt facing
 each other across their capture bands and late back to back with prompt.
@@ -663,11 +673,14 @@ vertical TopMetal1 stripes of 2.2 um and horizontal TopMetal2 stripes of
 pins are the TopMetal2 stripes, 21 of VDD and 21 of VSS, fed at both ends
 2 um inside the west and east die edges. Sign-off reads these 84 feed
 points from the level's configuration. The flow's final report estimated
-108 mW without the workload's activity. Sign-off measures 123.1 mW for the
-workload on the first routed layout, and a static drop of 0.57% (6.9 mV)
-against the 3% budget.
+108 mW without the workload's activity. Sign-off measures 123.5 mW for the
+workload on the closed layout, and a static drop of 0.61% (7.3 mV) against
+the 3% budget.
 
 The scan chains, clock trees, constraints and repair settings are those of
-the full size. The tree builder's skew bound is 0.15 ns in place of 0.2 ns,
-because one routed layout at 0.2 ns clocked the early table's capture
-registers 0.435 ns after the table.
+the full size, with two exceptions. The tree builder's skew bound is
+0.15 ns in place of 0.2 ns, because the routed layout of the band without
+cells at 0.2 ns clocked the early table's capture registers 0.435 ns after
+the table. Area recovery after global routing keeps 0.1 ns of setup slack
+in place of 0.05 ns, because the flow reads setup up to 0.12 ns better than
+sign-off and this outline has room for the cells.

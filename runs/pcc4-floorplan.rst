@@ -73,7 +73,10 @@ Tree bound
 Of two routed layouts with the full size's tree bound of 0.2 ns, one
 clocked the early table's capture registers up to 0.435 ns after the
 table, over the 0.3 ns that the floorplan allows, and its scan_clk skew was
-0.580 ns. With the bound at 0.15 ns (``PCC4_CTS_MAX_SKEW``) the routed
+0.580 ns. The two came from different floorplans: rebuilt from their
+commits, the 120 um band that held cells (5947c72) leads the early table
+by at most 0.069 ns, and the 80 um band without cells (ec00f7e) by 0.435 ns
+(runs/pcc4-closure.rst, section Clock trees). With the bound at 0.15 ns (``PCC4_CTS_MAX_SKEW``) the routed
 layout passes every layout check (``make pcc4-layout-checks``)::
 
    utilization: pass  utilization 62.76% of the core, limit 63.0%, floor 62.5%

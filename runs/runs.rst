@@ -280,3 +280,86 @@ capacity. Area is cells and macros over the core.
      - 4,375 on 2,483 edges, 649 short
      - not routed
      - not routed
+   * - pcc4-closure, strip of 22.68 um, one register region per lowest
+       bank (runs/pcc4-closure.rst)
+     - GDS
+     - -1.25 (flow's extraction)
+     - -39.97
+     - +0.23 (func)
+     - 692 on 436 edges, none short
+     - not read
+     - 63.19%
+   * - pcc4-closure, the strip as a region for the lowest banks' registers
+       and write buffers alone
+     - GDS
+     - -0.58 (flow's extraction)
+     - -56.51
+     - +0.03 (func, fast)
+     - 7,752 on 4,270 edges, none short
+     - not read
+     - 63.21%
+   * - pcc4-closure, the strip under a density limit of 35%
+     - placement, stopped
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not routed
+   * - pcc4-closure, every memory's registers in one region along its pins
+     - GDS
+     - -0.114 (sign-off)
+     - -0.62 (flow's extraction)
+     - not read
+     - 1,238 on 692 edges, none short
+     - not read
+     - 62.69%
+   * - pcc4-closure, regions of eight bits, write buffers not kept
+     - GDS
+     - met (sign-off)
+     - 0.00
+     - +0.07 (func, fast)
+     - 1,486 on 873 edges, none short
+     - not read
+     - 62.56%
+   * - pcc4-closure, regions of eight bits, write buffers kept
+     - GDS
+     - +0.253 (sign-off)
+     - 0.00
+     - +0.030 (sign-off)
+     - 504 on 428 edges, none short
+     - not read
+     - 62.37%
+   * - pcc4-closure, the same with recovery at 0.1 ns, strip of 30.24 um:
+       the closed layout
+     - GDS
+     - +0.121 (sign-off)
+     - 0.00
+     - +0.055 (sign-off)
+     - 429 on 332 edges, none short
+     - 0
+     - 62.68%
+   * - pcc4-closure, closed layout at a placement density of 0.70
+     - GDS
+     - not read
+     - not read
+     - not read
+     - 702 on 468 edges, none short
+     - not read
+     - not read
+   * - pcc4-closure, closed layout at a placement density of 0.65
+     - GDS
+     - -1.23 (placement)
+     - -53.51 (placement)
+     - not read
+     - not read
+     - not read
+     - not read
+   * - pcc4-closure, closed layout with a band of 100 um
+     - GDS
+     - -0.77 (global route)
+     - not read
+     - not read
+     - 3,242 on 1,552 edges, none short
+     - not read
+     - not read

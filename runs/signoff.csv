@@ -15,20 +15,20 @@ pcc,synth_cells,121822
 pcc,timed_endpoints,125387
 pcc,wire_length_um,8.83911e+06
 pcc4,bench_cycles_per_sample,4
-pcc4,cell_area_um2,1.28564e+06
+pcc4,cell_area_um2,1.28282e+06
 pcc4,core_area_um2,3.72501e+06
 pcc4,die_area_um2,3.97167e+06
 pcc4,excepted_endpoints,21863
 pcc4,exceptions,13
-pcc4,hold_slack_ns,0.044888
+pcc4,hold_slack_ns,0.054504
 pcc4,max_delays_ns,6.45
 pcc4,multicycles,2
 pcc4,period_ns,6.45
-pcc4,power_mw,123.084
-pcc4,setup_slack_ns,-0.027785
+pcc4,power_mw,123.475
+pcc4,setup_slack_ns,0.121261
 pcc4,synth_cells,62949
 pcc4,timed_endpoints,67035
-pcc4,wire_length_um,5.12875e+06
+pcc4,wire_length_um,5.12241e+06
 pcc_eco1,bench_cycles_per_sample,4
 pcc_eco1,cell_area_um2,2.4307e+06
 pcc_eco1,core_area_um2,5.77561e+06
