@@ -8,6 +8,8 @@ HANDOFF_CORNERS = slow fast
 HANDOFF_MODES = func shift
 HANDOFF_SIGNOFF = build/signoff/pcc/report.json
 HANDOFF_MISSES = tests/handoff/view_misses.txt
+HANDOFF_STEPS = tools/handoff_steps.txt
+HANDOFF_OTHER_LEF =
 RELEASE_DIR = build/signoff/release
 RELEASE_CONFIG = signoff/pcc.toml
 
@@ -187,7 +189,7 @@ handoff-layout: $(HANDOFF_DIR)/MANIFEST.txt
 # Manifest, with the commit, the sign-off run and the producing step of every file
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/readback.txt scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --def $(HANDOFF_DEF) --gds $(BUILD_DIR)/pcc_final.gds \
-	    --signoff $(HANDOFF_SIGNOFF) --steps tools/handoff_steps.txt --layout-tool $(notdir $(PNR_TOOL)) --timer $(TIMER) > $@.new
+	    --signoff $(HANDOFF_SIGNOFF) --steps $(HANDOFF_STEPS) --layout-tool $(notdir $(PNR_TOOL)) --timer $(TIMER) > $@.new
 	@mv $@.new $@
 	@cat $@
 
@@ -199,5 +201,6 @@ release-level: $(HANDOFF_LAYOUT)
 
 # Bad inputs that the read-back and the manifest must reject
 handoff-bad-layout: $(HANDOFF_DIR)/readback.txt
-	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LIBS_slow="$(CHECK_LIBS_slow)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LIBS_slow="$(CHECK_LIBS_slow)" HANDOFF_MISSES=$(HANDOFF_MISSES) HANDOFF_STEPS=$(HANDOFF_STEPS) \
+	    HANDOFF_OTHER_LEF=$(HANDOFF_OTHER_LEF) \
 	    tests/handoff/run.sh $(HANDOFF_DIR) $(HANDOFF_DEF) $(HANDOFF_SIGNOFF) $(PNR_TOOL) $(TIMER)

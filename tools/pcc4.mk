@@ -163,3 +163,17 @@ PCC4_SIGNOFF_DIR ?= build/signoff/pcc4
 .PHONY: pcc4-correlation
 pcc4-correlation: pcc4-layout-checks
 	$(MAKE) --no-print-directory correlation $(PCC4_VARS) SIGNOFF_SLACK_DIR=$(PCC4_SIGNOFF_DIR)
+
+# Hand-off views of the derivative and their read-back, with the released
+# recipes on its layout and its sign-off run, in a folder of its own
+PCC4_HANDOFF_DIR = $(PCC4_DIR)/handoff
+PCC4_HANDOFF_VARS = $(PCC4_VARS) HANDOFF_DIR=$(PCC4_HANDOFF_DIR) HANDOFF_SIGNOFF=build/signoff/pcc4/report.json \
+    HANDOFF_MISSES=tests/handoff/pcc4_view_misses.txt HANDOFF_STEPS=tools/pcc4_handoff_steps.txt
+.PHONY: pcc4-handoff pcc4-handoff-bad
+pcc4-handoff: pcc4-detailed-route
+	$(MAKE) --no-print-directory handoff-layout $(PCC4_HANDOFF_VARS)
+
+# Bad inputs of the derivative's hand-off, the released level's abstract
+# among them, after make handoff
+pcc4-handoff-bad: pcc4-detailed-route
+	$(MAKE) --no-print-directory handoff-bad-layout $(PCC4_HANDOFF_VARS) HANDOFF_OTHER_LEF=build/handoff/pcc.lef
