@@ -45,9 +45,12 @@ ECO1_HANDOFF_VARS = BUILD=$(ECO1_DIR)/flow RTL_LIST=$(ECO1_SRC)/rtl/files.f \
 .PHONY: handoff handoff-bad release handoff-released
 handoff: $(ECO1_LAYOUT)/final.done
 	$(MAKE) --no-print-directory handoff-layout $(ECO1_HANDOFF_VARS)
+	$(MAKE) --no-print-directory pcc4-handoff
 
+# Each level's bad inputs, the other level's abstract among them
 handoff-bad: $(ECO1_LAYOUT)/final.done
-	$(MAKE) --no-print-directory handoff-bad-layout $(ECO1_HANDOFF_VARS)
+	$(MAKE) --no-print-directory handoff-bad-layout $(ECO1_HANDOFF_VARS) HANDOFF_OTHER_LEF=$(PCC4_HANDOFF_DIR)/pcc.lef
+	$(MAKE) --no-print-directory pcc4-handoff-bad
 
 # Hand-off of the released layout of release 1.1, in a folder of its own
 handoff-released:

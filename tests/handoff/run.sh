@@ -5,9 +5,12 @@
 # runs the check on the copy, which must fail with the expected line. The
 # cases are made from the build at run time: make handoff must have run.
 # Usage: tests/handoff/run.sh HANDOFF_DIR DEF SIGNOFF_REPORT LAYOUT_TOOL TIMER
-# with PLATFORM_DIR and CELL_LIBS_slow (the slow corner's Liberty files) set
+# with PLATFORM_DIR and CELL_LIBS_slow (the slow corner's Liberty files) set,
+# and HANDOFF_MISSES and HANDOFF_STEPS where a level has its own
 set -u
 handoff=$1 def=$2 report=$3 layout_tool=$4 timer=$5
+misses=${HANDOFF_MISSES:-tests/handoff/view_misses.txt}
+steps=${HANDOFF_STEPS:-tools/handoff_steps.txt}
 work=$handoff/work/bad
 rm -rf "$work"
 mkdir -p "$work/readback"
@@ -45,14 +48,14 @@ open(sys.argv[1], "w").write(text)
 PY
 expect optimistic-view "outside the tolerance" \
     python3 scripts/handoff_readback.py --work "$work/readback" --handoff "$handoff" --signoff "$report" \
-        --misses tests/handoff/view_misses.txt
+        --misses "$misses"
 
 # 2. A flat read-back that left drivers without parasitics
 cp "$handoff"/work/readback/*.log "$work/readback/"
 sed -i 's/^Found 0 unannotated drivers\./Found 12 unannotated drivers./' "$work/readback/flat_shift_fast.log"
 expect unannotated "12 unannotated drivers" \
     python3 scripts/handoff_readback.py --work "$work/readback" --handoff "$handoff" --signoff "$report" \
-        --misses tests/handoff/view_misses.txt
+        --misses "$misses"
 
 # 3. An abstract that lost a pin
 awk '/^  PIN hsel$/ {skip = 1} !skip {print} /^  END hsel$/ {skip = 0}' "$handoff/pcc.lef" > "$work/pcc.lef"
@@ -74,7 +77,7 @@ for path in report["inputs"]:
 json.dump(report, open(sys.argv[2], "w"))
 PY
 expect other-layout "judged another layout" python3 scripts/handoff_manifest.py --handoff "$handoff" --def "$def" \
-    --gds "$handoff/pcc.gds" --signoff "$work/report.json" --steps tools/handoff_steps.txt --layout-tool "$layout_tool" --timer sta
+    --gds "$handoff/pcc.gds" --signoff "$work/report.json" --steps "$steps" --layout-tool "$layout_tool" --timer sta
 
 # 5. A hand-off SDC whose AHB input budget is 0.05 ns over its source's
 cp "$handoff"/work/readback/*.log "$work/readback/"
@@ -95,7 +98,23 @@ else
         "$timer" -no_init -exit scripts/readback_flat.tcl > "$work/readback/flat_func_slow.log" 2>&1
     expect sdc-budget "from the source constraints" \
         python3 scripts/handoff_readback.py --work "$work/readback" --handoff "$handoff" --signoff "$report" \
-        --misses tests/handoff/view_misses.txt
+        --misses "$misses"
+fi
+
+# 6. The abstract of the other level, where the make target names one
+if [ -n "${HANDOFF_OTHER_LEF:-}" ]; then
+    if [ ! -s "$HANDOFF_OTHER_LEF" ]; then
+        echo "handoff bad input other-level: no $HANDOFF_OTHER_LEF, run its hand-off first"
+        failed=1
+    else
+        expect other-level "the layout's die is" env PCC_TECH_LEF="$PLATFORM_DIR/lef/sg13g2_tech.lef" \
+            PCC_CELL_LEF="$PLATFORM_DIR/lef/sg13g2_stdcell.lef" PCC_VIEW_LEF="$HANDOFF_OTHER_LEF" \
+            PCC_CELL_LIB="$PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib" PCC_VIEW_LIB="$handoff/pcc_func_slow.lib" \
+            PCC_WRAPPER="$handoff/work/pcc_top.v" PCC_MODE=func PCC_CORNER=slow PCC_SDC="$handoff/pcc_func_slow.sdc" \
+            PCC_DIE="$(awk '/^DIEAREA/ {print ($7 - $3) / 1000, ($8 - $4) / 1000; exit}' "$def")" \
+            PCC_PORT_BITS=$(sed -n 's/.* \([0-9]*\) bits,.*/\1/p' "$handoff/work/pcc_top.v.log") \
+            "$layout_tool" -threads 4 -exit scripts/readback_view.tcl
+    fi
 fi
 
 if [ $failed -ne 0 ]; then echo "handoff bad inputs: FAIL"; exit 1; fi
