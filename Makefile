@@ -63,9 +63,12 @@ release: $(ECO1_LAYOUT)/final.done
 	    RELEASE_DIR=build/signoff/release-eco1
 
 # Pin table of the integration notes, from the hand-off abstract
-.PHONY: pin-table
+.PHONY: pin-table pcc4-pin-table
 pin-table: $(HANDOFF_DIR)/pcc.lef scripts/pin_table.py
 	python3 scripts/pin_table.py $< --source "make pin-table on $(HANDOFF_DIR)/pcc.lef" > doc/integration_pins.rst
+
+pcc4-pin-table: $(PCC4_HANDOFF_DIR)/pcc.lef scripts/pin_table.py
+	python3 scripts/pin_table.py $< --source "make pcc4-pin-table on $(PCC4_HANDOFF_DIR)/pcc.lef" > doc/integration_pins_pcc4.rst
 
 # Project checks
 

@@ -476,6 +476,170 @@ clk_div2 at slow), which the view cannot carry. The hold checks of
 block, which the view gives as one lumped pin capacitance. Keep that
 margin on them, or time them flat.
 
+Derivative pcc4
+---------------
+
+The level ``pcc4`` is the same block at four fingers, signed off on its
+own layout but not yet released. Everything above holds for it except
+what this section gives. Its views are written by ``make pcc4-handoff``
+into ``build/pcc4/handoff/``, with the same files and names as the
+released level's (the top module is ``pcc`` in both). Their read-back and
+``MANIFEST.txt`` name the sign-off run of ``make signoff`` on commit
+d35a1ab, which gave SIGNOFF PASS at pcc4 on the same layout
+(runs/pcc4-closure.rst).
+
+Function
+~~~~~~~~
+
+ID reads 0x5043_4304 and VERSION 0x0000_0102. The ports are the released
+level's, bit for bit. ``dsp_*`` keeps its frame, and its finger field takes
+the values 0 to 3, so each symbol gives 3 x 4 results. The finger registers
+above finger 3 answer with ERROR (specification, section Derivative
+pcc4).
+
+Placement and pins
+~~~~~~~~~~~~~~~~~~
+
+The block is 2,440.8 x 1,627.2 um (3.972 mm2). Its pins keep the released
+edges and order: 29 on the west edge, 65 on the east edge and 127 on the
+south edge, none on the north. The front-end pins (``fe_*``) stand at
+y = 334 to 446 um and their input buffers by the sample port, 830 to
+1,090 um inside, so give those inputs short wires at chip level. The
+tables below are generated from the abstract by ``make pcc4-pin-table``.
+
+.. include:: integration_pins_pcc4.rst
+
+Supply and power
+~~~~~~~~~~~~~~~~
+
+VDD and VSS are horizontal TopMetal2 stripes across the whole block, 21 of
+each net (read-back of the abstract), with the released grid's widths and
+pitches. The IR drop was measured with both ends of every stripe fed, 2 um
+inside the west and east edges (84 feed points, the ``[power] sources`` of
+``signoff/pcc4.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power at the testbench workload, typical corner
+     - 123.5 mW
+     - sign-off
+   * - Worst static drop inside the block
+     - 0.61% of the supply (7.3 mV, VDD)
+     - sign-off
+   * - Left for the chip's grid up to the feed points
+     - 2.39%
+     - budget less the block's share
+
+Clocks
+~~~~~~
+
+Insertion delay and skew from each clock pin to the registers and memory
+clock pins, from the layout checks of the closed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (mode)
+     - Slow: first to last, skew (ns)
+     - Fast: first to last, skew (ns)
+   * - clk_core (func)
+     - 1.730 to 1.874, 0.144
+     - 0.709 to 0.759, 0.050
+   * - clk_div2 (func)
+     - 1.711 to 1.812, 0.102
+     - 0.719 to 0.749, 0.029
+   * - clk_div4 (func)
+     - 1.709 to 1.944, 0.235
+     - 0.706 to 0.778, 0.071
+   * - hclk (func)
+     - 1.845 to 1.852, 0.007
+     - 0.754 to 0.757, 0.002
+   * - scan_clk (shift)
+     - 1.873 to 2.108, 0.235
+     - 0.771 to 0.842, 0.071
+
+The insertion delay is about 0.5 ns shorter than the released level's at
+the slow corner. A chip clock tree balanced to the released block must
+therefore be balanced again for pcc4.
+
+Port timing
+~~~~~~~~~~~
+
+The port budgets are the released level's. The worst slack of each port
+group in the flat read-back of the hand-off netlist, SDC and SPEF, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst input setup
+     - Worst output setup
+     - Worst input hold
+     - Worst output hold
+   * - func, slow
+     - +1.599 (``fe_strobe``)
+     - +1.600 (``phase_east``)
+     - +0.365 (``fe_q``)
+     - +0.528 (``hrdata``)
+   * - func, fast
+     - +2.068 (``fe_strobe``)
+     - +2.551 (``phase_east``)
+     - +0.110 (``fe_q``)
+     - +0.175 (``res_*``)
+   * - shift, slow
+     - +27.236 (``scan_in``)
+     - +25.116 (``res_*``)
+     - +0.290 (``scan_in``)
+     - +0.520 (``res_*``)
+
+Through the timing views, hold on ``fe_i``, ``fe_q`` and ``fe_strobe`` at
+the fast corner reads 0.013 ns better than flat timing, because their nets
+inside the block are long (0.13 to 0.15 pF). Keep that margin on them at
+chip level. Every other port group reads within 0.01 ns better and 0.1 ns
+worse than flat timing.
+
+Scan
+~~~~
+
+Sixteen chains, as at full size, each on one clock in func and all on
+scan_clk in shift. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``
+(floorplan check of the placed layout; the scan check shifted every chain
+through the routed netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock in func
+     - Flops
+   * - 0
+     - hclk
+     - 114
+   * - 1, 2
+     - clk_div2
+     - 567, 568
+   * - 3
+     - clk_div4
+     - 709
+   * - 4 to 15
+     - clk_core
+     - 742 or 743 each
+
+Known limitations of pcc4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Global routing of the layout ends 429 tracks over the router's adjusted
+  capacity, with none over the physical tracks, and detailed routing
+  finishes with 0 violations.
+- The block has no metal fill. The kit's extra DRC rules and the strict
+  antenna deck found nothing on its GDS (runs/pcc4-closure.rst).
+- The release bars and a release build from a clean clone have not been
+  run on pcc4.
+
 Known limitations
 -----------------
 
