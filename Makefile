@@ -56,11 +56,18 @@ handoff-bad: $(ECO1_LAYOUT)/final.done
 handoff-released:
 	$(MAKE) --no-print-directory handoff-layout HANDOFF_DIR=build/handoff-released
 
-# Release run of both levels, each with the release bars in a folder of its own
+# Release run of every level, each with the release bars in a folder of its own
 release: $(ECO1_LAYOUT)/final.done
 	$(MAKE) --no-print-directory release-level RELEASE_CONFIG=signoff/pcc.toml RELEASE_DIR=build/signoff/release
 	$(MAKE) --no-print-directory release-level $(ECO1_HANDOFF_VARS) RELEASE_CONFIG=signoff/pcc_eco1.toml \
 	    RELEASE_DIR=build/signoff/release-eco1
+	$(MAKE) --no-print-directory pcc4-release
+
+# Release run of pcc4 alone, with the release bars
+.PHONY: pcc4-release
+pcc4-release: pcc4-detailed-route
+	$(MAKE) --no-print-directory release-level $(PCC4_VARS) RELEASE_CONFIG=signoff/pcc4.toml \
+	    RELEASE_DIR=build/signoff/release-pcc4
 
 # Pin table of the integration notes, from the hand-off abstract
 .PHONY: pin-table pcc4-pin-table
