@@ -637,8 +637,8 @@ Known limitations of pcc4
   finishes with 0 violations.
 - The block has no metal fill. The kit's extra DRC rules and the strict
   antenna deck found nothing on its GDS (runs/pcc4-closure.rst).
-- The release bars and a release build from a clean clone have not been
-  run on pcc4.
+- pcc4 passed the release bars in the working build, but no release build
+  from a clean clone has been made.
 
 Known limitations
 -----------------

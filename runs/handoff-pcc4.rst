@@ -64,4 +64,16 @@ die's size. Both levels rejected all six::
    handoff bad input other-level: rejected as expected (the layout's die is)
    handoff bad inputs: all rejected
 
-Not run on pcc4: the release bars and a release build from a clean clone.
+Release bars
+------------
+
+``make pcc4-release`` ran ``signoff run signoff/pcc4.toml --release`` on
+the same layout in the working build, in 1,090 s::
+
+   SIGNOFF PASS pcc4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its report has ``release`` true and nothing not run. The record check
+compared the run's figures with those that ``make signoff`` wrote into
+``runs/signoff.csv`` and passed.
+
+Not run on pcc4: a release build from a clean clone.
