@@ -75,8 +75,10 @@ has no parasitics, or a port path through a timing view reads more than
 0.01 ns better or 0.1 ns worse than flat timing (``scripts/README.rst``,
 Hand-off). ``make handoff-bad`` gives each of these checks a spoiled input
 that it must reject: a view 0.05 ns optimistic on one port path, a flat
-session with unannotated drivers, an abstract without a pin, and a sign-off
-run of another layout.
+session with unannotated drivers, an abstract without a pin, a sign-off
+run of another layout, a hand-off SDC with a spoiled budget, and the other
+level's abstract. Both ``pcc_eco1`` and ``pcc4`` go through these checks,
+each with its own list of view misses.
 
 Synthesis warnings
 ------------------

@@ -35,6 +35,12 @@ eco1-test`` in the working build:
        sign-off run of pcc4's power and drop in its first ten minutes
      - 25 passed, 0 failed; "build folder holds 24 GB, 57 GB left free"
      - 4,567 s
+   * - CI of 952f2fe, the closed pcc4 layout, beside pcc4's hand-off
+       read-back (four threads), make handoff-bad and pcc4's release bars
+     - 25 passed, 0 failed; "build folder holds 24 GB, 50 GB left free";
+       the pcc4 lane's six steps passed and its DEF came out byte for byte
+       as the working build's (aec89cc4...)
+     - 4,456 s
 
 The clone's build folder, sampled once a minute with ``du`` during the
 second run, grew to 17,814 MB and held 17,799 MB at the end. A sample a
