@@ -183,7 +183,8 @@ commit 5947c72 (a 120 um band that held cells) leads the early table by
 at most 0.069 ns and that of commit ec00f7e (an 80 um band without cells)
 by 0.435 ns at the slow corner. The routed layout of commit 24b8f88 before
 its ECO stage is byte for byte that of ec00f7e, so the ECO stage did not
-cause the lead. The first note's 0.063 ns was not reproduced to the digit.
+cause the lead. A reading of 0.063 ns for the first layout, taken before
+these rebuilds and not kept, was not reproduced to the digit.
 
 Flow against sign-off
 ---------------------
