@@ -21,9 +21,11 @@ capture registers of both banks were placed under the tables and no
 buffer could stand at their pins. A register whose other loads pulled it
 away was also free to stand anywhere: the capture registers of the upper
 banks stood 700 to 1,300 um from their pins as well, where buffers in the
-channel hid the distance. The table below was measured on the placement
-by the floorplan check (read data: the farthest cell on a read-data pin's
-net; write data: the driver of a write-data pin's net).
+channel hid the distance. The table below was measured on each placement
+(read data: the farthest cell on a read-data pin's net; write data: the
+driver of a write-data pin's net), on the first layout by a one-off script
+with that measure and on the closed layout by the floorplan check's item
+that now holds it.
 
 .. list-table::
    :header-rows: 1
