@@ -41,6 +41,12 @@ eco1-test`` in the working build:
        the pcc4 lane's six steps passed and its DEF came out byte for byte
        as the working build's (aec89cc4...)
      - 4,456 s
+   * - CI of f46b1cb, with pcc4's hand-off and release targets, alone on
+       the machine
+     - 25 passed, 0 failed; "build folder holds 24 GB, 50 GB left free";
+       the pcc4 lane's six steps took 1,516 s, and its DEF came out byte
+       for byte as before (aec89cc4...)
+     - 4,400 s
 
 The clone's build folder, sampled once a minute with ``du`` during the
 second run, grew to 17,814 MB and held 17,799 MB at the end. A sample a

@@ -307,3 +307,15 @@ layout's stamps:
    * - the kit's extra DRC rules, 4 jobs
      - 862 rules, 0 markers, in 2,329 s; the memories are black boxes
        and density was not checked, as at full size
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of commit f46b1cb with an empty HOME,
+alone on the machine, gave 25 passed, 0 failed in 4,400 s with a build
+folder of 24 GB. Its pcc4 lane (tests, function checks, flow with own
+checks, early sign-off, floorplan checks with the first layout's settings
+among the bad inputs, router and slack) passed its six steps in 1,516 s
+and rebuilt the closed layout's DEF byte for byte (sha256 aec89cc4...).
+CI of commit 952f2fe, beside the hand-off read-back and the release bars,
+had given the same verdict in 4,456 s (runs/ci-disk.rst).
