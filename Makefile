@@ -41,7 +41,8 @@ equiv: $(EQUIV_DIR)/$(EQUIV_NAME).pass
 # Hand-off of release 1.2, from the layout of ECO 1
 ECO1_HANDOFF_VARS = BUILD=$(ECO1_DIR)/flow RTL_LIST=$(ECO1_SRC)/rtl/files.f \
     HANDOFF_LAYOUT=$(ECO1_LAYOUT)/final.done HANDOFF_CHECKS_TARGET=eco1-layout-checks \
-    HANDOFF_CHECKS_LOG=$(ECO1_DIR)/layout_checks.log HANDOFF_SIGNOFF=build/signoff/pcc_eco1/report.json
+    HANDOFF_CHECKS_LOG=$(ECO1_DIR)/layout_checks.log HANDOFF_SIGNOFF=build/signoff/pcc_eco1/report.json \
+    HANDOFF_SCAN_TABLE=$(ECO1_DIR)/checks/scan/chains.txt HANDOFF_LEVEL=pcc_eco1
 .PHONY: handoff handoff-bad release handoff-released
 handoff: $(ECO1_LAYOUT)/final.done
 	$(MAKE) --no-print-directory handoff-layout $(ECO1_HANDOFF_VARS)
@@ -230,9 +231,11 @@ pcc4-antenna-strict: pcc4-detailed-route $(ANTENNA_DIR)/strict.drc scripts/anten
 
 # Port timing of release 1.2 against release 1.1, from the flat read-back
 # of each layout's hand-off views; run after make handoff
+# The comparison goes to the work folder, since the manifest lists every
+# file of the hand-off folder itself with the step that made it
 RELEASED_FLAT = $(foreach set,func_slow func_fast shift_slow shift_fast,build/handoff-released/work/readback/flat_$(set).log)
 .PHONY: port-timing-change
 port-timing-change:
 	$(MAKE) --no-print-directory HANDOFF_DIR=build/handoff-released $(RELEASED_FLAT)
 	python3 scripts/compare_port_timing.py build/handoff-released/work/readback build/handoff/work/readback \
-	    | tee build/handoff/port_timing_change.txt
+	    | tee build/handoff/work/port_timing_change.txt

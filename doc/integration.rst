@@ -65,6 +65,15 @@ wrote each file.
    * - ``pcc_crossing_skew.rpt``
      - clock skew between launch and capture registers of every path
        between clk_core and each divided clock, slow and fast
+   * - ``pcc_scan_chains.txt``
+     - scan-chain description for the test integrator: each chain's
+       scan-in and scan-out port, its length, the clock and edge that
+       shift it and the clock of its flops in func, and its first and last
+       flop; written by ``scripts/scan_chains.py`` from ``pcc.v`` and the
+       clocks that the timer finds with the hand-off SDCs, and checked
+       against the chains that the scan check shifted through the same
+       layout (``make handoff-bad`` sees that check fail on a chain one
+       flop longer)
    * - ``readback.txt``
      - the read-back of the views, summed up
 
@@ -381,7 +390,11 @@ Scan
      - ``scan_mode`` = 0 and ``scan_en`` = 0
 
 The chain lengths come from tracing the routed netlist (``make
-scan-check``, which also shifts a pattern through every chain). In shift
+scan-check``, which also shifts a pattern through every chain). The
+hand-off's ``pcc_scan_chains.txt`` gives each chain's ports, length,
+clocks in both modes and end flops: chain 0 on hclk, chains 1 and 2 on
+clk_div2, chain 3 on clk_div4 and chains 4 to 15 on clk_core in func, all
+on the rising edge of scan_clk in shift. In shift
 the root muxes select scan_clk for the clk_core and hclk trees, the
 divider gates are held open, and every register shifts on scan_clk. The
 resets bypass their synchronizers and reach the registers from their pins
@@ -606,9 +619,12 @@ Scan
 ~~~~
 
 Sixteen chains, as at full size, each on one clock in func and all on
-scan_clk in shift. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``
-(floorplan check of the placed layout; the scan check shifted every chain
-through the routed netlist):
+scan_clk in shift. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``.
+The table sums up ``pcc_scan_chains.txt`` of ``make pcc4-handoff``, which
+traces the chains in the hand-off netlist, takes each flop's clock from
+the timer with the hand-off SDCs, and checks every chain's length and end
+flops against the scan check, which shifted every chain through the
+routed netlist:
 
 .. list-table::
    :header-rows: 1

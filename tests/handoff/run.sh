@@ -6,7 +6,8 @@
 # cases are made from the build at run time: make handoff must have run.
 # Usage: tests/handoff/run.sh HANDOFF_DIR DEF SIGNOFF_REPORT LAYOUT_TOOL TIMER
 # with PLATFORM_DIR and CELL_LIBS_slow (the slow corner's Liberty files) set,
-# and HANDOFF_MISSES and HANDOFF_STEPS where a level has its own
+# and HANDOFF_MISSES and HANDOFF_STEPS where a level has its own, and
+# HANDOFF_SCAN_TABLE the scan check's table of the layout
 set -u
 handoff=$1 def=$2 report=$3 layout_tool=$4 timer=$5
 misses=${HANDOFF_MISSES:-tests/handoff/view_misses.txt}
@@ -115,6 +116,18 @@ if [ -n "${HANDOFF_OTHER_LEF:-}" ]; then
             PCC_PORT_BITS=$(sed -n 's/.* \([0-9]*\) bits,.*/\1/p' "$handoff/work/pcc_top.v.log") \
             "$layout_tool" -threads 4 -exit scripts/readback_view.tcl
     fi
+fi
+
+# 7. A scan check that shifted chain 5 one flop longer than the netlist's
+scan_table=${HANDOFF_SCAN_TABLE:-build/checks/scan/chains.txt}
+if [ ! -s "$scan_table" ] || [ ! -s "$handoff/work/scan_clocks_func.txt" ] || [ ! -s "$handoff/work/scan_clocks_shift.txt" ]; then
+    echo "handoff bad input scan-length: no $scan_table or clocks of the hand-off's scan description"
+    failed=1
+else
+    awk '$1 == 5 {$2 = $2 + 1} {print}' "$scan_table" > "$work/chains.txt"
+    expect scan-length "the scan check shifted" python3 scripts/scan_chains.py "$handoff/pcc.v" \
+        --describe "$work/pcc_scan_chains.txt" --func-clocks "$handoff/work/scan_clocks_func.txt" \
+        --shift-clocks "$handoff/work/scan_clocks_shift.txt" --checked "$work/chains.txt"
 fi
 
 if [ $failed -ne 0 ]; then echo "handoff bad inputs: FAIL"; exit 1; fi
