@@ -10,6 +10,9 @@ HANDOFF_SIGNOFF = build/signoff/pcc/report.json
 HANDOFF_MISSES = tests/handoff/view_misses.txt
 HANDOFF_STEPS = tools/handoff_steps.txt
 HANDOFF_OTHER_LEF =
+# The scan check's table of the same layout, and the level's name
+HANDOFF_SCAN_TABLE = build/checks/scan/chains.txt
+HANDOFF_LEVEL = pcc
 RELEASE_DIR = build/signoff/release
 RELEASE_CONFIG = signoff/pcc.toml
 
@@ -30,7 +33,7 @@ HANDOFF_SETS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNER
 HANDOFF_VIEWS = $(HANDOFF_DIR)/pcc.gds $(HANDOFF_DIR)/pcc.lef $(HANDOFF_DIR)/pcc.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pcc_$(corner).spef) \
     $(foreach set,$(HANDOFF_SETS),$(HANDOFF_DIR)/pcc_$(set).sdc $(HANDOFF_DIR)/pcc_$(set).lib) \
-    $(HANDOFF_DIR)/pcc_clock_tree.rpt $(HANDOFF_DIR)/pcc_crossing_skew.rpt
+    $(HANDOFF_DIR)/pcc_clock_tree.rpt $(HANDOFF_DIR)/pcc_crossing_skew.rpt $(HANDOFF_DIR)/pcc_scan_chains.txt
 HANDOFF_READBACK_LOGS = $(foreach set,$(HANDOFF_SETS),$(foreach name,flat source view,$(HANDOFF_WORK)/readback/$(name)_$(set).log))
 
 # Keep the view SDCs for the record
@@ -138,6 +141,26 @@ $(HANDOFF_DIR)/pcc_crossing_skew.rpt: $(HANDOFF_WORK)/layout_checks.log
 	   grep -E '^timing:.*mode func|^crossing skew:' $<; } > $@
 	@test $$(grep -c '^crossing skew: all passed in mode func' $@) -eq 2 || { echo "handoff: $@ lacks a corner; FAIL"; exit 1; }
 
+# Scan-chain description: each chain traced in the hand-off netlist, the
+# clock of its flops in each mode as the timer finds it with the hand-off
+# SDC, and its length and end flops checked against those that the scan
+# check shifted through the same layout
+$(HANDOFF_WORK)/scan_clocks_%.txt: $(HANDOFF_DIR)/pcc.v $(HANDOFF_DIR)/pcc_%_slow.sdc scripts/scan_clocks.tcl
+	@mkdir -p $(dir $@)
+	env PCC_LIBS="$(CHECK_LIBS_slow)" PCC_NETLIST=$(HANDOFF_DIR)/pcc.v PCC_SDC=$(HANDOFF_DIR)/pcc_$*_slow.sdc \
+	    PCC_MODE=$* PCC_OUT=$@.new $(TIMER) -no_init -exit scripts/scan_clocks.tcl > $(HANDOFF_WORK)/scan_clocks_$*.log 2>&1 \
+	    || { tail -5 $(HANDOFF_WORK)/scan_clocks_$*.log; rm -f $@.new; exit 1; }
+	@grep '^scan clocks: mode' $(HANDOFF_WORK)/scan_clocks_$*.log || { echo "handoff: no clocks of mode $*; FAIL"; exit 1; }
+	@mv $@.new $@
+
+$(HANDOFF_DIR)/pcc_scan_chains.txt: $(HANDOFF_DIR)/pcc.v $(HANDOFF_WORK)/scan_clocks_func.txt $(HANDOFF_WORK)/scan_clocks_shift.txt \
+        $(HANDOFF_SCAN_TABLE) scripts/scan_chains.py
+	python3 scripts/scan_chains.py $(HANDOFF_DIR)/pcc.v --describe $@.new --level $(HANDOFF_LEVEL) \
+	    --func-clocks $(HANDOFF_WORK)/scan_clocks_func.txt --shift-clocks $(HANDOFF_WORK)/scan_clocks_shift.txt \
+	    --checked $(HANDOFF_SCAN_TABLE) > $(HANDOFF_WORK)/scan_chains.log || { cat $(HANDOFF_WORK)/scan_chains.log; rm -f $@.new; exit 1; }
+	@tail -n 1 $(HANDOFF_WORK)/scan_chains.log
+	@mv $@.new $@
+
 # Read-back: the netlist with each SDC and the corner's SPEF in the timer,
 # once with the hand-off SDC and once with the constraints it was made
 # from, and the abstract with each view in the layout tool
@@ -200,7 +223,7 @@ release-level: $(HANDOFF_LAYOUT)
 	@tail -n 1 $(RELEASE_DIR).log | grep -q '^SIGNOFF PASS' || { echo "release: $(RELEASE_CONFIG) not signed off with the release bars; FAIL"; exit 1; }
 
 # Bad inputs that the read-back and the manifest must reject
-handoff-bad-layout: $(HANDOFF_DIR)/readback.txt
+handoff-bad-layout: $(HANDOFF_DIR)/readback.txt $(HANDOFF_DIR)/pcc_scan_chains.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LIBS_slow="$(CHECK_LIBS_slow)" HANDOFF_MISSES=$(HANDOFF_MISSES) HANDOFF_STEPS=$(HANDOFF_STEPS) \
-	    HANDOFF_OTHER_LEF=$(HANDOFF_OTHER_LEF) \
+	    HANDOFF_OTHER_LEF=$(HANDOFF_OTHER_LEF) HANDOFF_SCAN_TABLE=$(HANDOFF_SCAN_TABLE) \
 	    tests/handoff/run.sh $(HANDOFF_DIR) $(HANDOFF_DEF) $(HANDOFF_SIGNOFF) $(PNR_TOOL) $(TIMER)

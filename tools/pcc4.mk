@@ -168,7 +168,8 @@ pcc4-correlation: pcc4-layout-checks
 # recipes on its layout and its sign-off run, in a folder of its own
 PCC4_HANDOFF_DIR = $(PCC4_DIR)/handoff
 PCC4_HANDOFF_VARS = $(PCC4_VARS) HANDOFF_DIR=$(PCC4_HANDOFF_DIR) HANDOFF_SIGNOFF=build/signoff/pcc4/report.json \
-    HANDOFF_MISSES=tests/handoff/pcc4_view_misses.txt HANDOFF_STEPS=tools/pcc4_handoff_steps.txt
+    HANDOFF_MISSES=tests/handoff/pcc4_view_misses.txt HANDOFF_STEPS=tools/pcc4_handoff_steps.txt \
+    HANDOFF_SCAN_TABLE=$(PCC4_DIR)/checks/scan/chains.txt HANDOFF_LEVEL=pcc4
 .PHONY: pcc4-handoff pcc4-handoff-bad
 pcc4-handoff: pcc4-detailed-route
 	$(MAKE) --no-print-directory handoff-layout $(PCC4_HANDOFF_VARS)
