@@ -47,6 +47,14 @@ eco1-test`` in the working build:
        the pcc4 lane's six steps took 1,516 s, and its DEF came out byte
        for byte as before (aec89cc4...)
      - 4,400 s
+   * - CI of 146ce59, with the scan-chain description of the hand-off,
+       beside the release 1.3 build's ``make signoff`` (clean clone, empty
+       HOME, memory available fell to 5 GB once while both ran)
+     - 25 passed, 0 failed; "build folder holds 24 GB, 30 GB left free";
+       the pcc4 lane's six steps passed; the clone's routed DEFs read
+       sha256 5b896c5d... (release 1.1), 772a24f4... (ECO) and
+       aec89cc4... (pcc4)
+     - 4,497 s
 
 The clone's build folder, sampled once a minute with ``du`` during the
 second run, grew to 17,814 MB and held 17,799 MB at the end. A sample a
