@@ -11,8 +11,9 @@ Where the figures come from
 ---------------------------
 
 Every figure below names its run. Three runs are used, all on the layout
-of release 1.2, which is release 1.1's routed layout with ECO 1 (see the
-release notes, Vizela-PCC release 1.2):
+of release 1.2, which is release 1.1's routed layout with ECO 1 and which
+release 1.3 hands off unchanged (see the release notes, Vizela-PCC
+release 1.2); the derivative pcc4 has a section of its own at the end:
 
 - **sign-off**: the whole run of the sign-off command, ``make signoff``,
   which extracts the layout itself and times it at the slow, typical and
@@ -492,14 +493,16 @@ margin on them, or time them flat.
 Derivative pcc4
 ---------------
 
-The level ``pcc4`` is the same block at four fingers, signed off on its
-own layout but not yet released. Everything above holds for it except
-what this section gives. Its views are written by ``make pcc4-handoff``
-into ``build/pcc4/handoff/``, with the same files and names as the
-released level's (the top module is ``pcc`` in both). Their read-back and
-``MANIFEST.txt`` name the sign-off run of ``make signoff`` on commit
-d35a1ab, which gave SIGNOFF PASS at pcc4 on the same layout
-(runs/pcc4-closure.rst).
+The level ``pcc4`` is the same block at four fingers on its own layout,
+handed off since release 1.3. Everything above holds for it except what
+this section gives. Its views are written by ``make pcc4-handoff`` into
+``build/pcc4/handoff/``, with the same files and names as the eight-finger
+level's (the top module is ``pcc`` in both). In the release 1.3 build
+their read-back and ``MANIFEST.txt`` name commit 146ce59 and the pcc4 run
+of ``make signoff`` there, which gave SIGNOFF PASS on the same layout
+(runs/release-1.3.rst). The figures of this section come from the closed
+layout, which the release build rebuilt byte for byte (DEF sha256
+aec89cc4...), and its runs (runs/pcc4-closure.rst).
 
 Function
 ~~~~~~~~
@@ -653,8 +656,8 @@ Known limitations of pcc4
   finishes with 0 violations.
 - The block has no metal fill. The kit's extra DRC rules and the strict
   antenna deck found nothing on its GDS (runs/pcc4-closure.rst).
-- pcc4 passed the release bars in the working build, but no release build
-  from a clean clone has been made.
+- Through the views, hold on ``fe_i``, ``fe_q`` and ``fe_strobe`` reads
+  0.013 ns optimistic at the fast corner (see Port timing above).
 
 Known limitations
 -----------------

@@ -5,7 +5,221 @@ Vizela-PCC is the paired-carrier canceller of a satellite terminal modem,
 handed off as a hard block, ``pcc``, in IHP SG13G2: 155 MHz clk_core with
 2:1 and 4:1 divided domains, an asynchronous AHB-Lite clock, 16 scan
 chains, 144,992 placed cells (release 1.2) and twelve SRAMs on a die of
-3,021.6 x 2,014.4 um.
+3,021.6 x 2,014.4 um. Since release 1.3 the derivative ``pcc4`` at four
+fingers (76,195 placed cells, nine SRAMs, 2,440.8 x 1,627.2 um) is handed
+off beside it.
+
+Release 1.3
+-----------
+
+Release 1.3 hands off two levels: ``pcc_eco1``, the eight-finger block of
+release 1.2 on its ECO layout, unchanged, and the derivative ``pcc4``, the
+same block at FINGERS = 4 on a layout of its own (specification, section
+Derivative pcc4). Neither ``rtl/`` nor ``tb/`` changes. make rebuilds
+release 1.1's routed DEF (sha256 5b896c5d...) and the ECO layout (DEF
+772a24f4...) byte for byte, and pcc4's closed layout (DEF aec89cc4...).
+
+Commit and build
+~~~~~~~~~~~~~~~~
+
+- Release build: a clean clone of commit 146ce59 with an empty build
+  folder and an empty environment, in the README's order, each step alone
+  (runs/release-1.3.rst): ``make signoff`` 6,322 s, ``make handoff``
+  1,980 s, ``make handoff-bad`` 182 s, ``make release`` 4,722 s.
+- Commits after 146ce59 change only documents and records.
+- The hand-offs: ``build/handoff`` (``pcc_eco1``, from the ECO layout) and
+  ``build/pcc4/handoff`` (``pcc4``), each with its manifest naming commit
+  146ce59 and the level's sign-off run of the release build.
+- Releases 1.2, 1.1 and 1.0 stay buildable from commits b72c7f7, 1c5e989
+  and 9477acd (README, section Status).
+
+The derivative
+~~~~~~~~~~~~~~
+
+- **Function**: one finger engine of four fingers, two despreader units
+  and nine SRAMs (six delay-line banks and three coefficient tables). ID
+  reads 0x5043_4304 and VERSION 0x0000_0102. The ports are the released
+  level's, bit for bit; ``dsp_*`` keeps its frame with fingers 0 to 3, and
+  the finger registers above finger 3 answer with ERROR.
+- **Outline**: 2,440.8 x 1,627.2 um (3,971,670 um2, goal at most
+  3,975,000 um2), pins on the released edges and in their order (29 west,
+  65 east, 127 south).
+- **Floorplan**: the delay line in three rows of two at the top with a
+  central gap, the early and prompt tables in a row under it and the late
+  table below the west one; every memory's read registers in regions of
+  eight bits in front of its own pins; a band under the lowest banks with
+  a 30.24 um strip open at their pins for their registers and a kept
+  buffer at each write-data pin (runs/pcc4-closure.rst).
+- **Figures** (whole pcc4 run of the release build): setup +0.121 ns and
+  hold +0.057 ns (func) / +0.055 ns (shift), shift setup +0.617 ns,
+  62,949 cells synthesized and 76,195 placed, utilization 62.68% of the
+  core (held between 62.5% and 63%), IR drop 0.61%, 123.5 mW at the
+  workload, coverage 99.7% and 99.4%, mutants 28 of 30 and 19 of 20.
+  Layout checks: insertion at most 1.94 ns at slow in func, skew at most
+  0.235 ns, crossing skew 0.154 ns, table lead 0.077 ns.
+- **Misses**: global routing ends 429 tracks over the adjusted capacity on
+  332 edges, none over the physical tracks, and detailed routing finishes
+  with 0 violations; three timing-view hold groups at the fast corner
+  (``fe_i``, ``fe_q``, ``fe_strobe``, 0.013 ns better than flat timing)
+  from input buffers 830 to 1,090 um inside the block; mutants 5, 13 and
+  92 survive with written arguments.
+
+What changed in the flow since 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Record
+   * - The derivative's sources are made as a copy with FINGERS = 4 as the
+       top's default and a testbench patch of its own (``derivative/``),
+       with four-finger cases and a bench of twelve runs
+     - ``rtl/`` and ``tb/`` stay as released
+     - runs/pcc4-first-pass.rst
+   * - A floorplan of its own (``flow/pcc4``): outline, macro rows, pin
+       order, read registers in front of their memory's pins, the band and
+       strip at the lowest banks, kept write-data buffers; tree skew bound
+       0.15 ns; area recovery keeps 0.1 ns of setup slack
+     - the first layout missed the electrical check at banks 4 and 5, one
+       setup path through the delay-line channel and the table lead
+     - runs/pcc4-closure.rst
+   * - The derivative's floorplan check holds read data within 120 um and
+       write data within 600 um of their pins, and must fail on the first
+       layout's settings (``make pcc4-check-floorplan-first-pass``)
+     - so that the cause found in the closure cannot come back unseen
+     - runs/pcc4-closure.rst
+   * - The ``loopshift`` case in the seed-9 strobe run
+     - mutant 28 survived the first pass
+     - runs/pcc4-closure.rst
+   * - ``make signoff`` runs three levels; ``make handoff``,
+       ``handoff-bad`` and ``release`` cover pcc4; CI has a pcc4 lane and
+       needs 35 GB free
+     - pcc4 is a released level
+     - README, section Building and testing
+   * - A scan-chain description (``pcc_scan_chains.txt``) in both
+       hand-offs, checked against the scan check; ``make handoff-bad``
+       rejects the other level's abstract and a chain one flop longer
+     - the test integrator needs each chain's ports, length and clocks
+     - runs/handoff-pcc4.rst, runs/handoff.rst
+   * - Strict antenna deck and the kit's extra DRC rules on pcc4's GDS:
+       0 markers (``make pcc4-antenna-strict``, ``pcc4-drc-extra``)
+     - the release of full size ran them
+     - runs/pcc4-closure.rst
+
+Sign-off verdict
+~~~~~~~~~~~~~~~~
+
+``make signoff``: **SIGNOFF PASS** at ``pcc`` (29 checks passed), at
+``pcc_eco1`` (31) and at ``pcc4`` (29), with the lock check not applicable
+in that step, since no copy of the locked limits stood beside the clone.
+``make release``: **SIGNOFF PASS** with the release bars at ``pcc`` (30
+passed), ``pcc_eco1`` (32) and ``pcc4`` (30), the lock compared and
+passed, ``release`` true and nothing not run in any report. The own checks
+of all three layouts passed (layout checks, scan shift through every
+chain, four-state reset, equivalence with both bad netlists rejected, and
+the ECO record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - ``pcc_eco1``
+     - ``pcc4``
+   * - Setup slack, slow corner (func / shift)
+     - 0 ns
+     - +0.018 ns / +0.427 ns
+     - +0.121 ns / +0.617 ns
+   * - Hold slack, fast corner (func / shift)
+     - 0 ns
+     - +0.075 ns / +0.075 ns
+     - +0.057 ns / +0.055 ns
+   * - Static IR drop
+     - 3%
+     - 0.89% (10.7 mV)
+     - 0.61% (7.3 mV)
+   * - Utilization
+     - 63% (pcc4: 62.5% to 63%)
+     - 62.92%
+     - 62.68%
+   * - Die area
+     - 6,090,000 um2 (pcc4: goal 3,975,000 um2)
+     - 6,086,711 um2
+     - 3,971,670 um2
+   * - Cells synthesized, placed
+     - 200,000 (pcc4: 134,000)
+     - 121,794, 144,992
+     - 62,949, 76,195
+   * - Coverage, lines and branches
+     - 90%
+     - 99.7% and 99.4%
+     - 99.7% and 99.4%
+   * - Mutants, all and control
+     - 85% and 70%
+     - 96.7% (29 of 30) and 90% (18 of 20)
+     - 93.3% (28 of 30) and 95% (19 of 20)
+   * - DRC, LVS
+     - clean
+     - 0 markers, LVS clean
+     - 0 markers, LVS clean
+   * - Power at the workload, typical
+     - not limited
+     - 228.7 mW
+     - 123.5 mW
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - pcc4: global routing over the adjusted capacity
+     - 429 tracks on 332 edges, none over the physical tracks; detailed
+       routing 0 violations
+     - four trials (density 0.70 and 0.65, a 100 um band, 100 congestion
+       iterations) did not reach zero (runs/pcc4-closure.rst)
+   * - pcc4: three hold groups through the timing views
+     - ``fe_i``, ``fe_q``, ``fe_strobe`` 0.013 ns better than flat timing
+       at the fast corner
+     - long input nets inside the block, lumped in the view
+       (runs/handoff-pcc4.rst)
+   * - pcc4: mutants 5, 13 and 92
+     - 28 of 30 and 19 of 20 caught
+     - written arguments (runs/pcc4-closure.rst)
+   * - pcc4: the strip at banks 4 and 5 holds 185 engine registers
+     - the strip is open to any cell
+     - an exclusive strip pushed the clock buffers out (scan_clk skew
+       0.53 ns)
+   * - Full size: as in release 1.2
+     - mutant 13 and the buffer-valid reset, change_gate undecided, six
+       view misses, no Metal5 core stripes, setup +0.018 ns, utilization
+       62.92%, no fill or density check, capture not timed, no ATPG
+     - unchanged
+   * - Both levels: no metal fill, density rules not run; capture mode
+       not timed, no ATPG patterns
+     - as in release 1.2
+     - out of this release's scope
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run on the release 1.3 build: the sign-off command's checks of all three
+levels in whole runs and again with the release bars, the project's own
+checks of the three layouts, the hand-off views of ``pcc_eco1`` and
+``pcc4`` with their read-back, scan-chain descriptions and bad inputs.
+Run in the working build on the same GDS content: the strict antenna deck
+and the kit's extra DRC rules on pcc4's GDS (0 markers each,
+runs/pcc4-closure.rst), and on the ECO layout's (release 1.2). CI ran on a
+clean clone of commit 146ce59 (25 passed, 0 failed, 4,497 s, beside the
+release build's ``make signoff``). Not run: the lock comparison within
+``make signoff`` (it ran in ``make release``), the density rules,
+gate-level simulation with delays, timing of the capture mode, ATPG, the
+equivalence case that ends without an answer, and any test on silicon.
 
 Main after release 1.2
 ----------------------
@@ -45,8 +259,8 @@ those of release 1.2, and only the testbench patch has changed. They add:
   ``runs/signoff.csv`` are written again from that one build
   (``SIGNOFF_RECORD=--record``).
 
-Derivative pcc4 (signed off, not released)
-------------------------------------------
+Derivative pcc4 before release 1.3
+----------------------------------
 
 The derivative is the block of release 1.2 at FINGERS = 4 in an outline of
 its own, for release 1.3 (specification, section Derivative pcc4). Neither
@@ -77,8 +291,8 @@ antenna deck and the kit's extra DRC rules found 0 markers on its GDS.
 three listed misses, ``make handoff-bad`` rejects the other level's
 abstract at each level, and the integration notes have a section for pcc4
 (runs/handoff-pcc4.rst). ``make release`` now runs the release bars at pcc4
-too, which passed in the working build. A release build from a clean
-clone, and release 1.3, follow.
+too, which passed in the working build. Release 1.3 (above) then built
+it from a clean clone and hands it off.
 
 Release 1.2
 -----------

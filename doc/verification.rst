@@ -76,9 +76,12 @@ has no parasitics, or a port path through a timing view reads more than
 Hand-off). ``make handoff-bad`` gives each of these checks a spoiled input
 that it must reject: a view 0.05 ns optimistic on one port path, a flat
 session with unannotated drivers, an abstract without a pin, a sign-off
-run of another layout, a hand-off SDC with a spoiled budget, and the other
-level's abstract. Both ``pcc_eco1`` and ``pcc4`` go through these checks,
-each with its own list of view misses.
+run of another layout, a hand-off SDC with a spoiled budget, the other
+level's abstract, and a scan check's table with one chain a flop longer,
+which the check of the scan-chain description must reject. Both
+``pcc_eco1`` and ``pcc4`` go through these checks, each with its own list
+of view misses; in the release 1.3 build both rejected all seven
+(runs/release-1.3.rst).
 
 Synthesis warnings
 ------------------

@@ -76,4 +76,39 @@ Its report has ``release`` true and nothing not run. The record check
 compared the run's figures with those that ``make signoff`` wrote into
 ``runs/signoff.csv`` and passed.
 
-Not run on pcc4: a release build from a clean clone.
+The same release run in the release 1.3 build is in runs/release-1.3.rst.
+
+Release 1.3 build
+-----------------
+
+In the release 1.3 build (clean clone of commit 146ce59, runs/release-1.3.rst),
+``make handoff`` wrote the views of the same layout (DEF sha256
+aec89cc4...) into ``build/pcc4/handoff`` against the pcc4 run of ``make
+signoff`` there, read them back with the same three misses (``read-back:
+all views read back; ...; 3 listed misses aside``), and wrote the
+manifest naming commit 146ce59 with no uncommitted change. ``make
+handoff-bad`` rejected all seven bad inputs of pcc4, among them the
+released level's abstract and a scan check's table with chain 5 one flop
+longer.
+
+The views now include ``pcc_scan_chains.txt`` (see runs/handoff.rst,
+section Release 1.3, for how it is written and checked). For pcc4 it reads,
+without end flops::
+
+   0   scan_in[0]   scan_out[0]   114  scan_clk/rise:114  hclk/rise:114
+   1   scan_in[1]   scan_out[1]   567  scan_clk/rise:567  clk_div2/rise:567
+   2   scan_in[2]   scan_out[2]   568  scan_clk/rise:568  clk_div2/rise:568
+   3   scan_in[3]   scan_out[3]   709  scan_clk/rise:709  clk_div4/rise:709
+   4   scan_in[4]   scan_out[4]   742  scan_clk/rise:742  clk_core/rise:742
+   5   scan_in[5]   scan_out[5]   742  scan_clk/rise:742  clk_core/rise:742
+   6   scan_in[6]   scan_out[6]   742  scan_clk/rise:742  clk_core/rise:742
+   7   scan_in[7]   scan_out[7]   743  scan_clk/rise:743  clk_core/rise:743
+   8   scan_in[8]   scan_out[8]   742  scan_clk/rise:742  clk_core/rise:742
+   9   scan_in[9]   scan_out[9]   742  scan_clk/rise:742  clk_core/rise:742
+   10  scan_in[10]  scan_out[10]  742  scan_clk/rise:742  clk_core/rise:742
+   11  scan_in[11]  scan_out[11]  743  scan_clk/rise:743  clk_core/rise:743
+   12  scan_in[12]  scan_out[12]  742  scan_clk/rise:742  clk_core/rise:742
+   13  scan_in[13]  scan_out[13]  742  scan_clk/rise:742  clk_core/rise:742
+   14  scan_in[14]  scan_out[14]  742  scan_clk/rise:742  clk_core/rise:742
+   15  scan_in[15]  scan_out[15]  743  scan_clk/rise:743  clk_core/rise:743
+

@@ -458,3 +458,43 @@ frozen check). The script now matches them by real path. Four views left
 over from an older hand-off in the working build's folder then stopped it
 once more as files without a step, and were removed; a clean build does
 not have them.
+
+Release 1.3: scan-chain description
+-----------------------------------
+
+Release 1.3 hands off the same views of the ECO layout, with one file
+added: ``pcc_scan_chains.txt``, each chain's scan-in and scan-out port,
+length, shift clock and func clock with their edges, and end flops.
+``scripts/scan_chains.py --describe`` traces the chains in ``pcc.v``, takes
+each flop's clock from ``sta`` with ``pcc_func_slow.sdc`` and
+``pcc_shift_slow.sdc`` (``scripts/scan_clocks.tcl``; a generated clock is
+taken before its master, which reaches the same 2,900 divided-clock
+registers), and fails unless every flop has one clock in each mode, every
+chain shifts on the rising edge of scan_clk alone, and every chain's
+length and end flops equal those of the scan check of the same layout. In
+the release 1.3 build (commit 146ce59, runs/release-1.3.rst) it passed;
+without end flops the file reads::
+
+   0   scan_in[0]   scan_out[0]   114   scan_clk/rise:114   hclk/rise:114
+   1   scan_in[1]   scan_out[1]   1048  scan_clk/rise:1048  clk_div2/rise:1048
+   2   scan_in[2]   scan_out[2]   1049  scan_clk/rise:1049  clk_div2/rise:1049
+   3   scan_in[3]   scan_out[3]   797   scan_clk/rise:797   clk_div4/rise:797
+   4   scan_in[4]   scan_out[4]   1453  scan_clk/rise:1453  clk_core/rise:1453
+   5   scan_in[5]   scan_out[5]   1454  scan_clk/rise:1454  clk_core/rise:1454
+   6   scan_in[6]   scan_out[6]   1454  scan_clk/rise:1454  clk_core/rise:1454
+   7   scan_in[7]   scan_out[7]   1454  scan_clk/rise:1454  clk_core/rise:1454
+   8   scan_in[8]   scan_out[8]   1453  scan_clk/rise:1453  clk_core/rise:1453
+   9   scan_in[9]   scan_out[9]   1455  scan_clk/rise:1455  clk_core/rise:1455
+   10  scan_in[10]  scan_out[10]  1454  scan_clk/rise:1454  clk_core/rise:1454
+   11  scan_in[11]  scan_out[11]  1454  scan_clk/rise:1454  clk_core/rise:1454
+   12  scan_in[12]  scan_out[12]  1453  scan_clk/rise:1453  clk_core/rise:1453
+   13  scan_in[13]  scan_out[13]  1454  scan_clk/rise:1454  clk_core/rise:1454
+   14  scan_in[14]  scan_out[14]  1454  scan_clk/rise:1454  clk_core/rise:1454
+   15  scan_in[15]  scan_out[15]  1454  scan_clk/rise:1454  clk_core/rise:1454
+
+``make handoff-bad`` spoils the scan check's table with chain 5 one flop
+longer, and the description's check rejected it ("the scan check
+shifted") at both levels in the same build. The manifest lists the file
+with its step. The other views, the read-back with its six listed misses
+and the manifest's checks are as for release 1.2 above, on the same
+layout (DEF sha256 772a24f4...).
