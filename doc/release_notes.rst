@@ -216,7 +216,9 @@ Run in the working build on the same GDS content: the strict antenna deck
 and the kit's extra DRC rules on pcc4's GDS (0 markers each,
 runs/pcc4-closure.rst), and on the ECO layout's (release 1.2). CI ran on a
 clean clone of commit 146ce59 (25 passed, 0 failed, 4,497 s, beside the
-release build's ``make signoff``). Not run: the lock comparison within
+release build's ``make signoff``) and of commit 74e0ca3, which adds only
+documents and records (25 passed, 0 failed, 4,333 s, alone on the
+machine). Not run: the lock comparison within
 ``make signoff`` (it ran in ``make release``), the density rules,
 gate-level simulation with delays, timing of the capture mode, ATPG, the
 equivalence case that ends without an answer, and any test on silicon.

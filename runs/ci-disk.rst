@@ -55,6 +55,12 @@ eco1-test`` in the working build:
        sha256 5b896c5d... (release 1.1), 772a24f4... (ECO) and
        aec89cc4... (pcc4)
      - 4,497 s
+   * - CI of 74e0ca3, release 1.3 with its records, no other run on the
+       machine (the release build's folder stayed on the disk)
+     - 25 passed, 0 failed; "build folder holds 24 GB, 18 GB left free";
+       the pcc4 lane's six steps took 1,453 s; the routed DEFs read
+       5b896c5d..., 772a24f4... and aec89cc4...
+     - 4,333 s
 
 The clone's build folder, sampled once a minute with ``du`` during the
 second run, grew to 17,814 MB and held 17,799 MB at the end. A sample a
