@@ -11,11 +11,15 @@ MASK32 = 0xFFFFFFFF
 DELAY_MIN = 131072
 DELAY_MAX = 201195520
 WARM_UP = 32
+VERSION_VALUE = 0x00000102
+CLIP = 4
+CODE_LIMITS = (2047, -2048)
 
 COS = [math.floor(511 * math.cos(2 * math.pi * i / 256) + 0.5) for i in range(256)]
 SIN = [math.floor(511 * math.sin(2 * math.pi * i / 256) + 0.5) for i in range(256)]
 
 ID = 0x0000
+VERSION = 0x0004
 COMMIT = 0x0008
 STATUS = 0x000C
 OWN_CODE = 0x0010
@@ -152,7 +156,7 @@ class Pcc:
             self.restart |= data & 0x0FFF0FFF
             return True
         if address == STATUS:
-            self.status &= ~(data & 1)
+            self.status &= ~(data & (1 | CLIP))
             return True
         names = {OWN_CODE: "own_code", FAR_CODE: "far_code", LOOP_A: "loop_a", LOOP_B: "loop_b"}
         if address in names:
@@ -199,6 +203,8 @@ class Pcc:
         """Perform one AHB word read, return the data or None for ERROR."""
         if address == ID:
             return 0x50434300 | self.fingers
+        if address == VERSION:
+            return VERSION_VALUE
         if address == STATUS:
             return self.status | 2
         names = {OWN_CODE: "own_code", FAR_CODE: "far_code", LOOP_A: "loop_a", LOOP_B: "loop_b"}
@@ -435,6 +441,11 @@ class Pcc:
             res_i = sat(x_i - sum_i, 12)
             res_q = sat(x_q - sum_q, 12)
             res.append((res_i, res_q))
+
+            # A residual at a code limit sets the clip flag after the
+            # sample's writes, so a clear in the same sample loses to it.
+            if res_i in CODE_LIMITS or res_q in CODE_LIMITS:
+                self.status |= CLIP
 
             # correlations
             for finger, co, si, e_i, e_q, p_i, p_q, l_i, l_q in live:

@@ -206,5 +206,28 @@ class Registers(unittest.TestCase):
         self.assertEqual(model.tables[0][0][0], 5)
 
 
+    def test_version_register(self):
+        model = Pcc(8)
+        self.assertEqual(model.read(0x0004), 0x00000102)
+        self.assertFalse(model.write(0x0004, 0))
+        self.assertEqual(model.read(0x0004), 0x00000102)
+
+    def test_clip_flag(self):
+        model = Pcc(4)
+        mod = [(0, 0, 0)] * 6
+        fe = [(2046, -2047), (0, 0), (2047, 0), (0, 0), (0, -2048), (5, 5)]
+        res, _, outcomes = model.run(fe[:2], mod[:2], [])
+        self.assertEqual(model.read(0x000C) & 4, 0)
+        res, _, outcomes = model.run(fe[2:3], mod[2:3], [])
+        self.assertEqual(model.read(0x000C) & 4, 4)
+        self.assertTrue(model.write(0x000C, 4))
+        self.assertEqual(model.read(0x000C) & 4, 0)
+        res, _, outcomes = model.run(fe[4:5], mod[4:5], [(0, 0x000C, 4)])
+        self.assertEqual(outcomes, [True])
+        self.assertEqual(model.read(0x000C) & 4, 4, "a set in the sample of the clear wins")
+        model.write(0x000C, 1)
+        self.assertEqual(model.read(0x000C) & 4, 4, "writing RESYNC alone keeps CLIP")
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)

@@ -58,6 +58,7 @@ module pcc #(
   logic        advance;
   logic        running;
   logic        resync_event;
+  logic        clip_event;
   logic [23:0] engine_sample;
 
   // Sample path
@@ -162,6 +163,7 @@ module pcc #(
     .hresp              (hresp),
     .running            (running),
     .resync_event       (resync_event),
+    .clip_event         (clip_event),
     .bus_select         (bus_select),
     .bus_write          (bus_write),
     .bus_address        (bus_address),
@@ -280,7 +282,8 @@ module pcc #(
     .residual_valid (residual_valid),
     .res_i          (res_i),
     .res_q          (res_q),
-    .res_valid      (res_valid)
+    .res_valid      (res_valid),
+    .res_full       (clip_event)
   );
 
   pcc_despreader_bank #(

@@ -17,6 +17,7 @@ module pcc_regfile_core #(
   output logic                       core_alive,
   input  logic                       running,
   input  logic                       resync_event,
+  input  logic                       clip_event,
   output logic [FINGERS/4-1:0]       bus_select,
   output logic                       bus_write,
   output logic [13:0]                bus_address,
@@ -43,6 +44,7 @@ module pcc_regfile_core #(
 
   localparam int ENGINES = FINGERS / 4;
   localparam logic [31:0] ID_VALUE = 32'h5043_4300 | FINGERS;
+  localparam logic [31:0] VERSION_VALUE = 32'h0000_0102;
   localparam logic [12:0] TABLE_SPAN = 13'h0600;
 
   typedef enum logic [2:0] {
@@ -64,7 +66,8 @@ module pcc_regfile_core #(
     TARGET_LOOP_B,
     TARGET_FAR_CTRL,
     TARGET_FAR_DELAY,
-    TARGET_ENGINE
+    TARGET_ENGINE,
+    TARGET_VERSION
   } target_t;
 
   state_t      state;
@@ -111,6 +114,8 @@ module pcc_regfile_core #(
   logic [FINGERS-1:0]   far_restart_mask;
   logic        resync_status;
   logic        status_clear;
+  logic        clip_status;
+  logic        clip_clear;
   logic        local_write;
   logic [31:0] local_rdata;
 
@@ -172,6 +177,7 @@ module pcc_regfile_core #(
     end else if (access_address[13:5] == 9'd0) begin
       case (access_address[4:2])
         3'd0: target_decode = TARGET_ID;
+        3'd1: target_decode = TARGET_VERSION;
         3'd2: target_decode = TARGET_COMMIT;
         3'd3: target_decode = TARGET_STATUS;
         3'd4: target_decode = TARGET_OWN_CODE;
@@ -224,13 +230,15 @@ module pcc_regfile_core #(
   assign withdrawn_now = withdrawn || !request_sync || !hclk_alive_sync;
   assign local_write = (state == EXECUTE) && !access_error && access_write;
   assign status_clear = local_write && (target == TARGET_STATUS) && access_wdata[0];
+  assign clip_clear = local_write && (target == TARGET_STATUS) && access_wdata[2];
 
   // Read the own registers
   always_comb begin
     local_rdata = 32'd0;
     case (target)
       TARGET_ID: local_rdata = ID_VALUE;
-      TARGET_STATUS: local_rdata = {30'd0, running, resync_status};
+      TARGET_VERSION: local_rdata = VERSION_VALUE;
+      TARGET_STATUS: local_rdata = {29'd0, clip_status, running, resync_status};
       TARGET_OWN_CODE: local_rdata = own_code_pending;
       TARGET_FAR_CODE: local_rdata = far_code_pending;
       TARGET_LOOP_A: local_rdata = {11'd0, dll_i_pending, 3'd0, dll_p_pending, 3'd0, mu_pending};
@@ -278,7 +286,7 @@ module pcc_regfile_core #(
           target <= target_decode;
           far_select <= far_select_decode;
           engine_select <= engine_select_decode;
-          access_error <= !core_ready || (target_decode == TARGET_NONE) || ((target_decode == TARGET_ID) && access_write);
+          access_error <= !core_ready || (target_decode == TARGET_NONE) || (((target_decode == TARGET_ID) || (target_decode == TARGET_VERSION)) && access_write);
           state <= EXECUTE;
         end
         EXECUTE: begin
@@ -372,6 +380,18 @@ module pcc_regfile_core #(
       resync_status <= 1'b0;
     end else begin
       resync_status <= resync_event || (resync_status && !status_clear);
+    end
+  end
+
+  // Keep the clip flag
+  // Added in release 1.2 by ECO 1. The flag is in clk_core beside the resync
+  // flag, so a clear performed in any core cycle takes effect; a full-scale
+  // sample in the same cycle wins over the clear.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clip_status <= 1'b0;
+    end else begin
+      clip_status <= clip_event || (clip_status && !clip_clear);
     end
   end
 

@@ -16,7 +16,8 @@ module pcc_subtractor (
   output logic        residual_valid,
   output logic [11:0] res_i,
   output logic [11:0] res_q,
-  output logic        res_valid
+  output logic        res_valid,
+  output logic        res_full
 );
 
   logic               res_valid_q;
@@ -70,5 +71,14 @@ module pcc_subtractor (
   // reset synchronizer is also applied after the register and the port reads
   // low from any start state.
   assign res_valid = res_valid_q && running;
+
+  // Flag a sample that leaves at a code limit
+  // Added in release 1.2 by ECO 1: the comparison reads the east output
+  // registers, so it sees exactly the samples that leave with res_valid.
+  function automatic logic at_limit(input logic [11:0] value);
+    return (value == 12'h7ff) || (value == 12'h800);
+  endfunction
+
+  assign res_full = res_valid && (at_limit(res_i) || at_limit(res_q));
 
 endmodule
