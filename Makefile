@@ -7,9 +7,7 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/handoff.mk
-include eco/eco1.mk
 include derivative/pcc4.mk
-include tools/eco1.mk
 include tools/pcc4.mk
 
 .PHONY: synth floorplan place cts route detailed-route picture check-floorplan cts-checks layout-checks congestion-picture final-timing versions
@@ -38,30 +36,63 @@ final-timing: $(BUILD_DIR)/final_timing_slow.txt $(BUILD_DIR)/final_timing_fast.
 
 equiv: $(EQUIV_DIR)/$(EQUIV_NAME).pass
 
-# Hand-off of release 1.2, from the layout of ECO 1
-ECO1_HANDOFF_VARS = BUILD=$(ECO1_DIR)/flow RTL_LIST=$(ECO1_SRC)/rtl/files.f \
-    HANDOFF_LAYOUT=$(ECO1_LAYOUT)/final.done HANDOFF_CHECKS_TARGET=eco1-layout-checks \
-    HANDOFF_CHECKS_LOG=$(ECO1_DIR)/layout_checks.log HANDOFF_SIGNOFF=build/signoff/pcc_eco1/report.json \
-    HANDOFF_SCAN_TABLE=$(ECO1_DIR)/checks/scan/chains.txt HANDOFF_LEVEL=pcc_eco1
-.PHONY: handoff handoff-bad release handoff-released
-handoff: $(ECO1_LAYOUT)/final.done
-	$(MAKE) --no-print-directory handoff-layout $(ECO1_HANDOFF_VARS)
+# Copy of the sources for the bench
+# The testbench stays as it was locked at release 1.1. make copies rtl/,
+# tb/ and model/ into the build folder and applies the bench patch of the
+# clip flag and the VERSION register there. The copy is made again whenever
+# the content of the patch or of a source changes.
+SRC_DIR = build/src
+SRC = $(SRC_DIR)/copy
+BENCH_PATCH = eco/eco1/3-tb.patch
+SRC_FILES = $(sort $(wildcard rtl/* tb/* model/*.py))
+
+$(SRC_DIR)/src.sum: FORCE
+	@# Write to a file of this shell's own, since makes side by side check the copy too
+	@mkdir -p $(SRC_DIR); new=$@.$$$$; \
+	sha256sum $(BENCH_PATCH) $(SRC_FILES) scripts/copy_design.py design.json > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "src: sources changed"; fi
+
+$(SRC)/applied: $(SRC_DIR)/src.sum
+	rm -rf $(SRC)
+	mkdir -p $(SRC)
+	cp -r rtl tb model $(SRC)/
+	find $(SRC) -name __pycache__ -prune -exec rm -rf {} +
+	patch -p1 -s -d $(SRC) --no-backup-if-mismatch < $(BENCH_PATCH) \
+	    || { echo "src: $(BENCH_PATCH) does not apply; FAIL"; exit 1; }
+	sed -e 's@^rtl/@$(SRC)/rtl/@' rtl/files.f > $(SRC)/rtl/files.f
+	python3 scripts/copy_design.py design.json $(SRC) > $(SRC_DIR)/design.json
+	touch $@
+
+.PHONY: src bench
+src: $(SRC)/applied
+
+# Bench on the RTL, whose case run must end the clip case of
+# tests/cases/clip with CLIP set. Remove the case run's log first, since a
+# log left by an earlier list of runs would pass the check.
+BENCH_DIR = build/bench
+BENCH_CASE_LOG = $(BENCH_DIR)/logs/verilator/test_case_case_drift_relock_fetch_clip.log
+
+bench: $(SRC)/applied $(wildcard tests/cases/clip/*.hex)
+	rm -f $(BENCH_CASE_LOG)
+	scripts/run_bench.sh --rtl rtl/files.f --tb $(SRC)/tb --build $(BENCH_DIR)
+	@awk '/^case run: clip$$/ { clip = 1 } clip && /^CLIP at the end of the case reads 1 / { seen = 1 } END { exit !seen }' \
+	    $(BENCH_CASE_LOG) || { echo "bench: FAIL, the case run did not end the clip case with CLIP set, see $(BENCH_CASE_LOG)"; exit 1; }
+	@echo "bench: the case run ends the clip case with CLIP set"
+
+# Hand-off of both levels
+.PHONY: handoff handoff-bad release
+handoff: detailed-route
+	$(MAKE) --no-print-directory handoff-layout
 	$(MAKE) --no-print-directory pcc4-handoff
 
 # Each level's bad inputs, the other level's abstract among them
-handoff-bad: $(ECO1_LAYOUT)/final.done
-	$(MAKE) --no-print-directory handoff-bad-layout $(ECO1_HANDOFF_VARS) HANDOFF_OTHER_LEF=$(PCC4_HANDOFF_DIR)/pcc.lef
+handoff-bad: detailed-route
+	$(MAKE) --no-print-directory handoff-bad-layout HANDOFF_OTHER_LEF=$(PCC4_HANDOFF_DIR)/pcc.lef
 	$(MAKE) --no-print-directory pcc4-handoff-bad
 
-# Hand-off of the released layout of release 1.1, in a folder of its own
-handoff-released:
-	$(MAKE) --no-print-directory handoff-layout HANDOFF_DIR=build/handoff-released
-
 # Release run of every level, each with the release bars in a folder of its own
-release: $(ECO1_LAYOUT)/final.done
+release: detailed-route
 	$(MAKE) --no-print-directory release-level RELEASE_CONFIG=signoff/pcc.toml RELEASE_DIR=build/signoff/release
-	$(MAKE) --no-print-directory release-level $(ECO1_HANDOFF_VARS) RELEASE_CONFIG=signoff/pcc_eco1.toml \
-	    RELEASE_DIR=build/signoff/release-eco1
 	$(MAKE) --no-print-directory pcc4-release
 
 # Release run of pcc4 alone, with the release bars
@@ -92,9 +123,8 @@ test:
 	bash tests/unit/run.sh
 	python3 tests/unit/datapath/run.py
 	BUILD=build/test/engine tools/finger_engine_unit.sh
-	scripts/run_bench.sh
+	$(MAKE) --no-print-directory bench
 	bash tests/cases/index/run.sh
-	$(MAKE) --no-print-directory eco1-test
 	$(MAKE) --no-print-directory pcc4-test
 
 # Index assertions on the RTL, with an out-of-range index forced in each
@@ -112,16 +142,16 @@ own-checks: detailed-route $(HANDOFF_WORK)/layout_checks.log scan-check reset-ch
 
 # Released layouts, which must come out of the flow byte for byte
 .PHONY: released-defs
-released-defs: detailed-route eco1-final
+released-defs: detailed-route pcc4-detailed-route
 	sha256sum -c signoff/released-defs.sha256
 
-# Whole sign-off of the released block, of ECO 1 and of the derivative
-# pcc4 from a clean build, with the project's own checks of each layout.
-# Every level is run whatever the verdicts. Only SIGNOFF PASS passes.
-SIGNOFF_LEVELS = pcc pcc_eco1 pcc4
+# Whole sign-off of the block and of the derivative pcc4 from a clean
+# build, with the project's own checks of each layout. Every level is run
+# whatever the verdicts. Only SIGNOFF PASS passes.
+SIGNOFF_LEVELS = pcc pcc4
 # Set to --record to write the runs' figures into runs/signoff.csv
 SIGNOFF_RECORD ?=
-signoff: own-checks eco1-own-checks released-defs
+signoff: own-checks released-defs
 	@own=0; $(MAKE) --no-print-directory pcc4-own-checks || own=1; \
 	failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -147,18 +177,6 @@ drc-extra: $(STAMPS)/detail.done signoff/pcc.toml
 	    || { echo "drc-extra: the copy does not turn the extra rules on; FAIL"; exit 1; }
 	sha256sum $(BUILD_DIR)/pcc_final.gds | tee $(DRC_EXTRA_DIR)/gds.sha256
 	signoff run $(DRC_EXTRA_DIR)/pcc_extra.toml --only drc --out build/signoff/drc-extra -j 4
-
-# The same run on the ECO layout's GDS, from a copy of signoff/pcc_eco1.toml
-ECO1_DRC_EXTRA_DIR = $(ECO1_DIR)/drc-extra
-.PHONY: eco1-drc-extra
-eco1-drc-extra: $(ECO1_LAYOUT)/final.done signoff/pcc_eco1.toml
-	@mkdir -p $(ECO1_DRC_EXTRA_DIR)
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1i name = "pcc_eco1-extra-rules"' \
-	    signoff/pcc_eco1.toml > $(ECO1_DRC_EXTRA_DIR)/pcc_eco1_extra.toml
-	@grep -q '^extra_rules = true$$' $(ECO1_DRC_EXTRA_DIR)/pcc_eco1_extra.toml \
-	    || { echo "drc-extra: the copy does not turn the extra rules on; FAIL"; exit 1; }
-	python3 scripts/gds_checksum.py $(ECO1_FLOW)/pcc_final.gds | tee $(ECO1_DRC_EXTRA_DIR)/gds.txt
-	signoff run $(ECO1_DRC_EXTRA_DIR)/pcc_eco1_extra.toml --only drc --out build/signoff/eco1-drc-extra -j 4
 
 # Antenna check with a stricter copy of the kit's deck
 # The kit's deck credits a gate with a diode that only a higher metal joins
@@ -195,18 +213,6 @@ antenna-strict-bad: $(ANTENNA_DIR)/strict.drc scripts/antenna_markers.py tests/c
 	    > $(ANTENNA_DIR)/bad.log 2>&1 || { tail -20 $(ANTENNA_DIR)/bad.log; echo "antenna: the deck stopped; FAIL"; exit 1; }
 	python3 scripts/antenna_markers.py $(ANTENNA_DIR)/bad.lyrdb --expect=-11,-1,2,45 --expect=100,500,884.48,564.36
 
-# Strict antenna deck on the ECO layout's GDS
-.PHONY: eco1-antenna-strict
-eco1-antenna-strict: $(ECO1_LAYOUT)/final.done $(ANTENNA_DIR)/strict.drc scripts/antenna_markers.py
-	@mkdir -p $(ECO1_DIR)/antenna
-	python3 scripts/gds_checksum.py $(ECO1_FLOW)/pcc_final.gds | tee $(ECO1_DIR)/antenna/gds.txt
-	@echo "antenna: strict deck on $(ECO1_FLOW)/pcc_final.gds, about 45 minutes"
-	@start=$$(date +%s); \
-	$(ANTENNA_RUN) -rd input=$(ECO1_FLOW)/pcc_final.gds -rd topcell=pcc -rd report=$(abspath $(ECO1_DIR))/antenna/pcc.lyrdb \
-	    > $(ECO1_DIR)/antenna/pcc.log 2>&1 || { tail -20 $(ECO1_DIR)/antenna/pcc.log; echo "antenna: the deck stopped; FAIL"; exit 1; }; \
-	echo "antenna: deck ran $$(( $$(date +%s) - start )) s"
-	python3 scripts/antenna_markers.py $(ECO1_DIR)/antenna/pcc.lyrdb | tee $(ECO1_DIR)/antenna/pcc.txt
-
 # Extra DRC rules and the strict antenna deck on the derivative's GDS
 PCC4_DRC_EXTRA_DIR = $(PCC4_DIR)/drc-extra
 .PHONY: pcc4-drc-extra pcc4-antenna-strict
@@ -228,14 +234,3 @@ pcc4-antenna-strict: pcc4-detailed-route $(ANTENNA_DIR)/strict.drc scripts/anten
 	    > $(PCC4_DIR)/antenna/pcc.log 2>&1 || { tail -20 $(PCC4_DIR)/antenna/pcc.log; echo "antenna: the deck stopped; FAIL"; exit 1; }; \
 	echo "antenna: deck ran $$(( $$(date +%s) - start )) s"
 	python3 scripts/antenna_markers.py $(PCC4_DIR)/antenna/pcc.lyrdb | tee $(PCC4_DIR)/antenna/pcc.txt
-
-# Port timing of release 1.2 against release 1.1, from the flat read-back
-# of each layout's hand-off views; run after make handoff
-# The comparison goes to the work folder, since the manifest lists every
-# file of the hand-off folder itself with the step that made it
-RELEASED_FLAT = $(foreach set,func_slow func_fast shift_slow shift_fast,build/handoff-released/work/readback/flat_$(set).log)
-.PHONY: port-timing-change
-port-timing-change:
-	$(MAKE) --no-print-directory HANDOFF_DIR=build/handoff-released $(RELEASED_FLAT)
-	python3 scripts/compare_port_timing.py build/handoff-released/work/readback build/handoff/work/readback \
-	    | tee build/handoff/work/port_timing_change.txt

@@ -5,16 +5,16 @@ PCC4_SRC = $(PCC4_DIR)/src
 PCC4_RUNS = tests/cases/pcc4/runs.txt
 PCC4_TB_PATCH = derivative/pcc4/tb.patch
 
-$(PCC4_DIR)/src.sum: $(ECO1_SRC)/applied FORCE
+$(PCC4_DIR)/src.sum: $(SRC)/applied FORCE
 	@mkdir -p $(PCC4_DIR); new=$(abspath $@).$$$$; \
-	(cd $(ECO1_SRC) && find rtl tb model -type f ! -name '*.pyc' | LC_ALL=C sort | xargs sha256sum) > $$new; \
-	sha256sum $(PCC4_RUNS) $(PCC4_TB_PATCH) derivative/pcc4.mk scripts/pcc4_design.py scripts/eco1_design.py design.json >> $$new; \
+	(cd $(SRC) && find rtl tb model -type f ! -name '*.pyc' | LC_ALL=C sort | xargs sha256sum) > $$new; \
+	sha256sum $(PCC4_RUNS) $(PCC4_TB_PATCH) derivative/pcc4.mk scripts/pcc4_design.py scripts/copy_design.py design.json >> $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "pcc4: sources changed"; fi
 
 $(PCC4_SRC)/applied: $(PCC4_DIR)/src.sum
 	rm -rf $(PCC4_SRC)
 	mkdir -p $(PCC4_SRC)
-	cd $(ECO1_SRC) && cp -r rtl tb model $(abspath $(PCC4_SRC))/
+	cd $(SRC) && cp -r rtl tb model $(abspath $(PCC4_SRC))/
 	find $(PCC4_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	# Set the top's default, since the sign-off bench may not override a parameter
 	sed -i -e 's/^\(  parameter int FINGERS = \)8$$/\14/' $(PCC4_SRC)/rtl/pcc.sv
@@ -49,7 +49,7 @@ pcc4-cases: $(PCC4_SRC)/applied
 	done
 	@echo "pcc4: the cases in $(PCC4_CASES) are those that the model writes"
 
-# The testbench of release 1.2 on the design at four fingers. The case run
+# The patched testbench on the design at four fingers. The case run
 # must reach the end of the clip case, whose STATUS read then finds CLIP set.
 PCC4_CASE_LOG = $(PCC4_DIR)/bench/logs/verilator/test_case_case_drift_relock_fetch_clip_cases_tests_cases_pcc4.log
 

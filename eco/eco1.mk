@@ -15,7 +15,7 @@ ECO1_BASE_FILES = $(sort $(wildcard rtl/* tb/* model/*.py))
 $(ECO1_DIR)/src.sum: FORCE
 	@# Write to a file of this shell's own, since makes side by side check the copy too
 	@mkdir -p $(ECO1_DIR); new=$@.$$$$; \
-	sha256sum $(ECO1_PATCHES) $(ECO1_BASE_FILES) scripts/eco1_design.py design.json > $$new; \
+	sha256sum $(ECO1_PATCHES) $(ECO1_BASE_FILES) scripts/copy_design.py design.json > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "eco1: patched sources changed"; fi
 
 $(ECO1_SRC)/applied: $(ECO1_DIR)/src.sum
@@ -27,7 +27,7 @@ $(ECO1_SRC)/applied: $(ECO1_DIR)/src.sum
 	    patch -p1 -s -d $(ECO1_SRC) --no-backup-if-mismatch < $$p || { echo "eco1: $$p does not apply; FAIL"; exit 1; }; \
 	done
 	sed -e 's@^rtl/@$(ECO1_SRC)/rtl/@' rtl/files.f > $(ECO1_SRC)/rtl/files.f
-	python3 scripts/eco1_design.py design.json $(ECO1_SRC) > $(ECO1_DIR)/design.json
+	python3 scripts/copy_design.py design.json $(ECO1_SRC) > $(ECO1_DIR)/design.json
 	touch $@
 
 .PHONY: eco1-src eco1-bench eco1-bench-frozen eco1-test

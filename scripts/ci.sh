@@ -33,9 +33,9 @@ signoff_step() {
   step "$name" signoff run "$@"
 }
 
-# Free disk for the build folder, which grows to about 19 GB in a run at
-# two levels (runs/ci-disk.rst) and 8 GB more with pcc4. Without it the run
-# fails late on a full disk, so it ends here.
+# Free disk for the build folder, which grew to 24 GB in a run at three
+# levels (runs/ci-disk.rst). Without it the run fails late on a full disk,
+# so it ends here.
 CI_DISK_NEED_GB=${CI_DISK_NEED_GB:-35}
 step disk bash scripts/disk_check.sh build "$CI_DISK_NEED_GB"
 if [ "$failed" -ne 0 ]; then
@@ -44,8 +44,8 @@ if [ "$failed" -ne 0 ]; then
   exit 1
 fi
 
-# Copy the sources of ECO 1 and pcc4 once, before the lanes share them
-step sources make eco1-src pcc4-src
+# Copy the sources of both levels once, before the lanes share them
+step sources make src pcc4-src
 
 # Derivative pcc4, in a lane of its own beside the released levels
 pcc4_lane() {
@@ -93,21 +93,6 @@ step antenna-bad make antenna-strict-bad
 
 # Router checks and slack on the routed layout
 signoff_step layout signoff/pcc.toml --only routing,slack --out build/signoff-ci-layout -j 8
-
-# ECO 1: the patched model and bench, then its level's testbench, coverage
-# and mutants on the patched RTL
-step eco1-test make eco1-test
-signoff_step eco1-function signoff/pcc_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco1 -j 8
-
-# ECO 1 on the routed layout through its routing and finishing steps, then
-# its own checks: frozen record, layout measurements, scan, reset and the
-# equivalence proof of its routed netlist with the bad netlists
-step eco1-layout make eco1-final
-step eco1-own-checks make eco1-own-checks
-
-# ECO 1: constraints and taps, router checks and slack on its layout
-signoff_step eco1-early signoff/pcc_eco1.toml --early build/eco1/flow/pcc_final.def --out build/signoff-early-eco1 -j 8
-signoff_step eco1-layout-signoff signoff/pcc_eco1.toml --only routing,slack --out build/signoff-ci-layout-eco1 -j 8
 
 # Join the pcc4 lane
 wait $lane

@@ -3,7 +3,7 @@
 
 usage: scripts/pcc4_design.py design.json PCC4_ROOT > build/pcc4/design.json
 
-The description is that of the ECO 1 level (scripts/eco1_design.py), with
+The description is that of a copy of the sources (scripts/copy_design.py), with
 the copy under PCC4_ROOT, its bench runs from PCC4_ROOT/tb/runs.txt, and
 the derivative's layout settings."""
 import json
@@ -16,7 +16,7 @@ def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
     here = os.path.dirname(os.path.abspath(__file__))
-    text = subprocess.run([sys.executable, os.path.join(here, "eco1_design.py")] + sys.argv[1:],
+    text = subprocess.run([sys.executable, os.path.join(here, "copy_design.py")] + sys.argv[1:],
                           check=True, capture_output=True, text=True).stdout
     design = json.loads(text)
     top = "%s/rtl/pcc.sv" % sys.argv[2].rstrip("/")

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Write the design description of the ECO 1 level.
+"""Write the design description of a copy of the sources.
 
-usage: scripts/eco1_design.py design.json PATCHED_ROOT > build/eco1/design.json
+usage: scripts/copy_design.py design.json COPY_ROOT > build/src/design.json
 
-The released design.json names rtl/, tb/ and model/. The ECO level reads
-the patched copies of those files under PATCHED_ROOT, and the bench runs
-listed in PATCHED_ROOT/tb/runs.txt. Every other key is kept."""
+design.json names rtl/, tb/ and model/. A level that reads a copy of them,
+with the bench patched there, takes those files under COPY_ROOT and the
+bench runs listed in COPY_ROOT/tb/runs.txt. Every other key is kept."""
 import json
 import sys
 
@@ -29,11 +29,11 @@ def main():
     with open("%s/tb/runs.txt" % root) as handle:
         runs = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
     if not runs or len(runs) > 12:
-        sys.exit("eco1_design: %d bench runs in %s/tb/runs.txt, 1 to 12 allowed" % (len(runs), root))
+        sys.exit("copy_design: %d bench runs in %s/tb/runs.txt, 1 to 12 allowed" % (len(runs), root))
     design["bench"]["plusargs"] = runs
     for path in design["files"] + design["bench"]["files"] + [design["model"]]:
         if path.startswith(root) is False and path.split("/")[0] in ("rtl", "tb", "model"):
-            sys.exit("eco1_design: %s is not in the patched copy" % path)
+            sys.exit("copy_design: %s is not in the patched copy" % path)
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write("\n")
 
