@@ -139,11 +139,17 @@ set_max_delay 6.45 -ignore_clock_latency -from $core_side -to $hclk_side
 # They are held stable until the request is withdrawn, so no hold check.
 set_false_path -hold -from $core_side -to $hclk_side
 
-# Asynchronous resets
-set resets [get_ports {rst_n hresetn}]
+# Core reset
+# rst_n is asserted at any time and released through its own synchronizers.
+# Bound its paths like the crossing. It has no clock to hold against.
+set_max_delay 6.45 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
-# rst_n and hresetn are asserted at any time and released through their own
-# synchronizers. Bound their paths like the crossing.
-set_max_delay 6.45 -ignore_clock_latency -from $resets
-# They have no clock to hold against.
-set_false_path -hold -from $resets
+# AHB reset
+# AHB-Lite releases hresetn on an hclk edge, and the address-phase registers
+# are cleared straight from it, so it gets the AHB input budget and its
+# recovery and removal are timed. The synchronizer's first stage may go
+# metastable at the release by design, so it alone has no removal check.
+set_input_delay {*}$ahb_clock -max 10.0 [get_ports hresetn]
+set_input_delay {*}$ahb_clock -min 0.0 [get_ports hresetn]
+set_false_path -hold -from [get_ports hresetn] -to [get_pins u_reset/u_hclk_sync/stage1*/RESET_B]
