@@ -157,7 +157,10 @@ appears and while ``rst_n`` is low.
 
 When a strobe change disagrees with the phase counter, the block pauses both
 divided clocks for one to three core cycles so that the following edges are
-in phase again, and sets ``STATUS.RESYNC``. No clk_div4 cycle is ever shorter
+in phase again, and sets ``STATUS.RESYNC``. The bit is set on the fourth core
+edge after the front end's sample edge whose strobe change disagrees, so a
+clear that acts on that edge or earlier leaves it set. No clk_div4 cycle is
+ever shorter
 than four core cycles, and no sample is repeated or skipped in the engines.
 One sample period is stretched.
 
@@ -179,7 +182,7 @@ its own window (see the specification, section Despreader bank): early,
 prompt and late, in that order, each on one clk_div2 cycle with
 ``dsp_valid`` high. Results of one finger leave in the order of its windows.
 The order between fingers is free. Every result leaves within 64 clk_div2
-cycles of the end of its window.
+cycles of the clk_div4 edge that captures the last sample of its window.
 
 Register map
 ------------
@@ -213,14 +216,14 @@ nothing. An access inserts wait states until the core side has performed it.
      - COMMIT
      - WO
      - 0
-     - bits 11:0 restart own fingers, bits 27:16 restart far fingers; reads
-       return 0
+     - bits 11:0 restart own fingers, bits 27:16 restart far fingers; bits
+       of fingers beyond FINGERS are ignored; reads return 0
    * - 0x000C
      - STATUS
      - RO, W1C
      - 0
      - bit 0 RESYNC (sticky, write 1 to clear), bit 1 RUNNING (divided clocks
-       started), bit 2 CLIP (sticky, write 1 to clear; added in release 1.2
+       started, ignored on write), bit 2 CLIP (sticky, write 1 to clear; added in release 1.2
        by ECO 1, see Clip flag)
    * - 0x0010
      - OWN_CODE
@@ -252,7 +255,9 @@ nothing. An access inserts wait states until the core side has performed it.
      - F_DELAY
      - RW
      - 0
-     - bits 27:0 delay D in 1/64 chip, 131,072 to 201,195,520
+     - bits 27:0 delay D in 1/64 chip, 131,072 to 201,195,520; write it
+       before the finger is enabled, since a finger started with F_DELAY
+       outside this range gives an undefined replica
    * - 0x0108 + 0x20 f
      - F_GAIN
      - RW
@@ -381,7 +386,8 @@ enable is set in the copy taken there. A finger whose copy of the enable is
 clear does not run, gives no replica and keeps its state. A far finger starts
 at its first ``p = 0`` at or after a window start at which its copy shows it
 enabled after being clear, shows a new delay, or follows a COMMIT whose bit
-``16 + m`` is set. It then drops its partial window. A far finger whose copy
+``16 + m`` is set. It then drops the window that it has in progress at that
+window start. A far finger whose copy
 of the enable is clear drops its partial window and emits nothing.
 
 A COMMIT takes effect at the first window start at least four core cycles

@@ -104,6 +104,11 @@ Symbol ``w`` is kept in word ``floor(w / 32) mod 3072`` at bits
 register and writes it when the symbol in slot 31 arrives. A slot that
 receives no symbol keeps the bits that the register held. The word being
 packed cannot be read, which is why the shortest finger delay is 64 symbols.
+The limit holds for a running finger too. Its code phase must stay 64
+symbols or more behind the symbol being stored, and its replica is
+undefined closer than that. F_RATE and the code loop move a running finger,
+so F_DELAY must lie above the minimum by as much as the rate and the loop
+can move the finger while it runs.
 
 Code phase
 ~~~~~~~~~~
