@@ -60,6 +60,7 @@ module pcc #(
   logic        resync_event;
   logic        clip_event;
   logic [23:0] engine_sample;
+  logic        copy_instant;
 
   // Sample path
   logic [11:0] sample_i;
@@ -103,7 +104,7 @@ module pcc #(
   logic [31:0]               far_code;
   logic [FINGERS-1:0]        far_enable;
   logic [FINGERS*7-1:0]      far_delay;
-  logic [FINGERS-1:0]        far_restart_toggle;
+  logic [FINGERS-1:0]        far_restart;
 
   // Scan chains are stitched by the flow
   assign scan_out = 16'd0;
@@ -125,6 +126,7 @@ module pcc #(
     .running       (running),
     .resync_event  (resync_event),
     .engine_sample (engine_sample),
+    .copy_instant  (copy_instant),
     .phase_west    (phase_west),
     .phase_east    (phase_east)
   );
@@ -171,6 +173,7 @@ module pcc #(
     .bus_done           (bus_done),
     .bus_error          (bus_error),
     .bus_rdata          (bus_rdata),
+    .copy_instant       (copy_instant),
     .commit             (commit),
     .commit_restart     (commit_restart),
     .own_code           (own_code),
@@ -185,7 +188,7 @@ module pcc #(
     .far_code           (far_code),
     .far_enable         (far_enable),
     .far_delay          (far_delay),
-    .far_restart_toggle (far_restart_toggle)
+    .far_restart        (far_restart)
   );
 
   pcc_sample_port u_sample_port (
@@ -224,6 +227,7 @@ module pcc #(
       .phase          (phase),
       .advance        (advance),
       .engine_sample  (engine_sample),
+      .copy_instant   (copy_instant),
       .residual_i     (residual_i),
       .residual_q     (residual_q),
       .own_code       (own_code),
@@ -296,10 +300,11 @@ module pcc #(
     .residual_q         (residual_q),
     .residual_index     (residual_index),
     .residual_valid     (residual_valid),
+    .copy_instant       (copy_instant),
     .far_code           (far_code),
     .far_enable         (far_enable),
     .far_delay          (far_delay),
-    .far_restart_toggle (far_restart_toggle),
+    .far_restart        (far_restart),
     .dsp_i              (dsp_i),
     .dsp_q              (dsp_q),
     .dsp_finger         (dsp_finger),

@@ -5,7 +5,10 @@ module pcc_clkgen (
   input  logic        hclk,
   input  logic        scan_clk,
   input  logic        scan_mode,
+  // rst_n also clears advance and copy_instant at a clock edge
+  // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic        fe_strobe,
   input  logic [23:0] sample_index,
   output logic        clk_core_root,
@@ -17,12 +20,14 @@ module pcc_clkgen (
   output logic        running,
   output logic        resync_event,
   output logic [23:0] engine_sample,
+  output logic        copy_instant,
   output logic        phase_west,
   output logic        phase_east
 );
 
   localparam logic [23:0] SAMPLE_WRAP = 24'd12582912;
   localparam logic [23:0] SAMPLE_AHEAD = 24'd4;
+  localparam logic [23:0] SAMPLE_LAST = 24'd12582911;
 
   logic       strobe_sample;
   logic       strobe_last;
@@ -41,6 +46,7 @@ module pcc_clkgen (
   logic       resync_next;
   logic [24:0] index_sum;
   logic [23:0] index_ahead;
+  logic [1:0]  lead_in;
 
   // Root clock selection
   pcc_clock_mux u_core_mux (
@@ -120,7 +126,6 @@ module pcc_clkgen (
     if (!rst_n) begin
       running <= 1'b0;
       phase <= 2'd3;
-      advance <= 1'b0;
       pause_left <= 2'd0;
       resync_event <= 1'b0;
       div2_enable <= 1'b0;
@@ -130,13 +135,28 @@ module pcc_clkgen (
     end else begin
       running <= running_next;
       phase <= phase_next;
-      advance <= advance_next;
       pause_left <= pause_next;
       resync_event <= resync_next;
       div2_enable <= advance_next && phase_next[0];
       div4_enable <= advance_next && (phase_next == 2'd3);
       phase_west <= advance_next && (phase_next == 2'd3);
       phase_east <= advance_next && (phase_next == 2'd3);
+    end
+  end
+
+  // Advance and copy strobes
+  // Both reach the table memories of the engines, so a core reset clears
+  // them at a clock edge and never between two edges. The copy is high in
+  // the phase 3 cycle that ends sample 127 of a window, which is also the
+  // first counted cycle after a start, since the engine sample rests at
+  // the last sample before 0.
+  always_ff @(posedge clk_core_root) begin
+    if (!rst_n) begin
+      advance <= 1'b0;
+      copy_instant <= 1'b0;
+    end else begin
+      advance <= advance_next;
+      copy_instant <= advance_next && (phase_next == 2'd3) && (engine_sample[6:0] == 7'd127);
     end
   end
 
@@ -160,11 +180,22 @@ module pcc_clkgen (
   assign index_sum = {1'b0, sample_index} + {1'b0, SAMPLE_AHEAD};
   assign index_ahead = (index_sum >= {1'b0, SAMPLE_WRAP}) ? index_sum[23:0] - SAMPLE_WRAP : index_sum[23:0];
 
+  // Count the engine sample through the start
+  // The sample port holds its reset index up to the third clk_div4 edge,
+  // so the first two edges give samples 1 and 2 from a count. Sample 0 has
+  // no cycles of its own: the engines start their window 0 fingers at
+  // sample 1, one step on.
   always_ff @(posedge clk_core_root or negedge rst_n) begin
     if (!rst_n) begin
-      engine_sample <= 24'd3;
+      engine_sample <= SAMPLE_LAST;
+      lead_in <= 2'd0;
     end else if (advance && (phase == 2'd3)) begin
-      engine_sample <= index_ahead;
+      if (lead_in != 2'd2) begin
+        engine_sample <= 24'(lead_in) + 24'd1;
+        lead_in <= lead_in + 2'd1;
+      end else begin
+        engine_sample <= index_ahead;
+      end
     end
   end
 

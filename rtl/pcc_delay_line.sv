@@ -4,7 +4,10 @@ module pcc_delay_line #(
   parameter int FINGERS = 8
 ) (
   input  logic                     clk,
+  // rst_n also clears the memory controls at a clock edge
+  // verilator lint_off SYNCASYNCNET
   input  logic                     rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic                     mod_i,
   input  logic                     mod_q,
   input  logic                     mod_valid,
@@ -44,7 +47,9 @@ module pcc_delay_line #(
   assign word_address = sample_index[23:12];
   assign write_now = mod_valid_hold && (slot == 5'd31);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The word is the memories' write data, so it has no asynchronous reset.
+  // clk_div4 gives two edges in reset after each start, which clear it.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       word <= 64'd0;
     end else if (mod_valid_hold) begin
@@ -126,6 +131,10 @@ module pcc_delay_line #(
   end
 
   // memory request, the packer's write first
+  // These registers drive the memories, so they have no asynchronous reset
+  // and a reset changes the memory inputs only at a clock edge. An access
+  // that rst_n cuts as clk_div4 stops is made whole at the first edge after
+  // the restart.
   logic [BANKS-1:0] bank_enable;
   logic             bank_write;
   logic [8:0]       bank_address;
@@ -133,18 +142,20 @@ module pcc_delay_line #(
 
   assign request_bank = write_now ? word_address[11:9] : grant_symbol[16:14];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_enable <= '0;
       bank_write <= 1'b0;
-      bank_address <= 9'd0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
         bank_enable[bank] <= (write_now || read_now) && (int'(request_bank) == bank);
       end
       bank_write <= write_now;
-      bank_address <= write_now ? word_address[8:0] : grant_symbol[13:5];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_address <= write_now ? word_address[8:0] : grant_symbol[13:5];
   end
 
   // track each read through the memory and the capture register

@@ -10,10 +10,11 @@ module pcc_despreader_bank #(
   input  logic [11:0]          residual_q,
   input  logic [23:0]          residual_index,
   input  logic                 residual_valid,
+  input  logic                 copy_instant,
   input  logic [31:0]          far_code,
   input  logic [FINGERS-1:0]   far_enable,
   input  logic [FINGERS*7-1:0] far_delay,
-  input  logic [FINGERS-1:0]   far_restart_toggle,
+  input  logic [FINGERS-1:0]   far_restart,
   output logic [15:0]          dsp_i,
   output logic [15:0]          dsp_q,
   output logic [3:0]           dsp_finger,
@@ -23,16 +24,12 @@ module pcc_despreader_bank #(
 
   localparam int UNITS = FINGERS / 2;
 
-  // capture the residual and the active far settings
+  // capture the residual
   logic [11:0]          sample_i;
   logic [11:0]          sample_q;
   logic [6:0]           position;
   logic                 sample_valid;
   logic                 second;
-  logic [31:0]          code_hold;
-  logic [FINGERS-1:0]   enable_hold;
-  logic [FINGERS*7-1:0] delay_hold;
-  logic [FINGERS-1:0]   toggle_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -41,20 +38,30 @@ module pcc_despreader_bank #(
       position <= 7'd0;
       sample_valid <= 1'b0;
       second <= 1'b0;
-      code_hold <= 32'd0;
-      enable_hold <= '0;
-      delay_hold <= '0;
-      toggle_hold <= '0;
     end else begin
       sample_i <= residual_i;
       sample_q <= residual_q;
       position <= residual_index[6:0];
       sample_valid <= residual_valid;
       second <= residual_index[0] == position[0];
+    end
+  end
+
+  // Hold the far settings of the engines' copy
+  // No reset, so that the copy instant on the first clk_div2 edge after a
+  // start, while this domain is still in reset, gives window 0 its settings.
+  // Every copy instant ends on a clk_div2 edge.
+  logic [31:0]          code_hold;
+  logic [FINGERS-1:0]   enable_hold;
+  logic [FINGERS*7-1:0] delay_hold;
+  logic [FINGERS-1:0]   restart_hold;
+
+  always_ff @(posedge clk) begin
+    if (copy_instant) begin
       code_hold <= far_code;
       enable_hold <= far_enable;
       delay_hold <= far_delay;
-      toggle_hold <= far_restart_toggle;
+      restart_hold <= far_restart;
     end
   end
 
@@ -68,19 +75,16 @@ module pcc_despreader_bank #(
   logic [31:0]          code_copy;
   logic [FINGERS-1:0]   enable_copy;
   logic [FINGERS*7-1:0] delay_copy;
-  logic [FINGERS-1:0]   toggle_copy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_copy <= 32'd0;
       enable_copy <= '0;
       delay_copy <= '0;
-      toggle_copy <= '0;
     end else if (window_start) begin
       code_copy <= code_hold;
       enable_copy <= enable_hold;
       delay_copy <= delay_hold;
-      toggle_copy <= toggle_hold;
     end
   end
 
@@ -98,7 +102,7 @@ module pcc_despreader_bank #(
   always_comb begin
     for (int finger = 0; finger < FINGERS; finger++) begin
       restart[finger] = !enable_copy[finger]
-                        || (toggle_hold[finger] != toggle_copy[finger])
+                        || restart_hold[finger]
                         || (delay_hold[finger*7 +: 7] != delay_copy[finger*7 +: 7]);
     end
   end

@@ -4,11 +4,15 @@ module pcc_finger_engine #(
   parameter int ENGINE = 0
 ) (
   input  logic             clk,
+  // rst_n also clears the registers behind the table controls at a clock edge
+  // verilator lint_off SYNCASYNCNET
   input  logic             rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic             scan_en,
   input  logic [1:0]       phase,
   input  logic             advance,
   input  logic [23:0]      engine_sample,
+  input  logic             copy_instant,
   input  logic [11:0]      residual_i,
   input  logic [11:0]      residual_q,
   input  logic [31:0]      own_code,
@@ -160,6 +164,8 @@ module pcc_finger_engine #(
   logic [31:0] phase_active [4];
   logic [15:0] rate_active [4];
   logic [27:0] delay_complement [4];
+  logic        commit_held;
+  logic        commit_apply;
 
   // Finger state arrays, written only by E2
   logic [39:0] code_state [4];
@@ -187,8 +193,21 @@ module pcc_finger_engine #(
   logic [3:0]  restart_pending;
   logic [27:0] start_code [4];
   logic [16:0] next_window_symbol;
-  logic        copy_instant;
+  logic        window_opened;
+  logic        start_window;
   logic [1:0]  slot;
+
+  // Window copy of the shared settings
+  logic [31:0] own_code_copy;
+  logic [31:0] own_code_window;
+  logic [4:0]  mu_copy;
+  logic [4:0]  dll_p_copy;
+  logic [4:0]  dll_i_copy;
+  logic [4:0]  pll_p_copy;
+  logic [4:0]  pll_i_copy;
+  logic        gain_on_copy;
+  logic        pll_on_copy;
+  logic        dll_on_copy;
 
   // Symbol buffers and fetches
   logic [1:0]  buffer_data [4][2];
@@ -197,8 +216,11 @@ module pcc_finger_engine #(
 
   // E0
   logic        e0_window_start;
+  logic        e0_late_window;
+  logic        e0_window_first;
   logic        e0_run;
   logic        e0_start;
+  logic        e0_late_start;
   logic        e0_update;
   logic        e0_live;
   logic [18:0] e0_code_sum;
@@ -369,6 +391,7 @@ module pcc_finger_engine #(
   logic [5:0]  prompt_address;
   logic [5:0]  late_address;
   logic [2:0]  table_enable;
+  logic [2:0]  table_bus;
   logic [2:0]  table_write;
   logic [63:0] table_write_data;
   logic [63:0] table_write_mask;
@@ -378,6 +401,7 @@ module pcc_finger_engine #(
 
   // Register access
   bus_state_t  bus_state;
+  bus_state_t  bus_next;
   logic [13:0] held_address;
   logic        held_write;
   logic [31:0] held_wdata;
@@ -392,7 +416,6 @@ module pcc_finger_engine #(
   logic        finger_error;
   logic        tables_free;
   logic        table_accept;
-  logic        bus_memory;
 
   // Follow the phase counter
   // The slot is loaded in paused cycles too, so it equals the phase in the
@@ -410,18 +433,14 @@ module pcc_finger_engine #(
   // Copy the enables at each window start
   // The start code phase is taken at the copy, with M - D kept ready in a
   // register so that only one adder lies between the copy and the code.
-  assign copy_instant = advance && (phase == 2'd3) && (engine_sample[6:0] == 7'd127);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_window_symbol <= 17'd0;
-      run_copy <= 4'd0;
       ran <= 4'd0;
       start_flag <= 4'd0;
       restart_pending <= 4'd0;
       for (int f = 0; f < 4; f++) begin
         start_code[f] <= 28'd0;
-        delay_complement[f] <= 28'd0;
       end
     end else begin
       if (engine_sample[23:7] == SYMBOL_LAST) begin
@@ -430,14 +449,12 @@ module pcc_finger_engine #(
         next_window_symbol <= engine_sample[23:7] + 17'd1;
       end
       for (int f = 0; f < 4; f++) begin
-        delay_complement[f] <= CODE_MODULUS - delay_active[f];
         restart_pending[f] <= (commit && commit_restart[f]) || (restart_pending[f] && !copy_instant);
       end
       if (copy_instant) begin
         // Mark the fingers that have run, since their state arrays are only
         // clocked while samples advance and are shown to the bus after that.
         ran <= ran | (enable_active & (~run_copy | restart_pending));
-        run_copy <= enable_active;
         start_flag <= enable_active & (~run_copy | restart_pending);
         for (int f = 0; f < 4; f++) begin
           if ({next_window_symbol, 11'd0} >= delay_active[f]) begin
@@ -450,10 +467,73 @@ module pcc_finger_engine #(
     end
   end
 
-  // E0: read the state, add the pending step, advance code and carrier
+  // Copy the enables for the table port
+  // The table port decides on this copy, so a core reset clears it at a
+  // clock edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_copy <= 4'd0;
+    end else if (copy_instant) begin
+      run_copy <= enable_active;
+    end
+  end
+
+  // Copy the shared settings at each window start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_code_copy <= 32'd0;
+      mu_copy <= 5'd0;
+      dll_p_copy <= 5'd0;
+      dll_i_copy <= 5'd0;
+      pll_p_copy <= 5'd0;
+      pll_i_copy <= 5'd0;
+      gain_on_copy <= 1'b0;
+      pll_on_copy <= 1'b0;
+      dll_on_copy <= 1'b0;
+    end else if (copy_instant) begin
+      own_code_copy <= own_code;
+      mu_copy <= mu;
+      dll_p_copy <= dll_p;
+      dll_i_copy <= dll_i;
+      pll_p_copy <= pll_p;
+      pll_i_copy <= pll_i;
+      gain_on_copy <= gain_on;
+      pll_on_copy <= pll_on;
+      dll_on_copy <= dll_on;
+    end
+  end
+
+  // Track the first sample of each window in E0
+  // After a start E0 meets sample 1 first, so a window whose sample 0 never
+  // reached E0 starts its fingers at sample 1, one step on. The start
+  // window lasts from the copy until E0 has taken slot 3 of the window's
+  // first sample, the last read of the start values.
   assign e0_window_start = engine_sample[6:0] == 7'd0;
+  assign e0_late_window = (engine_sample[6:0] == 7'd1) && !window_opened;
+  assign e0_window_first = e0_window_start || e0_late_window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_opened <= 1'b0;
+      start_window <= 1'b0;
+    end else begin
+      if (copy_instant) begin
+        window_opened <= 1'b0;
+      end else if (advance && e0_window_start) begin
+        window_opened <= 1'b1;
+      end
+      if (copy_instant) begin
+        start_window <= 1'b1;
+      end else if (advance && (slot == 2'd3)) begin
+        start_window <= 1'b0;
+      end
+    end
+  end
+
+  // E0: read the state, add the pending step, advance code and carrier
   assign e0_run = run_copy[slot];
-  assign e0_start = e0_window_start && start_flag[slot];
+  assign e0_start = e0_window_first && start_flag[slot];
+  assign e0_late_start = e0_start && !e0_window_start;
   assign e0_update = (engine_sample[6:0] == 7'd64) && pending_valid[slot];
 
   always_comb begin
@@ -461,6 +541,10 @@ module pcc_finger_engine #(
     logic signed [16:0] rate_sum;
     logic signed [25:0] gain_i_sum;
     logic signed [25:0] gain_q_sum;
+    logic [16:0]        start_step;
+    logic [18:0]        start_sum;
+    logic [17:0]        start_low;
+    logic               start_carry;
     code_step = 18'sd65536 + 18'(signed'(rate_state[slot]));
     rate_sum = 17'(signed'(rate_state[slot]));
     gain_i_sum = 26'(signed'(gain_i_state[slot]));
@@ -485,16 +569,26 @@ module pcc_finger_engine #(
     e0_gain_i = saturate_24(gain_i_sum);
     e0_gain_q = saturate_24(gain_q_sum);
     e0_warm = warm_state[slot] + {5'd0, !warm_state[slot][5]};
+
+    // Step a start at sample 1 once, with E1 adding the frequency
+    // The start values are chosen apart, so that the state path meets one
+    // multiplexer as before.
+    start_step = 17'd65536 + 17'(signed'(rate_active[slot]));
+    start_sum = {1'b0, start_code[slot][5:0], 12'd0} + {2'b00, start_step};
+    start_low = e0_late_start ? start_sum[17:0] : {start_code[slot][5:0], 12'd0};
+    start_carry = e0_late_start && start_sum[18];
+
     if (e0_start) begin
-      e0_code_low = {start_code[slot][5:0], 12'd0};
-      e0_carry = 1'b0;
+      e0_code_low = start_low;
+      e0_carry = start_carry;
       e0_code_high = start_code[slot][27:6];
       e0_theta = phase_active[slot];
       e0_freq = freq_active[slot];
+      e0_theta_step = e0_late_start ? freq_active[slot] : 32'd0;
       e0_rate = rate_active[slot];
       e0_gain_i = {gain_active[slot][15:0], 8'd0};
       e0_gain_q = {gain_active[slot][31:16], 8'd0};
-      e0_warm = 6'd0;
+      e0_warm = {5'd0, e0_late_start};
     end
   end
 
@@ -503,9 +597,7 @@ module pcc_finger_engine #(
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       e1_slot <= 2'd0;
-      e1_run <= 1'b0;
       e1_start <= 1'b0;
-      e1_live <= 1'b0;
       e1_first <= 1'b0;
       e1_last <= 1'b0;
       e1_code_low <= 18'd0;
@@ -521,10 +613,8 @@ module pcc_finger_engine #(
       e1_warm <= 6'd0;
     end else begin
       e1_slot <= slot;
-      e1_run <= e0_run;
       e1_start <= e0_start;
-      e1_live <= e0_live;
-      e1_first <= e0_window_start;
+      e1_first <= e0_window_first;
       e1_last <= engine_sample[6:0] == 7'd127;
       e1_code_low <= e0_code_low;
       e1_code_high <= e0_code_high;
@@ -537,6 +627,21 @@ module pcc_finger_engine #(
       e1_gain_i <= e0_gain_i;
       e1_gain_q <= e0_gain_q;
       e1_warm <= e0_warm;
+    end
+  end
+
+  // Run flags of E1 and E2
+  // The table port and the table enables read them, so a core reset clears
+  // them at a clock edge.
+  always_ff @(posedge engine_clk) begin
+    if (!rst_n) begin
+      e1_run <= 1'b0;
+      e1_live <= 1'b0;
+      e2_run <= 1'b0;
+    end else begin
+      e1_run <= e0_run;
+      e1_live <= e0_live;
+      e2_run <= e1_run;
     end
   end
 
@@ -562,7 +667,6 @@ module pcc_finger_engine #(
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       e2_slot <= 2'd0;
-      e2_run <= 1'b0;
       e2_start <= 1'b0;
       e2_live <= 1'b0;
       e2_first <= 1'b0;
@@ -578,7 +682,6 @@ module pcc_finger_engine #(
       e2_warm <= 6'd0;
     end else begin
       e2_slot <= e1_slot;
-      e2_run <= e1_run;
       e2_start <= e1_start;
       e2_live <= e1_live;
       e2_first <= e1_first;
@@ -628,6 +731,17 @@ module pcc_finger_engine #(
     end
   end
 
+  // E2: own code of the window
+  // It changes as the window's first sample enters E2, so the last samples
+  // of the window before still meet the old code here.
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_code_window <= 32'd0;
+    end else if (e1_first) begin
+      own_code_window <= own_code_copy;
+    end
+  end
+
   // E2: window of eight chips from the two buffered symbols
   assign e2_symbol = e2_code[39:23];
 
@@ -637,8 +751,8 @@ module pcc_finger_engine #(
     for (int t = 0; t < 8; t++) begin
       chip = {1'b0, e2_code[22:18]} + 6'(t);
       bits = buffer_data[e2_slot][chip[5] ^ e2_code[23]];
-      e2_negate_i[t] = bits[0] ^ own_code[chip[4:0]];
-      e2_negate_q[t] = bits[1] ^ own_code[chip[4:0]];
+      e2_negate_i[t] = bits[0] ^ own_code_window[chip[4:0]];
+      e2_negate_q[t] = bits[1] ^ own_code_window[chip[4:0]];
     end
   end
 
@@ -1188,18 +1302,18 @@ module pcc_finger_engine #(
     logic signed [43:0] shifted_rate;
     logic signed [29:0] shifted_gain_i;
     logic signed [29:0] shifted_gain_q;
-    shifted_theta = error_pll >>> pll_p;
-    shifted_freq = error_pll >>> pll_i;
-    shifted_code = error_dll >>> dll_p;
-    shifted_rate = error_dll >>> dll_i;
-    shifted_gain_i = signed'(snapshot_prompt_i[loop_finger]) >>> mu;
-    shifted_gain_q = signed'(snapshot_prompt_q[loop_finger]) >>> mu;
-    step_theta = pll_on ? shifted_theta[31:0] : 32'd0;
-    step_freq = pll_on ? shifted_freq[31:0] : 32'd0;
-    step_code = dll_on ? saturate_16(45'(shifted_code)) : 16'd0;
-    step_rate = dll_on ? saturate_16(45'(shifted_rate)) : 16'd0;
-    step_gain_i = gain_on ? saturate_25(shifted_gain_i) : 25'd0;
-    step_gain_q = gain_on ? saturate_25(shifted_gain_q) : 25'd0;
+    shifted_theta = error_pll >>> pll_p_copy;
+    shifted_freq = error_pll >>> pll_i_copy;
+    shifted_code = error_dll >>> dll_p_copy;
+    shifted_rate = error_dll >>> dll_i_copy;
+    shifted_gain_i = signed'(snapshot_prompt_i[loop_finger]) >>> mu_copy;
+    shifted_gain_q = signed'(snapshot_prompt_q[loop_finger]) >>> mu_copy;
+    step_theta = pll_on_copy ? shifted_theta[31:0] : 32'd0;
+    step_freq = pll_on_copy ? shifted_freq[31:0] : 32'd0;
+    step_code = dll_on_copy ? saturate_16(45'(shifted_code)) : 16'd0;
+    step_rate = dll_on_copy ? saturate_16(45'(shifted_rate)) : 16'd0;
+    step_gain_i = gain_on_copy ? saturate_25(shifted_gain_i) : 25'd0;
+    step_gain_q = gain_on_copy ? saturate_25(shifted_gain_q) : 25'd0;
   end
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
@@ -1284,20 +1398,19 @@ module pcc_finger_engine #(
   end
 
   // Table port: register access or the finger in E0
-  // An access waits until E1 and E2 hold no running finger and is never
-  // taken at a copy, because the next cycle may start a finger in E0. The
-  // tables run on the ungated clock with their enable low in paused cycles,
-  // which holds the read data, and an accepted access still goes through.
+  // An access is taken only while the engine's copy of its enables is clear
+  // and E1 and E2 hold no running finger, and never at a copy, because the
+  // next cycle may start a finger in E0. The tables run on the ungated clock
+  // with their enable low in paused cycles, which holds the read data, and
+  // an accepted access still goes through.
   assign tables_free = !e1_run && !e2_run && !copy_instant;
-  assign table_accept = (bus_state == BUS_DECODE) && held_table && tables_free;
-  assign bus_memory = bus_state == BUS_MEMORY;
+  assign table_accept = (bus_state == BUS_DECODE) && held_table && (run_copy == 4'd0) && tables_free;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      early_address <= 6'd0;
-      prompt_address <= 6'd0;
-      late_address <= 6'd0;
-    end else if (table_accept) begin
+  // Drive the tables from registers without an asynchronous reset
+  // A core reset then changes the table inputs only at a clock edge, so
+  // an access that it cuts is made whole or not at all.
+  always_ff @(posedge clk) begin
+    if (table_accept) begin
       early_address <= held_address[8:3];
       prompt_address <= held_address[8:3];
       late_address <= held_address[8:3];
@@ -1308,10 +1421,21 @@ module pcc_finger_engine #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 3; t++) begin
+      if (!rst_n) begin
+        table_bus[t] <= 1'b0;
+        table_write[t] <= 1'b0;
+      end else begin
+        table_bus[t] <= table_accept && (held_table_index == 2'(t));
+        table_write[t] <= table_accept && held_write && (held_table_index == 2'(t));
+      end
+    end
+  end
+
   always_comb begin
     for (int t = 0; t < 3; t++) begin
-      table_enable[t] = (advance && e1_live) || (bus_memory && (held_table_index == 2'(t)));
-      table_write[t] = bus_memory && held_write && (held_table_index == 2'(t));
+      table_enable[t] = (advance && e1_live) || table_bus[t];
     end
   end
 
@@ -1397,13 +1521,57 @@ module pcc_finger_engine #(
 
   assign finger_rdata = selected_word[held_finger];
 
-  // Register access: sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Register access: next step
+  // A finger register write waits while a COMMIT is held back, so that the
+  // COMMIT copies the registers as they were when it came.
+  always_comb begin
+    bus_next = bus_state;
+    case (bus_state)
+      BUS_IDLE: begin
+        if (bus_select) begin
+          bus_next = BUS_DECODE;
+        end
+      end
+      BUS_DECODE: begin
+        if (!held_table) begin
+          if (!commit_held) begin
+            bus_next = BUS_SELECT;
+          end
+        end else if (run_copy != 4'd0) begin
+          bus_next = BUS_IDLE;
+        end else if (tables_free) begin
+          bus_next = BUS_MEMORY;
+        end
+      end
+      BUS_SELECT: bus_next = BUS_IDLE;
+      BUS_MEMORY: bus_next = held_write ? BUS_IDLE : BUS_CAPTURE;
+      BUS_CAPTURE: bus_next = BUS_ANSWER;
+      default: bus_next = BUS_IDLE;
+    endcase
+  end
+
+  // Register access: state and held request
+  // Both reach the table controls, so they have no asynchronous reset, and
+  // a core reset returns the sequence to idle at a clock edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       bus_state <= BUS_IDLE;
-      held_address <= 14'd0;
-      held_write <= 1'b0;
-      held_wdata <= 32'd0;
+    end else begin
+      bus_state <= bus_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((bus_state == BUS_IDLE) && bus_select) begin
+      held_address <= bus_address;
+      held_write <= bus_write;
+      held_wdata <= bus_wdata;
+    end
+  end
+
+  // Register access: answer and finger registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       bus_done <= 1'b0;
       bus_error <= 1'b0;
       bus_rdata <= 32'd0;
@@ -1422,33 +1590,20 @@ module pcc_finger_engine #(
     end else begin
       bus_done <= 1'b0;
       case (bus_state)
-        BUS_IDLE: begin
-          if (bus_select) begin
-            held_address <= bus_address;
-            held_write <= bus_write;
-            held_wdata <= bus_wdata;
-            bus_state <= BUS_DECODE;
-          end
-        end
         BUS_DECODE: begin
           if (!held_table) begin
             selected_word <= register_word;
             selected_error <= finger_error;
-            bus_state <= BUS_SELECT;
           end else if (run_copy != 4'd0) begin
             bus_done <= 1'b1;
             bus_error <= 1'b1;
             bus_rdata <= 32'd0;
-            bus_state <= BUS_IDLE;
-          end else if (tables_free) begin
-            bus_state <= BUS_MEMORY;
           end
         end
         BUS_SELECT: begin
           bus_done <= 1'b1;
           bus_error <= selected_error;
           bus_rdata <= held_write ? 32'd0 : finger_rdata;
-          bus_state <= BUS_IDLE;
           if (held_write && !selected_error) begin
             case (held_register)
               3'd0: enable_pending[held_finger] <= held_wdata[0];
@@ -1465,15 +1620,9 @@ module pcc_finger_engine #(
             bus_done <= 1'b1;
             bus_error <= 1'b0;
             bus_rdata <= 32'd0;
-            bus_state <= BUS_IDLE;
-          end else begin
-            bus_state <= BUS_CAPTURE;
           end
         end
-        BUS_CAPTURE: begin
-          bus_state <= BUS_ANSWER;
-        end
-        default: begin
+        BUS_ANSWER: begin
           case (held_table_index)
             2'd0: bus_rdata <= held_address[2] ? early_word[63:32] : early_word[31:0];
             2'd1: bus_rdata <= held_address[2] ? prompt_word[63:32] : prompt_word[31:0];
@@ -1481,31 +1630,43 @@ module pcc_finger_engine #(
           endcase
           bus_done <= 1'b1;
           bus_error <= 1'b0;
-          bus_state <= BUS_IDLE;
+        end
+        default: begin
         end
       endcase
     end
   end
 
   // Copy pending settings on COMMIT
+  // Hold a COMMIT back from the copy until E0 has taken the start values of
+  // the last slot, since E0 reads them in the slots after the copy. M - D is
+  // loaded with the delay, so a copy in the next cycle meets both new.
+  assign commit_apply = (commit || commit_held) && !copy_instant && !start_window;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      commit_held <= 1'b0;
       enable_active <= 4'd0;
       for (int f = 0; f < 4; f++) begin
         delay_active[f] <= 28'd0;
+        delay_complement[f] <= CODE_MODULUS;
         gain_active[f] <= 32'd0;
         freq_active[f] <= 32'd0;
         phase_active[f] <= 32'd0;
         rate_active[f] <= 16'd0;
       end
-    end else if (commit) begin
-      enable_active <= enable_pending;
-      for (int f = 0; f < 4; f++) begin
-        delay_active[f] <= delay_pending[f];
-        gain_active[f] <= gain_pending[f];
-        freq_active[f] <= freq_pending[f];
-        phase_active[f] <= phase_pending[f];
-        rate_active[f] <= rate_pending[f];
+    end else begin
+      commit_held <= (commit || commit_held) && !commit_apply;
+      if (commit_apply) begin
+        enable_active <= enable_pending;
+        for (int f = 0; f < 4; f++) begin
+          delay_active[f] <= delay_pending[f];
+          delay_complement[f] <= CODE_MODULUS - delay_pending[f];
+          gain_active[f] <= gain_pending[f];
+          freq_active[f] <= freq_pending[f];
+          phase_active[f] <= phase_pending[f];
+          rate_active[f] <= rate_pending[f];
+        end
       end
     end
   end

@@ -28,6 +28,7 @@ module pcc_regfile #(
   input  logic [FINGERS/4-1:0]       bus_done,
   input  logic [FINGERS/4-1:0]       bus_error,
   input  logic [FINGERS/4-1:0][31:0] bus_rdata,
+  input  logic                       copy_instant,
   output logic                       commit,
   output logic [FINGERS-1:0]         commit_restart,
   output logic [31:0]                own_code,
@@ -42,7 +43,7 @@ module pcc_regfile #(
   output logic [31:0]                far_code,
   output logic [FINGERS-1:0]         far_enable,
   output logic [FINGERS*7-1:0]       far_delay,
-  output logic [FINGERS-1:0]         far_restart_toggle
+  output logic [FINGERS-1:0]         far_restart
 );
 
   logic        request;
@@ -109,6 +110,7 @@ module pcc_regfile #(
     .bus_done           (bus_done),
     .bus_error          (bus_error),
     .bus_rdata          (bus_rdata),
+    .copy_instant       (copy_instant),
     .commit             (commit),
     .commit_restart     (commit_restart),
     .own_code           (own_code),
@@ -123,7 +125,7 @@ module pcc_regfile #(
     .far_code           (far_code),
     .far_enable         (far_enable),
     .far_delay          (far_delay),
-    .far_restart_toggle (far_restart_toggle)
+    .far_restart        (far_restart)
   );
 
 endmodule

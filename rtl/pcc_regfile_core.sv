@@ -25,6 +25,7 @@ module pcc_regfile_core #(
   input  logic [FINGERS/4-1:0]       bus_done,
   input  logic [FINGERS/4-1:0]       bus_error,
   input  logic [FINGERS/4-1:0][31:0] bus_rdata,
+  input  logic                       copy_instant,
   output logic                       commit,
   output logic [FINGERS-1:0]         commit_restart,
   output logic [31:0]                own_code,
@@ -39,7 +40,7 @@ module pcc_regfile_core #(
   output logic [31:0]                far_code,
   output logic [FINGERS-1:0]         far_enable,
   output logic [FINGERS*7-1:0]       far_delay,
-  output logic [FINGERS-1:0]         far_restart_toggle
+  output logic [FINGERS-1:0]         far_restart
 );
 
   localparam int ENGINES = FINGERS / 4;
@@ -76,6 +77,9 @@ module pcc_regfile_core #(
   logic        request_seen_low;
   logic        withdrawn;
   logic        withdrawn_now;
+  logic        take_request;
+  logic        answer_local;
+  logic        answer_engine;
   logic [4:0]  ready_count;
   logic        core_ready;
 
@@ -249,18 +253,26 @@ module pcc_regfile_core #(
     endcase
   end
 
+  // Take the held bus
+  // No reset: the engines take this bus when selected, so a core reset
+  // clears the select but never tears the address, data or direction.
+  assign take_request = (state == IDLE) && request_sync && hclk_alive_sync && request_seen_low;
+
+  always_ff @(posedge clk) begin
+    if (take_request) begin
+      access_address <= request_address;
+      access_wdata <= request_wdata;
+      access_size <= request_size;
+      access_write <= request_write;
+    end
+  end
+
   // Run the access
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       acknowledge <= 1'b0;
-      response_rdata <= 32'd0;
-      response_error <= 1'b0;
       withdrawn <= 1'b0;
-      access_address <= 14'd0;
-      access_wdata <= 32'd0;
-      access_size <= 3'd0;
-      access_write <= 1'b0;
       target <= TARGET_NONE;
       far_select <= '0;
       engine_select <= '0;
@@ -273,11 +285,7 @@ module pcc_regfile_core #(
       end
       case (state)
         IDLE: begin
-          if (request_sync && hclk_alive_sync && request_seen_low) begin
-            access_address <= request_address;
-            access_wdata <= request_wdata;
-            access_size <= request_size;
-            access_write <= request_write;
+          if (take_request) begin
             withdrawn <= 1'b0;
             state <= DECODE;
           end
@@ -294,16 +302,12 @@ module pcc_regfile_core #(
             bus_select <= engine_select;
             state <= ENGINE_WAIT;
           end else begin
-            response_rdata <= local_rdata;
-            response_error <= access_error;
             acknowledge <= !withdrawn_now;
             state <= withdrawn_now ? IDLE : ANSWER;
           end
         end
         ENGINE_WAIT: begin
           if (engine_done) begin
-            response_rdata <= engine_rdata;
-            response_error <= engine_error;
             acknowledge <= !withdrawn_now;
             state <= withdrawn_now ? IDLE : ANSWER;
           end
@@ -315,6 +319,22 @@ module pcc_regfile_core #(
           end
         end
       endcase
+    end
+  end
+
+  // Hold the response through a core reset
+  // No reset: the slave can still take the answer up to three hclk edges
+  // after rst_n falls, so it loads only as the acknowledge rises.
+  assign answer_local = (state == EXECUTE) && (access_error || (target != TARGET_ENGINE)) && !withdrawn_now;
+  assign answer_engine = (state == ENGINE_WAIT) && engine_done && !withdrawn_now;
+
+  always_ff @(posedge clk) begin
+    if (answer_local) begin
+      response_rdata <= local_rdata;
+      response_error <= access_error;
+    end else if (answer_engine) begin
+      response_rdata <= engine_rdata;
+      response_error <= engine_error;
     end
   end
 
@@ -427,7 +447,6 @@ module pcc_regfile_core #(
       dll_on <= 1'b0;
       far_enable <= '0;
       far_delay <= '0;
-      far_restart_toggle <= '0;
     end else if (commit) begin
       own_code <= own_code_pending;
       far_code <= far_code_pending;
@@ -441,7 +460,17 @@ module pcc_regfile_core #(
       dll_on <= dll_on_pending;
       far_enable <= far_enable_pending;
       far_delay <= far_delay_pending;
-      far_restart_toggle <= far_restart_toggle ^ far_restart_mask;
+    end
+  end
+
+  // Request far restarts until a copy takes them
+  // A COMMIT in the copy's own cycle sets its request after that copy, so it
+  // acts at the next window start, as the rest of that COMMIT does.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      far_restart <= '0;
+    end else begin
+      far_restart <= (commit ? far_restart_mask : '0) | (copy_instant ? '0 : far_restart);
     end
   end
 

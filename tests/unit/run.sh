@@ -14,7 +14,7 @@ for file in "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$memories/RM_IHPSG1
   fi
   models+=(-v "$file")
 done
-build=build/control/unit
+build=${UNIT_BUILD:-build/control/unit}
 units=("$@")
 if [ ${#units[@]} -eq 0 ]; then
   units=(clkgen reset regfile top)

@@ -24,6 +24,7 @@ module tb_clkgen;
   logic        running;
   logic        resync_event;
   logic [23:0] engine_sample;
+  logic        copy_instant;
   logic        phase_west;
   logic        phase_east;
   logic        core_rst_n;
@@ -51,6 +52,7 @@ module tb_clkgen;
     .running       (running),
     .resync_event  (resync_event),
     .engine_sample (engine_sample),
+    .copy_instant  (copy_instant),
     .phase_west    (phase_west),
     .phase_east    (phase_east)
   );
@@ -209,14 +211,35 @@ module tb_clkgen;
   int         paused_cycles = 0;
   int         resync_count = 0;
   int         checked_samples = 0;
+  int         copies = 0;
+  int         start_copies = 0;
 
   always @(negedge clk_core) begin
     if (monitoring && !scan_mode) begin
       automatic int cycle = $rtoi(($realtime - CORE_PERIOD) / CORE_PERIOD + 0.5);
       automatic bit div4_here = div4_last == cycle;
       automatic bit div2_here = div2_last == cycle;
-      if ($isunknown({clk_div4, clk_div2, phase, advance, running, phase_west, phase_east, engine_sample})) begin
+      if ($isunknown({clk_div4, clk_div2, phase, advance, running, phase_west, phase_east, engine_sample, copy_instant})) begin
         fail("unknown value on a clock generator output");
+      end
+
+      // The copy marks the counted phase 3 cycle of sample 127 of a window
+      if (core_rst_n && (copy_instant !== (advance && (phase == 2'd3) && (engine_sample[6:0] == 7'd127)))) begin
+        fail($sformatf("copy_instant %b with advance %b, phase %0d, engine_sample %0d", copy_instant, advance, phase, engine_sample));
+      end
+      if (copy_instant) begin
+        copies++;
+        if (div4_since_start == 0) begin
+          start_copies++;
+        end
+      end
+
+      // Before sample 0 is captured the engines count samples 1 and 2 on their own
+      if (core_rst_n && running && (div4_since_start < 3)) begin
+        automatic int lead = (div4_since_start == 0) ? SAMPLE_WRAP - 1 : div4_since_start + (wrong_expectation ? 1 : 0);
+        if (int'(engine_sample) != lead) begin
+          fail($sformatf("engine_sample %0d after %0d clk_div4 edges, expected %0d", engine_sample, div4_since_start, lead));
+        end
       end
       if (have_previous && core_rst_n) begin
         if ((previous_west !== div4_here) || (previous_east !== div4_here)) begin
@@ -271,6 +294,9 @@ module tb_clkgen;
 
   task automatic check_start(input string label);
     wait (div4_since_start >= 3);
+    if (start_copies != 1) begin
+      fail($sformatf("%s: %0d copies before the first clk_div4 edge, expected 1", label, start_copies));
+    end
     @(negedge clk_core);
     if (div_rst_n !== 1'b1) begin
       fail({label, ": divided reset not released after the second clk_div4 edge"});
@@ -367,6 +393,7 @@ module tb_clkgen;
     rst_n = 1'b1;
     rise = core_edge();
     div4_since_start = 0;
+    start_copies = 0;
     start_edge_expected = -1;
     start_window_low = rise;
     start_window_high = rise + 12;
@@ -383,8 +410,9 @@ module tb_clkgen;
     if (clk_core_root !== scan_clk || hclk_root !== scan_clk) fail("root muxes do not select scan_clk");
 
     if (checked_samples < 100) fail("too few engine_sample checks");
+    if (copies < 2) fail("too few copies");
     if (errors == 0) begin
-      $display("clkgen: %0d sample periods checked", checked_samples);
+      $display("clkgen: %0d sample periods checked, %0d copies", checked_samples, copies);
       $display("TEST PASS");
     end else begin
       $error("clkgen: %0d errors", errors);

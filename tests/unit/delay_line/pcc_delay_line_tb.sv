@@ -9,6 +9,7 @@ module pcc_delay_line_tb #(
   localparam int MAX_CYCLES = 8192;
   localparam int MAX_REQUESTS = 2048;
   localparam int START_LIMIT = 32;
+  localparam int BANKS_SEEN = 6;
 
   logic                     clk_core;
   logic                     clk_div2;
@@ -163,6 +164,35 @@ module pcc_delay_line_tb #(
     end
   end
 
+  // Let rst_n fall between two edges while the packer's write waits at the
+  // memory inputs. Each input must hold until the next edge, where the
+  // write is made and the enables clear.
+  task automatic cut_write();
+    logic [BANKS_SEEN-1:0] enable_before;
+    logic [73:0]           inputs_before;
+    @(posedge clk_div4);
+    sample_index <= {17'd1887, 7'd0};
+    {mod_valid, mod_q, mod_i} <= 3'b110;
+    repeat (2) @(posedge clk_div4);
+    mod_valid <= 1'b0;
+    #10;
+    enable_before = dut.bank_enable;
+    inputs_before = {dut.bank_write, dut.bank_address, dut.word};
+    check(enable_before != '0 && dut.bank_write, "no memory write waiting for the reset cut");
+    rst_n = 1'b0;
+    #1;
+    check(dut.bank_enable === enable_before && {dut.bank_write, dut.bank_address, dut.word} === inputs_before,
+          "memory inputs changed as rst_n fell between two clk_div4 edges");
+    @(posedge clk_div4);
+    #1;
+    check(dut.bank_enable === '0 && dut.bank_write === 1'b0, "memory enables not cleared at the edge in reset");
+    $display("delay line: rst_n cut a write to bank %0d row %0d; the memory inputs held to the next edge",
+             $clog2(enable_before), inputs_before[72:64]);
+    repeat (2) @(posedge clk_div4);
+    #1;
+    rst_n = 1'b1;
+  endtask
+
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) begin
       $fatal(1, "missing +vectors");
@@ -200,6 +230,7 @@ module pcc_delay_line_tb #(
     #1;
     check(served == request_count, $sformatf("%0d requests served, %0d expected", served, request_count));
     check(accesses > served, "memory accesses fewer than requests and writes");
+    cut_write();
     $display("delay line: %0d memory accesses", accesses);
     $display("delay line: worst start %0d samples for two fetches of every finger", worst_start);
     $display("delay line: %0d checks, %0d errors", checks, errors);

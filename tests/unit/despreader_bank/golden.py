@@ -10,6 +10,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "mo
 import pcc_model  # noqa: E402
 
 WINDOW = 128
+COPY_POSITION = WINDOW - 4
 
 
 def sat(value, bits):
@@ -29,30 +30,36 @@ class Far:
 def despread(fingers, residuals, commits):
     """Results (finger, tap, i, q, end sample) of the far fingers.
 
-    commits holds (sample, code, enables, delays, restart mask) in sample
-    order. The active settings change at that sample, and each window start
-    takes a copy of them."""
+    commits holds (sample, edge, code, enables, delays, restart mask) in
+    time order. The active settings change at core edge 'edge' after the
+    residual register takes that sample. The engines' copy instant ends on
+    the edge that takes residual 128 k - 4, and window k uses the settings
+    and the restart requests as they stood before that edge. Window 0 uses
+    the settings from before the first sample."""
     far = [Far() for _ in range(fingers)]
     active_code, active_enable, active_delay = 0, [0] * fingers, [0] * fingers
     restart = 0
+    copy = (active_code, list(active_enable), list(active_delay), restart)
     code = 0
     results = []
     upcoming = list(commits)
     for n, (res_i, res_q) in enumerate(residuals):
+        if n % WINDOW == COPY_POSITION:
+            copy = (active_code, list(active_enable), list(active_delay), restart)
+            restart = 0
         while upcoming and upcoming[0][0] <= n:
-            _, active_code, active_enable, active_delay, mask = upcoming.pop(0)
+            _, _, active_code, active_enable, active_delay, mask = upcoming.pop(0)
             restart |= mask
         if n % WINDOW == 0:
-            code = active_code
+            code, copy_enable, copy_delay, copy_restart = copy
             for m, finger in enumerate(far):
-                enable = bool(active_enable[m])
-                delay = active_delay[m]
+                enable = bool(copy_enable[m])
+                delay = copy_delay[m]
                 if not enable:
                     finger.waiting = finger.active = False
-                elif not finger.enabled or restart >> m & 1 or delay != finger.delay:
+                elif not finger.enabled or copy_restart >> m & 1 or delay != finger.delay:
                     finger.waiting, finger.active = True, False
                 finger.enabled, finger.delay = enable, delay
-            restart = 0
         for m, finger in enumerate(far):
             p = (n - finger.delay) % WINDOW
             if finger.waiting and p == 0:
@@ -73,11 +80,22 @@ def despread(fingers, residuals, commits):
     return results
 
 
+def model_sample(sample):
+    """Sample at which the reference model must see a commit.
+
+    The model copies at the window start itself, so a commit that the
+    copy instant of window k no longer takes moves to the start of window k."""
+    if sample % WINDOW >= COPY_POSITION:
+        return sample - sample % WINDOW + WINDOW
+    return sample
+
+
 def reference(fingers, residuals, commits):
     """The same results from the project's reference model, driven by register writes."""
     model = pcc_model.Pcc(fingers)
     writes = []
-    for sample, code, enables, delays, mask in commits:
+    for sample, _, code, enables, delays, mask in commits:
+        sample = model_sample(sample)
         writes.append((sample, pcc_model.FAR_CODE, code))
         for m in range(fingers):
             writes.append((sample, pcc_model.FAR_BASE + 0x10 * m + 4, delays[m]))
@@ -91,14 +109,15 @@ def reference(fingers, residuals, commits):
 
 def scenario(fingers, rng):
     """Residuals and commits: assorted starts, a common window end, restarts,
-    moves, a disable and a saturating stretch."""
-    windows = 30
+    moves, a disable, a saturating stretch, commits on each side of the copy
+    instant and restart requests repeated within one window."""
+    windows = 44
     residuals = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(windows * WINDOW)]
     commits = []
     everyone = [1] * fingers
 
-    def commit(window, position, code, enables, delays, mask=0):
-        commits.append((window * WINDOW + position, code, list(enables), list(delays), mask))
+    def commit(window, position, code, enables, delays, mask=0, edge=2):
+        commits.append((window * WINDOW + position, edge, code, list(enables), list(delays), mask))
 
     # assorted delays, the two fingers of one unit alike and apart
     delays = [rng.randrange(WINDOW) for _ in range(fingers)]
@@ -139,6 +158,31 @@ def scenario(fingers, rng):
     # all off, then on again with a restart of every finger
     commit(23, 40, code, [0] * fingers, delays)
     commit(25, 40, code, everyone, delays, mask=(1 << fingers) - 1)
+
+    # Each side of the copy instant: new code and delays on the last core
+    # edge that the copy still takes, then on the copy's own edge and after
+    # it, up to the window start
+    spread = [40 + rng.randrange(60) for _ in range(fingers)]
+    commit(26, 30, code, everyone, spread)
+    for window, position, edge in ((27, COPY_POSITION - 1, 3), (28, COPY_POSITION, 0), (29, COPY_POSITION, 1),
+                                   (30, COPY_POSITION + 1, 2), (31, WINDOW - 1, 3)):
+        code = rng.getrandbits(32)
+        spread = [40 + rng.randrange(60) for _ in range(fingers)]
+        commit(window, position, code, everyone, spread, edge=edge)
+
+    # A far restart requested twice, or three times, before one copy acts
+    # once, and a request in the copy's own cycle acts at the next window
+    odd = sum(1 << m for m in range(1, fingers, 2))
+    even = sum(1 << m for m in range(0, fingers, 2))
+    commit(34, 10, code, everyone, spread, mask=odd)
+    commit(34, 20, code, everyone, spread, mask=odd)
+    commit(36, 12, code, everyone, spread, mask=even)
+    commit(36, 16, code, everyone, spread, mask=even)
+    commit(36, 19, code, everyone, spread, mask=even)
+    commit(38, COPY_POSITION - 1, code, everyone, spread, mask=odd, edge=3)
+    commit(39, COPY_POSITION, code, everyone, spread, mask=even, edge=0)
+    commit(40, 50, code, everyone, spread, mask=odd)
+    commit(40, COPY_POSITION, code, everyone, spread, mask=odd, edge=0)
     return residuals, commits
 
 
@@ -163,10 +207,10 @@ def main():
         for res_i, res_q in residuals:
             handle.write("%03x%03x\n" % (res_i & 0xFFF, res_q & 0xFFF))
     with open(os.path.join(arguments.output, "commits.hex"), "w") as handle:
-        for sample, code, enables, delays, mask in commits:
+        for sample, edge, code, enables, delays, mask in commits:
             enable_bits = sum(e << m for m, e in enumerate(enables))
             delay_bits = sum(d << (7 * m) for m, d in enumerate(delays))
-            handle.write("%06x%08x%03x%03x%021x\n" % (sample, code, enable_bits, mask, delay_bits))
+            handle.write("%x%06x%08x%03x%03x%021x\n" % (edge, sample, code, enable_bits, mask, delay_bits))
     with open(os.path.join(arguments.output, "results.hex"), "w") as handle:
         for m, tap, res_i, res_q, end in results:
             handle.write("%x%x%04x%04x%06x\n" % (m, tap, res_i & 0xFFFF, res_q & 0xFFFF, end))

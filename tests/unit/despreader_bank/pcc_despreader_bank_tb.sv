@@ -20,10 +20,11 @@ module pcc_despreader_bank_tb #(
   logic [11:0]          residual_q;
   logic [23:0]          residual_index;
   logic                 residual_valid;
+  logic                 copy_instant;
   logic [31:0]          far_code;
   logic [FINGERS-1:0]   far_enable;
   logic [FINGERS*7-1:0] far_delay;
-  logic [FINGERS-1:0]   far_restart_toggle;
+  logic [FINGERS-1:0]   far_restart;
   logic [15:0]          dsp_i;
   logic [15:0]          dsp_q;
   logic [3:0]           dsp_finger;
@@ -45,10 +46,11 @@ module pcc_despreader_bank_tb #(
     .residual_q         (residual_q),
     .residual_index     (residual_index),
     .residual_valid     (residual_valid),
+    .copy_instant       (copy_instant),
     .far_code           (far_code),
     .far_enable         (far_enable),
     .far_delay          (far_delay),
-    .far_restart_toggle (far_restart_toggle),
+    .far_restart        (far_restart),
     .dsp_i              (dsp_i),
     .dsp_q              (dsp_q),
     .dsp_finger         (dsp_finger),
@@ -57,7 +59,7 @@ module pcc_despreader_bank_tb #(
   );
 
   logic [23:0]  residuals [MAX_SAMPLES];
-  logic [163:0] commits [MAX_COMMITS];
+  logic [167:0] commits [MAX_COMMITS];
   logic [63:0]  results [MAX_RESULTS];
   logic [31:0]  sizes [3];
   int           formed [MAX_SAMPLES];
@@ -74,6 +76,7 @@ module pcc_despreader_bank_tb #(
   int           div2_count = 0;
   int           next_sample = 0;
   int           next_commit = 0;
+  int           copies = 0;
   bit           running = 0;
 
   task automatic check(input logic condition, input string what);
@@ -95,27 +98,46 @@ module pcc_despreader_bank_tb #(
     div2_count <= div2_count + 1;
   end
 
-  // residual register of the subtractor, one sample per divided edge
-  always @(posedge clk_div4) begin
-    if (running && next_sample < samples) begin
-      residual_i <= residuals[next_sample][23:12];
-      residual_q <= residuals[next_sample][11:0];
-      residual_index <= {17'(next_sample / 128), 7'(next_sample % 128)};
-      residual_valid <= 1'b1;
-      formed[next_sample] = div2_count;
-      next_sample = next_sample + 1;
-    end
-  end
+  // Drive the core side from one process
+  // The edge after a phase 3 cycle is the clk_div4 edge. On it the residual
+  // register takes the next sample, and commit (sample, edge) acts on the
+  // given core edge counted from there. The copy instant is the core cycle
+  // that ends on the clk_div4 edge taking sample 128 k - 4, and one more
+  // ends on a clk_div4 edge in reset, as the first one after a start does.
+  // The restart requests follow the register file: set by a commit, cleared
+  // by a copy unless a commit sets them on the same edge.
+  bit first_copy = 1'b0;
 
-  // active far settings of the register file, committed in the core domain
   always @(posedge clk_core) begin
-    if (running && phase == 2'd1 && next_commit < commit_count
-        && int'(commits[next_commit][163:140]) == next_sample - 1) begin
-      far_code <= commits[next_commit][139:108];
-      far_enable <= commits[next_commit][96 +: FINGERS];
-      far_delay <= commits[next_commit][FINGERS*7-1:0];
-      far_restart_toggle <= far_restart_toggle ^ commits[next_commit][84 +: FINGERS];
-      next_commit = next_commit + 1;
+    automatic int edge_index = (int'(phase) + 1) % 4;
+    automatic logic [FINGERS-1:0] mask = '0;
+    if (copy_instant) begin
+      copies++;
+    end
+    if (running) begin
+      if (edge_index == 0 && next_sample < samples) begin
+        residual_i <= residuals[next_sample][23:12];
+        residual_q <= residuals[next_sample][11:0];
+        residual_index <= {17'(next_sample / 128), 7'(next_sample % 128)};
+        residual_valid <= 1'b1;
+        formed[next_sample] = div2_count;
+        next_sample = next_sample + 1;
+      end
+      if (next_commit < commit_count && int'(commits[next_commit][163:140]) == next_sample - 1
+          && int'(commits[next_commit][167:164]) == edge_index) begin
+        far_code <= commits[next_commit][139:108];
+        far_enable <= commits[next_commit][96 +: FINGERS];
+        far_delay <= commits[next_commit][FINGERS*7-1:0];
+        mask = commits[next_commit][84 +: FINGERS];
+        next_commit = next_commit + 1;
+      end
+      far_restart <= mask | (copy_instant ? '0 : far_restart);
+      copy_instant <= edge_index == 3 && next_sample % 128 == 124;
+    end else begin
+      copy_instant <= edge_index == 3 && first_copy;
+      if (edge_index == 3) begin
+        first_copy = 1'b0;
+      end
     end
   end
 
@@ -186,6 +208,7 @@ module pcc_despreader_bank_tb #(
     end
     $display("despreader bank: %0d fingers, %0d samples, %0d commits, %0d results expected",
              FINGERS, samples, commit_count, result_count);
+    $display("despreader bank: far settings copied at the copy instant before each window start");
 
     rst_n = 1'b0;
     residual_i = 12'd0;
@@ -195,8 +218,12 @@ module pcc_despreader_bank_tb #(
     far_code = 32'd0;
     far_enable = '0;
     far_delay = '0;
-    far_restart_toggle = '0;
-    repeat (3) @(posedge clk_div4);
+    far_restart = '0;
+    copy_instant = 1'b0;
+    @(posedge clk_div4);
+    #1;
+    first_copy = 1'b1;
+    repeat (2) @(posedge clk_div4);
     #1;
     rst_n = 1'b1;
     @(posedge clk_div4);
@@ -212,6 +239,7 @@ module pcc_despreader_bank_tb #(
     #2;
     check(received == result_count, $sformatf("%0d results received, %0d expected", received, result_count));
     check(next_commit == commit_count, "not every commit applied");
+    check(copies == samples / 128 + 1, $sformatf("%0d copy instants, expected %0d", copies, samples / 128 + 1));
     $display("despreader bank: worst latency %0d clk_div2 cycles from the residual register", worst_latency);
     $display("despreader bank: %0d checks, %0d errors", checks, errors);
     if (errors == 0) begin

@@ -43,6 +43,12 @@ running_table s/end else if (run_copy != 4'd0) begin/end else if (run_copy == 4'
 accumulator_clear s/        if (e22_tag.first) begin/        if (1'b0) begin/
 correlation_pair s/      e20_pair_low\[2\*x+1\] = 21'(e20_product_low\[x\]\[1\]\[0\]) - /      e20_pair_low[2*x+1] = 21'(e20_product_low[x][1][0]) + /
 paused_read s/    if (e3_live \&\& read_fresh) begin/    if (e3_live) begin/
+refused_table s/held_table \&\& (run_copy == 4'd0) \&\& tables_free/held_table \&\& tables_free/
+live_own_code s/own_code_window\[chip\[4:0\]\]/own_code[chip[4:0]]/g
+live_gain_loop s/step_gain_i = gain_on_copy ?/step_gain_i = gain_on ?/
+live_pll_shift s/shifted_theta = error_pll >>> pll_p_copy;/shifted_theta = error_pll >>> pll_p;/
+live_start_values s/assign commit_apply = (commit || commit_held) \&\& !copy_instant \&\& !start_window;/assign commit_apply = commit;/
+no_window_zero s/assign e0_late_window = (engine_sample\[6:0\] == 7'd1) \&\& !window_opened;/assign e0_late_window = 1'b0;/
 LIST
 
 # A delay line that answers too late must trip the buffer check

@@ -13,6 +13,7 @@ module finger_engine_tb;
   logic [1:0]       phase = 2'd0;
   logic             advance = 1'b0;
   logic [23:0]      engine_sample;
+  logic             copy_instant;
   logic [11:0]      residual_i = 12'd0;
   logic [11:0]      residual_q = 12'd0;
   logic [31:0]      own_code;
@@ -43,7 +44,7 @@ module finger_engine_tb;
   logic [79:0] ops [MAX_OPS];
   logic [31:0] expected [MAX_SAMPLES];
   logic [23:0] residuals [MAX_SAMPLES];
-  logic [31:0] settings [11];
+  logic [31:0] settings [12];
   string       folder;
   int          samples;
   int          op_count;
@@ -54,6 +55,7 @@ module finger_engine_tb;
   bit          running = 1'b0;
   bit          pauses = 1'b1;
   bit          fetch_slow = 1'b0;
+  bit          lead_in = 1'b0;
   int          pause_left = 0;
   int          fetch_age [4];
   int          fetch_wait_limit [4];
@@ -66,6 +68,7 @@ module finger_engine_tb;
     .phase          (phase),
     .advance        (advance),
     .engine_sample  (engine_sample),
+    .copy_instant   (copy_instant),
     .residual_i     (residual_i),
     .residual_q     (residual_q),
     .own_code       (own_code),
@@ -96,6 +99,9 @@ module finger_engine_tb;
 
   always #3.225 clk = !clk;
 
+  // Copy strobe of the clock generator
+  assign copy_instant = advance && (phase == 2'd3) && (engine_sample[6:0] == 7'd127);
+
   // Stand in for the delay line's symbol store
   function automatic logic [1:0] symbol_bits(input logic [16:0] symbol);
     logic [31:0] product;
@@ -115,7 +121,9 @@ module finger_engine_tb;
     if (running && advance) begin
       phase <= phase + 2'd1;
       if (phase == 2'd3) begin
-        engine_sample <= next_sample(engine_sample);
+        // After reset the clock generator counts sample 1 after sample -1
+        engine_sample <= lead_in ? 24'd1 : next_sample(engine_sample);
+        lead_in <= 1'b0;
         residual_i <= residuals[period_index][11:0];
         residual_q <= residuals[period_index][23:12];
         period_index <= period_index + 1;
@@ -191,6 +199,74 @@ module finger_engine_tb;
     rdata = bus_rdata;
   endtask
 
+  // Inputs of the three tables
+  function automatic logic [407:0] table_inputs();
+    return {dut.u_table_early.enable, dut.u_table_early.write, dut.u_table_early.address,
+            dut.u_table_early.write_data, dut.u_table_early.write_mask,
+            dut.u_table_prompt.enable, dut.u_table_prompt.write, dut.u_table_prompt.address,
+            dut.u_table_prompt.write_data, dut.u_table_prompt.write_mask,
+            dut.u_table_late.enable, dut.u_table_late.write, dut.u_table_late.address,
+            dut.u_table_late.write_data, dut.u_table_late.write_mask};
+  endfunction
+
+  function automatic logic [13:0] table_half(input int k);
+    return 14'h2000 + 14'(k);
+  endfunction
+
+  // Let rst_n fall in the memory cycle of a table write, half a cycle before
+  // the edge at which the table takes it. The table inputs must hold until
+  // that edge, the write must be whole and every other half keeps its word.
+  task automatic cut_table_write();
+    logic [31:0]  kept [384];
+    logic [31:0]  data;
+    logic [31:0]  rdata;
+    logic         error;
+    logic [407:0] inputs;
+    int           target;
+    int           wait_cycles;
+    for (int k = 0; k < 384; k++) begin
+      bus_access(1'b0, table_half(4 * k), 32'd0, error, kept[k]);
+    end
+    target = 64 * 2 + 2 * 45 + 1;
+    data = kept[target] ^ 32'h5eed_0a7c;
+    @(posedge clk);
+    bus_select <= 1'b1;
+    bus_write <= 1'b1;
+    bus_address <= table_half(4 * target);
+    bus_wdata <= data;
+    @(posedge clk);
+    bus_select <= 1'b0;
+    wait_cycles = 0;
+    do begin
+      @(negedge clk);
+      wait_cycles++;
+    end while (!dut.u_table_prompt.write && wait_cycles < 40);
+    if (!dut.u_table_prompt.write) begin
+      $display("FAIL table write never reached the table");
+      errors = errors + 1;
+    end
+    inputs = table_inputs();
+    rst_n = 1'b0;
+    #1;
+    if (table_inputs() !== inputs) begin
+      $display("FAIL table inputs changed as rst_n fell between two clock edges");
+      errors = errors + 1;
+    end
+    repeat (5) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (5) @(posedge clk);
+    for (int k = 0; k < 384; k++) begin
+      bus_access(1'b0, table_half(4 * k), 32'd0, error, rdata);
+      if (error || (rdata !== ((k == target) ? data : kept[k]))) begin
+        if (errors < 20) begin
+          $display("FAIL table half %0d reads %h after the cut write, expected %h", k, rdata, (k == target) ? data : kept[k]);
+        end
+        errors = errors + 1;
+      end
+    end
+    $display("finger_engine_tb: rst_n cut a table write; inputs held to the edge and 384 table halves read back");
+  endtask
+
   task automatic run_op(input logic [79:0] op);
     logic [7:0]  kind;
     logic [13:0] address;
@@ -228,6 +304,13 @@ module finger_engine_tb;
           $display("FAIL read %h was accepted", address);
           errors = errors + 1;
         end
+      end
+      8'd6: begin
+        case (address[1:0])
+          2'd0: own_code = data;
+          2'd1: {dll_i, dll_p, mu} = {data[20:16], data[12:8], data[4:0]};
+          default: {dll_on, pll_on, gain_on, pll_i, pll_p} = {data[26:24], data[12:8], data[4:0]};
+        endcase
       end
       default: begin
         @(posedge clk);
@@ -267,11 +350,16 @@ module finger_engine_tb;
     samples = settings[8];
     op_count = settings[9];
     void'($urandom(settings[10]));
+    if (settings[11][0]) begin
+      phase = 2'd3;
+      lead_in = 1'b1;
+    end
     for (int f = 0; f < 4; f++) begin
       fetch_age[f] = 0;
       fetch_wait_limit[f] = 2;
     end
-    $display("finger_engine_tb: seed %0d, %0d samples, %0d operations, pauses %0d", settings[10], samples, op_count, pauses);
+    $display("finger_engine_tb: seed %0d, %0d samples, %0d operations, pauses %0d, from reset %0d",
+             settings[10], samples, op_count, pauses, settings[11][0]);
 
     #1;
     rst_n = 1'b0;
@@ -308,6 +396,7 @@ module finger_engine_tb;
     while (period_index < samples) begin
       @(negedge clk);
     end
+    cut_table_write();
 
     $display("finger_engine_tb: %0d replicas compared, %0d nonzero, %0d errors", checked, nonzero, errors);
     if ((errors == 0) && (checked > samples - 8) && (nonzero > 0)) begin

@@ -17,6 +17,7 @@ OP_WRITE_ERROR = 2
 OP_READ = 3
 OP_COMMIT = 4
 OP_READ_ERROR = 5
+OP_SETTINGS = 6
 BEFORE_START = 0xFFFFFF
 
 
@@ -51,14 +52,16 @@ class Finger:
         self.warm = 0
         self.acc = [0] * 6
         self.pending = None
-        self.result = None
+        self.ended = False
 
 
 class Engine:
     def __init__(self, tables, own_code, loop):
         self.tables = tables
+        self.own_code_active = own_code
+        self.loop_active = dict(loop)
         self.own_code = own_code
-        self.loop = loop
+        self.loop = dict(loop)
         self.pending_regs = [dict(enable=0, delay=0, gain=0, freq=0, phase=0, rate=0) for _ in range(4)]
         self.active = [dict(r) for r in self.pending_regs]
         self.restart = [False] * 4
@@ -76,7 +79,21 @@ class Engine:
             if restart >> f & 1:
                 self.restart[f] = True
 
+    def settings(self, which, value):
+        # Shared settings as the register file drives them, active from the write
+        if which == 0:
+            self.own_code_active = value
+        elif which == 1:
+            self.loop_active.update(mu=value & 31, dll_p=value >> 8 & 31, dll_i=value >> 16 & 31)
+        else:
+            self.loop_active.update(pll_p=value & 31, pll_i=value >> 8 & 31, gain_on=value >> 24 & 1,
+                                    pll_on=value >> 25 & 1, dll_on=value >> 26 & 1)
+
     def window_start(self, n0):
+        # The copy of the shared settings forms the increments of the window
+        # that ends here and gives the code of the window that starts
+        self.own_code = self.own_code_active
+        self.loop = dict(self.loop_active)
         started = []
         for f in range(4):
             enable = bool(self.active[f]["enable"])
@@ -93,9 +110,9 @@ class Engine:
                 finger.g = [signed(gain, 16) * 256, signed(gain >> 16, 16) * 256]
                 finger.warm = 0
                 finger.pending = None
-            elif enable and self.copy[f]:
-                finger.pending = finger.result
-            finger.result = None
+            elif enable and self.copy[f] and finger.ended:
+                finger.pending = self.loop_step(finger)
+            finger.ended = False
             self.copy[f] = enable
             started.append(start)
         return started
@@ -160,7 +177,7 @@ class Engine:
                     x.acc[2 * k] = signed(x.acc[2 * k] + ((z_i * a_i + z_q * a_q) >> 4), 30)
                     x.acc[2 * k + 1] = signed(x.acc[2 * k + 1] + ((z_q * a_i - z_i * a_q) >> 4), 30)
             if position == 127:
-                x.result = self.loop_step(x)
+                x.ended = True
         return total_i, total_q
 
     def loop_step(self, x):
@@ -190,7 +207,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--scenario", choices=("all", "base", "refused", "settings"), default="all",
+                        help="extra cases beside the base schedule")
     args = parser.parse_args()
+    refused = args.scenario in ("all", "refused")
+    settings_change = args.scenario in ("all", "settings")
+    # Even seeds start like the block after reset: the first counted cycle
+    # ends sample -1 and the next sample is 1
+    from_reset = args.seed % 2 == 0
     rng = random.Random(args.seed)
     os.makedirs(args.out, exist_ok=True)
 
@@ -204,6 +228,11 @@ def main():
     symbol0 = 98301 if args.seed % 2 else rng.randint(1000, 90000)
     engine_start = (symbol0 * 128 + 127) % SAMPLE_WRAP
     first_window = (symbol0 + 1) * 128
+    base = engine_start - 3
+    if from_reset:
+        engine_start = SAMPLE_WRAP - 1
+        first_window = 0
+        base = -3
     windows = 14
     samples = windows * 128 + 3
     ops = []
@@ -260,9 +289,42 @@ def main():
     ops.append((at(8, 20), OP_WRITE, finger_address(0, 0), 1))
     ops.append((at(8, 30), OP_COMMIT, 0, 0))
     ops.append((at(9, 50), OP_COMMIT, 0, 0b1000))
+
+    # Refused table accesses with only fingers 0 and 1 running, so that E1
+    # and E2 are free while finger 0 is in E0
+    if refused:
+        ops.append((at(10, 20), OP_WRITE, finger_address(2, 0), 0))
+        ops.append((at(10, 20), OP_WRITE, finger_address(3, 0), 0))
+        ops.append((at(10, 30), OP_COMMIT, 0, 0))
+        for k in range(6):
+            t, row, half = rng.randrange(3), rng.randrange(64), rng.randrange(2)
+            time = at(11, 6 + 14 * k)
+            ops.append((time, OP_READ_ERROR, table_address(t, row, half), 0))
+            ops.append((time, OP_WRITE_ERROR, table_address(t, (row + 17) % 64, half), rng.getrandbits(32)))
+            ops.append((time, OP_READ, finger_address(k % 2, 0), 1))
+            ops.append((time, OP_READ_ERROR, table_address((t + 1) % 3, (row + 31) % 64, 1 - half), 0))
+
     for f in range(4):
         ops.append((at(12, 20), OP_WRITE, finger_address(f, 0), 0))
     ops.append((at(12, 40), OP_COMMIT, 0, 0))
+
+    # Shared settings changed just after a copy and inside a window; each
+    # acts from the next window start
+    if settings_change:
+        loop_a = lambda mu, dll_p, dll_i: mu | dll_p << 8 | dll_i << 16
+        loop_b = lambda pll_p, pll_i, on: pll_p | pll_i << 8 | on << 24
+        ops.append((at(4, 1), OP_SETTINGS, 0, rng.getrandbits(32)))
+        ops.append((at(5, 2), OP_SETTINGS, 2, loop_b(loop["pll_p"] + 1, loop["pll_i"] + 1, 0b110)))
+        ops.append((at(6, 1), OP_SETTINGS, 1, loop_a(loop["mu"] + 1, loop["dll_p"] + 1, loop["dll_i"])))
+        ops.append((at(7, 60), OP_SETTINGS, 0, rng.getrandbits(32)))
+        ops.append((at(8, 3), OP_SETTINGS, 2, loop_b(loop["pll_p"], loop["pll_i"], 0b001 | loop["dll_on"] << 2)))
+        ops.append((at(9, 2), OP_SETTINGS, 1, loop_a(loop["mu"], loop["dll_p"], loop["dll_i"] + 1)))
+        ops.append((at(9, 2), OP_SETTINGS, 2, loop_b(loop["pll_p"], loop["pll_i"], 0b011 | loop["dll_on"] << 2)))
+        # A COMMIT in the first sample of window 10, after the copy that
+        # restarts finger 3, must leave that start alone
+        finger_setup(at(9, 60), 3)
+        ops.append((at(10, 0), OP_COMMIT, 0, 0))
+        ops.sort(key=lambda o: -1 if o[0] == BEFORE_START else o[0])
 
     # Run the model window by window
     engine = Engine(tables, own_code, loop)
@@ -273,7 +335,6 @@ def main():
             elif op == OP_COMMIT:
                 engine.commit(data)
     timed = [o for o in ops if o[0] != BEFORE_START]
-    base = engine_start - 3
     expected = []
     started = [False] * 4
     for index in range(samples + 8):
@@ -285,6 +346,8 @@ def main():
                         engine.write((address >> 5) & 3, (address >> 2) & 7, data)
                     elif op == OP_COMMIT:
                         engine.commit(data)
+                    elif op == OP_SETTINGS:
+                        engine.settings(address, data)
             started = engine.window_start(n)
         elif n % 128 == 1:
             started = [False] * 4
@@ -320,12 +383,14 @@ def main():
             out.write(f"{res_q & 0xFFF:03x}{res_i & 0xFFF:03x}\n")
     settings = [own_code, loop["mu"], loop["dll_p"], loop["dll_i"], loop["pll_p"], loop["pll_i"],
                 loop["gain_on"] | loop["pll_on"] << 1 | loop["dll_on"] << 2, engine_start, samples, len(ops),
-                args.seed]
+                args.seed, int(from_reset)]
     with open(os.path.join(args.out, "settings.hex"), "w") as out:
         for value in settings:
             out.write(f"{value:08x}\n")
     live = sum(1 for v in expected if v != (0, 0))
-    print(f"golden: seed {args.seed}, {samples} samples, {len(ops)} operations, {live} nonzero replicas, written to {args.out}")
+    start = "from reset" if from_reset else "from a running stream"
+    print(f"golden: seed {args.seed} {start}, scenario {args.scenario}, {samples} samples, {len(ops)} operations, "
+          f"{live} nonzero replicas, written to {args.out}")
 
 
 if __name__ == "__main__":

@@ -9,6 +9,7 @@ module tb_regfile #(
   localparam int ENGINES = FINGERS / 4;
   localparam real CORE_PERIOD = 6.45;
   localparam logic [31:0] ID_VALUE = 32'h5043_4300 | FINGERS;
+  localparam logic [31:0] VERSION_VALUE = 32'h0000_0102;
 
   real hclk_half;
 
@@ -34,6 +35,8 @@ module tb_regfile #(
 
   logic                     running = 1'b0;
   logic                     resync_event;
+  logic                     clip_event;
+  logic                     copy_instant = 1'b0;
   logic [ENGINES-1:0]       bus_select;
   logic                     bus_write;
   logic [13:0]              bus_address;
@@ -55,7 +58,7 @@ module tb_regfile #(
   logic [31:0]              far_code;
   logic [FINGERS-1:0]       far_enable;
   logic [FINGERS*7-1:0]     far_delay;
-  logic [FINGERS-1:0]       far_restart_toggle;
+  logic [FINGERS-1:0]       far_restart;
 
   int errors = 0;
   bit wrong_expectation = 1'b0;
@@ -94,6 +97,7 @@ module tb_regfile #(
     .hresp              (hresp),
     .running            (running),
     .resync_event       (resync_event),
+    .clip_event         (clip_event),
     .bus_select         (bus_select),
     .bus_write          (bus_write),
     .bus_address        (bus_address),
@@ -101,6 +105,7 @@ module tb_regfile #(
     .bus_done           (bus_done),
     .bus_error          (bus_error),
     .bus_rdata          (bus_rdata),
+    .copy_instant       (copy_instant),
     .commit             (commit),
     .commit_restart     (commit_restart),
     .own_code           (own_code),
@@ -115,7 +120,7 @@ module tb_regfile #(
     .far_code           (far_code),
     .far_enable         (far_enable),
     .far_delay          (far_delay),
-    .far_restart_toggle (far_restart_toggle)
+    .far_restart        (far_restart)
   );
 
   task automatic fail(input string text);
@@ -240,12 +245,67 @@ module tb_regfile #(
     @(posedge clk_core);
   endtask
 
+  // Pulse the clip event
+  // A collision request holds it high through the cycle that clears CLIP.
+  bit clip_request = 1'b0;
+  bit clip_collide = 1'b0;
+  bit clip_collided = 1'b0;
+  always @(negedge clk_core) begin
+    clip_event <= 1'b0;
+    if (clip_request) begin
+      clip_event <= 1'b1;
+      clip_request = 1'b0;
+    end
+    if (clip_collide && dut.u_core.clip_clear) begin
+      clip_event <= 1'b1;
+      clip_collided = 1'b1;
+    end
+  end
+
+  task automatic pulse_clip();
+    clip_request = 1'b1;
+    wait (!clip_request);
+    @(posedge clk_core);
+  endtask
+
+  // Drive the engines' copy instant
+  // A pulse of one core cycle every 30 to 90 cycles while copies run. A
+  // collision request puts one on the cycle of the next commit pulse.
+  bit copies_on = 1'b0;
+  bit copy_request = 1'b0;
+  bit copy_collide = 1'b0;
+  bit copy_collided = 1'b0;
+  int copy_countdown = 30;
+  always @(negedge clk_core) begin
+    copy_instant <= 1'b0;
+    if (copy_collide && commit) begin
+      copy_instant <= 1'b1;
+      copy_collide = 1'b0;
+      copy_collided = 1'b1;
+    end else if (copy_request) begin
+      copy_instant <= 1'b1;
+      copy_request = 1'b0;
+    end else if (copies_on) begin
+      copy_countdown--;
+      if (copy_countdown <= 0) begin
+        copy_instant <= 1'b1;
+        copy_countdown = 30 + $urandom % 61;
+      end
+    end
+  end
+
+  task automatic pulse_copy();
+    copy_request = 1'b1;
+    wait (!copy_request);
+    repeat (2) @(posedge clk_core);
+  endtask
+
   // Watch the active outputs
   // They may move only at the edge that ends a commit cycle.
   logic [255:0] active_previous;
   logic [255:0] active_now;
   logic         commit_last;
-  assign active_now = 256'({own_code, far_code, mu, dll_p, dll_i, pll_p, pll_i, gain_on, pll_on, dll_on, far_enable, far_delay, far_restart_toggle});
+  assign active_now = 256'({own_code, far_code, mu, dll_p, dll_i, pll_p, pll_i, gain_on, pll_on, dll_on, far_enable, far_delay});
   always @(negedge clk_core) begin
     if (core_rst_n && (active_now !== active_previous) && !commit_last) begin
       fail("active settings moved outside a commit");
@@ -267,6 +327,45 @@ module tb_regfile #(
     commit_previous = commit;
   end
 
+  // Model the far restart requests
+  // Each performed COMMIT queues its bits 27:16 in bus order and its commit
+  // pulse sets them. A copy instant takes and clears the requests, except
+  // those set by a commit in its own cycle.
+  logic [FINGERS-1:0] restart_masks [$];
+  logic [FINGERS-1:0] restart_model = '0;
+  int                 copies_taken = 0;
+  always @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      restart_model <= '0;
+    end else begin
+      automatic logic [FINGERS-1:0] mask = '0;
+      if (commit) begin
+        if (restart_masks.size() == 0) begin
+          fail("commit pulse with no COMMIT performed");
+        end else begin
+          mask = restart_masks.pop_front();
+        end
+      end
+      if (copy_instant) begin
+        copies_taken++;
+      end
+      restart_model <= mask | (copy_instant ? '0 : restart_model);
+    end
+  end
+
+  // Report each stretch of disagreement once
+  bit restart_differs = 1'b0;
+  always @(negedge clk_core) begin
+    if (core_rst_n && (far_restart !== restart_model)) begin
+      if (!restart_differs) begin
+        fail($sformatf("far restart requests %b, expected %b", far_restart, restart_model));
+      end
+      restart_differs = 1'b1;
+    end else begin
+      restart_differs = 1'b0;
+    end
+  end
+
   // Run the AHB master
   typedef struct packed {
     logic        other;
@@ -282,6 +381,7 @@ module tb_regfile #(
     logic [31:0] rdata;
   } result_t;
 
+  event      data_phase_begun;
   transfer_t request_queue [$];
   result_t   result_queue [$];
   transfer_t address_transfer;
@@ -291,6 +391,7 @@ module tb_regfile #(
   bit        error_first = 1'b0;
   int        wait_cycles = 0;
   int        hclk_count = 0;
+  int        result_edge = 0;
 
   // Model a second slave
   // Its transfers have random wait states, during which the next address
@@ -349,11 +450,15 @@ module tb_regfile #(
       if (ready_now) begin
         if (data_valid && !data_transfer.other) begin
           result_queue.push_back('{error: response_now, aborted: 1'b0, rdata: rdata_now});
+          result_edge = hclk_count;
         end else if (response_now) begin
           fail("hresp with no transfer");
         end
         data_valid = address_valid;
         data_transfer = address_transfer;
+        if (data_valid && !data_transfer.other) begin
+          -> data_phase_begun;
+        end
         address_valid = 1'b0;
         if (request_queue.size() > 0) begin
           address_transfer = request_queue.pop_front();
@@ -379,6 +484,7 @@ module tb_regfile #(
   logic [31:0] engine_mirror [int];
   logic [31:0] active [int];
   logic        resync_model = 1'b0;
+  logic        clip_model = 1'b0;
 
   function automatic logic [31:0] register_mask(input int address);
     case (address)
@@ -414,6 +520,7 @@ module tb_regfile #(
       active[a] = 32'd0;
     end
     resync_model = 1'b0;
+    clip_model = 1'b0;
   endfunction
 
   // Work out what a transfer must give, in bus order
@@ -425,17 +532,24 @@ module tb_regfile #(
     end else if (a == 'h000) begin
       r.error = t.write;
       r.rdata = wrong_expectation ? ID_VALUE + 1 : ID_VALUE;
+    end else if (a == 'h004) begin
+      r.error = t.write;
+      r.rdata = VERSION_VALUE;
     end else if (a == 'h008) begin
       if (t.write) begin
         foreach (pending[k]) begin
           active[k] = pending[k];
         end
+        restart_masks.push_back(t.wdata[16 +: FINGERS]);
       end
     end else if (a == 'h00C) begin
       if (t.write && t.wdata[0]) begin
         resync_model = 1'b0;
       end
-      r.rdata = {30'd0, running, resync_model};
+      if (t.write && t.wdata[2]) begin
+        clip_model = 1'b0;
+      end
+      r.rdata = {29'd0, clip_model, running, resync_model};
     end else if (is_pending_register(a)) begin
       if (t.write) begin
         pending[a] = t.wdata & register_mask(a);
@@ -557,6 +671,39 @@ module tb_regfile #(
     got = result_queue.pop_front();
   endtask
 
+  // Count the acknowledges of the core
+  int acknowledges = 0;
+  always @(posedge dut.acknowledge) begin
+    acknowledges++;
+  end
+
+  // Cut one access by rst_n alone, offset after its first data-phase cycle
+  // answered tells whether the core had acknowledged before the fall, late
+  // whether the slave had not yet ended the access then, and edges at which
+  // hclk edge after the fall it ended.
+  task automatic cut_by_core_reset(input transfer_t one, input realtime offset, output result_t got, output bit answered, output bit late, output int edges);
+    automatic int acknowledges_before;
+    automatic int edges_before;
+    result_queue.delete();
+    acknowledges_before = acknowledges;
+    request_queue.push_back(one);
+    @(data_phase_begun);
+    @(posedge hclk);
+    #(offset);
+    answered = acknowledges != acknowledges_before;
+    late = result_queue.size() == 0;
+    edges_before = hclk_count;
+    rst_n = 1'b0;
+    wait (result_queue.size() >= 1);
+    got = result_queue.pop_front();
+    edges = result_edge - edges_before;
+    repeat (16) @(posedge clk_core);
+    #1.3;
+    rst_n = 1'b1;
+    repeat (30) @(posedge clk_core);
+    reset_model();
+  endtask
+
   initial begin
     automatic transfer_t t [$];
     automatic result_t got;
@@ -565,7 +712,8 @@ module tb_regfile #(
     automatic logic [31:0] value;
     automatic int selects_before;
     automatic int commits_before;
-    automatic logic [FINGERS-1:0] toggles_before;
+    automatic bit answered;
+    automatic bit late;
     $timeformat(-9, 2, " ns", 12);
     if ($test$plusargs("wrong_expectation")) begin
       wrong_expectation = 1'b1;
@@ -596,7 +744,9 @@ module tb_regfile #(
     $display("regfile: ID and the own registers");
     t.delete();
     t.push_back(read_of('h000));
+    t.push_back(read_of('h004));
     run(t);
+    copies_on = 1'b1;
     for (int a = 'h010; a <= 'h01C; a += 4) begin
       write_check(a, $urandom);
       write_check(a, 32'hFFFF_FFFF);
@@ -620,8 +770,10 @@ module tb_regfile #(
     t.push_back('{other: 1'b0, write: 1'b1, address: 14'h102, size: 3'd2, wdata: $urandom});
     t.push_back('{other: 1'b0, write: 1'b1, address: 14'h2000, size: 3'd0, wdata: $urandom});
     t.push_back(write_of('h000, $urandom));
+    t.push_back(write_of('h004, $urandom));
+    t.push_back(read_of('h004));
     begin
-      automatic int unmapped [13] = '{'h004, 'h020, 'h0FC, 'h100 + 'h20 * FINGERS, 'h3FC, 'h408, 'h40C, 'h400 + 'h10 * FINGERS, 'h7FC, 'h800, 'h1FFC, 'h2000 + 'h600 * ENGINES, 'h3FFC};
+      automatic int unmapped [13] = '{'h0E0, 'h020, 'h0FC, 'h100 + 'h20 * FINGERS, 'h3FC, 'h408, 'h40C, 'h400 + 'h10 * FINGERS, 'h7FC, 'h800, 'h1FFC, 'h2000 + 'h600 * ENGINES, 'h3FFC};
       foreach (unmapped[i]) begin
         t.push_back(write_of(unmapped[i], $urandom));
         t.push_back(read_of(unmapped[i]));
@@ -654,8 +806,10 @@ module tb_regfile #(
     single(read_of('h2000 + 'h600 * (ENGINES - 1)));
 
     $display("regfile: COMMIT");
+    copies_on = 1'b0;
+    repeat (4) @(posedge clk_core);
+    pulse_copy();
     commits_before = commit_count;
-    toggles_before = far_restart_toggle;
     t.delete();
     for (int a = 'h010; a <= 'h01C; a += 4) begin
       t.push_back(write_of(a, $urandom));
@@ -671,11 +825,35 @@ module tb_regfile #(
     check_active("after COMMIT");
     if (commit_count != commits_before + 1) fail("COMMIT did not give one commit pulse");
     if (commit_restart !== FINGERS'(32'h0C3A)) fail($sformatf("commit_restart %h", commit_restart));
-    if ((far_restart_toggle ^ toggles_before) !== FINGERS'(32'h00A5)) fail("far restart toggles differ");
+    if (far_restart !== FINGERS'(32'h00A5)) fail($sformatf("far restart requests %b after COMMIT", far_restart));
     if (own_code === 32'h1234_5678) fail("a write after COMMIT was copied");
     single(write_of('h008, 32'h0000_0000));
     check_active("after a second COMMIT");
-    if ((far_restart_toggle ^ toggles_before) !== FINGERS'(32'h00A5)) fail("far restart toggled without its bit");
+    if (far_restart !== FINGERS'(32'h00A5)) fail("far restart requests changed by a COMMIT without their bits");
+
+    $display("regfile: far restart requests");
+    pulse_copy();
+    if (far_restart !== '0) fail("a copy instant did not take the far restart requests");
+    single(write_of('h008, 32'h0001_0000));
+    single(write_of('h008, 32'h0001_0000));
+    repeat (3) @(posedge clk_core);
+    if (far_restart[0] !== 1'b1) fail("two COMMITs with one far restart bit left no request");
+    single(write_of('h008, 32'h0001_0000 << (FINGERS - 1)));
+    single(write_of('h008, 32'h0001_0000));
+    repeat (3) @(posedge clk_core);
+    if (far_restart !== (FINGERS'(1) | (FINGERS'(1) << (FINGERS - 1)))) fail($sformatf("requests of four COMMITs give %b", far_restart));
+    pulse_copy();
+    if (far_restart !== '0) fail("a copy instant left far restart requests");
+    single(write_of('h008, 32'h0001_0000));
+    copy_collided = 1'b0;
+    copy_collide = 1'b1;
+    single(write_of('h008, 32'h0002_0000));
+    repeat (3) @(posedge clk_core);
+    if (!copy_collided) fail("no copy instant met the commit pulse");
+    if (far_restart !== FINGERS'(2)) fail($sformatf("COMMIT in the copy instant's cycle leaves requests %b, expected only finger 1", far_restart));
+    pulse_copy();
+    if (far_restart !== '0) fail("request of a COMMIT in a copy instant's cycle not taken by the next copy");
+    copies_on = 1'b1;
 
     $display("regfile: STATUS");
     pulse_resync();
@@ -696,6 +874,29 @@ module tb_regfile #(
     running = 1'b0;
     single(write_of('h00C, 32'h0000_0001));
     single(read_of('h00C));
+
+    $display("regfile: STATUS.CLIP");
+    pulse_clip();
+    clip_model = 1'b1;
+    single(read_of('h00C));
+    single(write_of('h00C, 32'h0000_0003));
+    single(read_of('h00C));
+    single('{other: 1'b0, write: 1'b1, address: 14'h00C, size: 3'd1, wdata: 32'h0000_0004});
+    single(read_of('h00C));
+    single(write_of('h00C, 32'h0000_0004));
+    single(read_of('h00C));
+    pulse_clip();
+    clip_model = 1'b1;
+    clip_collide = 1'b1;
+    single(write_of('h00C, 32'h0000_0004));
+    clip_collide = 1'b0;
+    clip_model = 1'b1;
+    if (!clip_collided) fail("the CLIP clear did not meet a clip event");
+    single(read_of('h00C));
+    single(write_of('h00C, 32'h0000_0004));
+    single(read_of('h00C));
+    pulse_clip();
+    clip_model = 1'b1;
 
     $display("regfile: pipelined random traffic");
     for (int round = 0; round < 12; round++) begin
@@ -761,6 +962,7 @@ module tb_regfile #(
       if (got.error || got.aborted) fail("first write after hresetn not performed");
       pending['h018] = 32'h0015_0A03;
       single(read_of('h018));
+      single(read_of('h00C));
     end
 
     $display("regfile: rst_n during a transfer");
@@ -784,7 +986,63 @@ module tb_regfile #(
       reset_model();
       single(read_of('h010));
       single(read_of('h014));
+      single(read_of('h00C));
       check_active("after rst_n");
+      pulse_clip();
+      clip_model = 1'b1;
+    end
+
+    $display("regfile: rst_n alone after the core has answered");
+    begin
+      automatic int table_address = 'h2000 + 'h600 * (ENGINES - 1) + 'h18;
+      automatic int okay [4] = '{0, 0, 0, 0};
+      automatic int late_cuts [4] = '{0, 0, 0, 0};
+      automatic int last_okay = 0;
+      automatic int edges;
+      automatic string kinds [4] = '{"read of ID", "write to ID", "write to OWN_CODE", "table read"};
+      single(write_of(table_address, 32'h5A5A_0F0F));
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int step = 0; step < 53; step++) begin
+          automatic transfer_t one;
+          automatic realtime offset = 1.9 * step;
+          case (kind)
+            0: one = read_of('h000);
+            1: one = write_of('h000, $urandom);
+            2: one = write_of('h010, 32'h0000_0001 + $urandom % 'hFFFF);
+            default: one = read_of(table_address);
+          endcase
+          cut_by_core_reset(one, offset, got, answered, late, edges);
+          if (answered && late) begin
+            late_cuts[kind]++;
+            if (!got.error && (edges > last_okay)) begin
+              last_okay = edges;
+            end
+          end
+          if (!got.error) begin
+            okay[kind]++;
+          end
+          if (got.aborted) begin
+            fail("rst_n alone aborted the bus");
+          end else if (!got.error && !answered) begin
+            fail($sformatf("%s cut %.1f ns after its first data-phase cycle ended OKAY, but the core never answered", kinds[kind], offset));
+          end else if (!got.error && (kind == 1)) begin
+            fail($sformatf("%s cut %.1f ns after its first data-phase cycle ended OKAY", kinds[kind], offset));
+          end else if (!got.error && (kind == 0) && (got.rdata !== ID_VALUE)) begin
+            fail($sformatf("%s cut %.1f ns after its first data-phase cycle ended OKAY with %h", kinds[kind], offset, got.rdata));
+          end else if (!got.error && (kind == 3) && (got.rdata !== 32'h5A5A_0F0F)) begin
+            fail($sformatf("%s cut %.1f ns after its first data-phase cycle ended OKAY with %h", kinds[kind], offset, got.rdata));
+          end
+          if (kind == 2) begin
+            single(read_of('h010));
+          end
+        end
+        $display("rst_n alone during a %s: %0d of 53 ended OKAY, %0d cut after the core answered and before the slave ended it",
+                 kinds[kind], okay[kind], late_cuts[kind]);
+        if (late_cuts[kind] == 0) fail($sformatf("no %s was cut between the core's answer and the end of the access", kinds[kind]));
+      end
+      $display("rst_n alone: the last OKAY ended on hclk edge %0d after the fall", last_okay);
+      if (last_okay > 3) fail("an access ended OKAY more than three hclk edges after rst_n fell");
+      engine_mirror[table_address] = 32'h5A5A_0F0F;
     end
 
     $display("regfile: both resets during a transfer");
@@ -817,7 +1075,7 @@ module tb_regfile #(
 
     wait_idle();
     if (errors == 0) begin
-      $display("regfile: %0d hclk cycles, %0d engine selects", hclk_count, select_count);
+      $display("regfile: %0d hclk cycles, %0d engine selects, %0d copy instants", hclk_count, select_count, copies_taken);
       $display("TEST PASS");
     end else begin
       $error("regfile: %0d errors", errors);
