@@ -7,6 +7,34 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/handoff.mk
+
+# Copy of the sources for the bench
+# The testbench stays as it was locked at release 1.1. make copies rtl/,
+# tb/ and model/ into the build folder and applies the bench patch of the
+# clip flag and the VERSION register there. The copy is made again whenever
+# the content of the patch or of a source changes.
+SRC_DIR = build/src
+SRC = $(SRC_DIR)/copy
+BENCH_PATCH = eco/eco1/3-tb.patch
+SRC_FILES = $(sort $(wildcard rtl/* tb/* model/*.py))
+
+$(SRC_DIR)/src.sum: FORCE
+	@# Write to a file of this shell's own, since makes side by side check the copy too
+	@mkdir -p $(SRC_DIR); new=$@.$$$$; \
+	sha256sum $(BENCH_PATCH) $(SRC_FILES) scripts/copy_design.py design.json > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "src: sources changed"; fi
+
+$(SRC)/applied: $(SRC_DIR)/src.sum
+	rm -rf $(SRC)
+	mkdir -p $(SRC)
+	cp -r rtl tb model $(SRC)/
+	find $(SRC) -name __pycache__ -prune -exec rm -rf {} +
+	patch -p1 -s -d $(SRC) --no-backup-if-mismatch < $(BENCH_PATCH) \
+	    || { echo "src: $(BENCH_PATCH) does not apply; FAIL"; exit 1; }
+	sed -e 's@^rtl/@$(SRC)/rtl/@' rtl/files.f > $(SRC)/rtl/files.f
+	python3 scripts/copy_design.py design.json $(SRC) > $(SRC_DIR)/design.json
+	touch $@
+
 include derivative/pcc4.mk
 include tools/pcc4.mk
 
@@ -35,33 +63,6 @@ final-timing: $(BUILD_DIR)/final_timing_slow.txt $(BUILD_DIR)/final_timing_fast.
 .PHONY: equiv
 
 equiv: $(EQUIV_DIR)/$(EQUIV_NAME).pass
-
-# Copy of the sources for the bench
-# The testbench stays as it was locked at release 1.1. make copies rtl/,
-# tb/ and model/ into the build folder and applies the bench patch of the
-# clip flag and the VERSION register there. The copy is made again whenever
-# the content of the patch or of a source changes.
-SRC_DIR = build/src
-SRC = $(SRC_DIR)/copy
-BENCH_PATCH = eco/eco1/3-tb.patch
-SRC_FILES = $(sort $(wildcard rtl/* tb/* model/*.py))
-
-$(SRC_DIR)/src.sum: FORCE
-	@# Write to a file of this shell's own, since makes side by side check the copy too
-	@mkdir -p $(SRC_DIR); new=$@.$$$$; \
-	sha256sum $(BENCH_PATCH) $(SRC_FILES) scripts/copy_design.py design.json > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "src: sources changed"; fi
-
-$(SRC)/applied: $(SRC_DIR)/src.sum
-	rm -rf $(SRC)
-	mkdir -p $(SRC)
-	cp -r rtl tb model $(SRC)/
-	find $(SRC) -name __pycache__ -prune -exec rm -rf {} +
-	patch -p1 -s -d $(SRC) --no-backup-if-mismatch < $(BENCH_PATCH) \
-	    || { echo "src: $(BENCH_PATCH) does not apply; FAIL"; exit 1; }
-	sed -e 's@^rtl/@$(SRC)/rtl/@' rtl/files.f > $(SRC)/rtl/files.f
-	python3 scripts/copy_design.py design.json $(SRC) > $(SRC_DIR)/design.json
-	touch $@
 
 .PHONY: src bench
 src: $(SRC)/applied
@@ -125,7 +126,26 @@ test:
 	BUILD=build/test/engine tools/finger_engine_unit.sh
 	$(MAKE) --no-print-directory bench
 	bash tests/cases/index/run.sh
+	$(MAKE) --no-print-directory port-tests
+	$(MAKE) --no-print-directory sram-control-check
 	$(MAKE) --no-print-directory pcc4-test
+
+# Port tests of the window-start copies, the table port, the far restarts
+# and a core reset during an access, at eight and four fingers
+.PHONY: port-tests sram-control-check
+port-tests:
+	bash tests/ports/run.sh
+
+# No memory input may come from a register that a reset clears at once.
+# The check runs on the RTL at both sizes and must fail on its bad case.
+SRAM_CASES = tests/cases/sram_control
+sram-control-check:
+	python3 scripts/sram_control_check.py -f rtl/files.f -G FINGERS=8
+	python3 scripts/sram_control_check.py -f rtl/files.f -G FINGERS=4
+	python3 scripts/sram_control_check.py --top sram_control_good rtl/pcc_sram_64x64.sv $(SRAM_CASES)/good.sv
+	@if python3 scripts/sram_control_check.py --top sram_control_bad rtl/pcc_sram_64x64.sv $(SRAM_CASES)/bad.sv; then \
+	    echo "sram control check: FAIL, the bad case passed"; exit 1; fi
+	@echo "sram control check: the bad case failed, as it must"
 
 # Index assertions on the RTL, with an out-of-range index forced in each
 .PHONY: index-check

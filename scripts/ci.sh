@@ -76,6 +76,13 @@ step unit-engine env BUILD=build/ci/engine tools/finger_engine_unit.sh
 # Index assertions on the RTL, each seen to fail on a forced index
 step index-check make index-check
 
+# Port tests at eight and four fingers, and the memory controls' registers
+step port-tests make port-tests
+step sram-control make sram-control-check
+
+# Bench with the clip case at its end
+step bench make bench
+
 # Testbench, coverage and mutants on the RTL
 signoff_step function signoff/pcc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
 
