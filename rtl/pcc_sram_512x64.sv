@@ -10,6 +10,10 @@ module pcc_sram_512x64 (
   output logic [63:0] read_data
 );
 
+  // Tie the test port off and select the default read delay
+  // The test port's address and data pins share the functional nets. With
+  // its enable and clock tied low the macro ignores them, and they need no
+  // tie cell each.
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
@@ -25,9 +29,9 @@ module pcc_sram_512x64 (
     .A_BIST_MEN  (1'b0),
     .A_BIST_WEN  (1'b0),
     .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (9'd0),
-    .A_BIST_DIN  (64'd0),
-    .A_BIST_BM   (64'd0)
+    .A_BIST_ADDR (address),
+    .A_BIST_DIN  (write_data),
+    .A_BIST_BM   (write_mask)
   );
 
 endmodule
