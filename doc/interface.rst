@@ -390,9 +390,16 @@ enabled after being clear, shows a new delay, or follows a COMMIT whose bit
 window start. A far finger whose copy
 of the enable is clear drops its partial window and emits nothing.
 
-A COMMIT takes effect at the first window start at least four core cycles
-after its acknowledge. You must therefore write COMMIT well inside a window
-if you need to know the exact window in which fingers start.
+Count from the clk_div4 edge that captures the first sample of a window to
+the end of the first data-phase cycle of a COMMIT write (the hclk edge after
+the one that ends its address phase), in core cycles of 6.45 ns. A COMMIT
+whose first data-phase cycle ends 19 core cycles or more before that edge
+takes effect at that window start. One that ends it 17 core cycles or fewer
+before the edge, or after it, takes effect at the next. In between, the
+register file's request synchronizer decides at the core edge 18 core
+cycles before the clk_div4 edge. Own and far settings follow the same
+bound, so you can place a COMMIT in a known window by its timing at the
+ports.
 
 F_GAIN_NOW and F_CODE_NOW show the finger's state at some sample within four
 samples of the read. A finger that stops keeps its state, and they go on
@@ -430,9 +437,14 @@ Requests that meet
      - The core performs the whole access or none of it. The bus is reset
        with the slave.
    * - Access cut by rst_n
-     - ERROR. A register write leaves nothing behind, because the reset
-       clears the register. A table write may have taken effect, because
-       the tables keep their contents through rst_n.
+     - ERROR, or OKAY for an access that the core performed before
+       ``rst_n`` fell. Such a read returns the value that the register held
+       before the reset, and ends on one of the first three hclk rising
+       edges after the fall. An access that has not ended by the third edge
+       ends with ERROR, and a refused access never ends OKAY. A register
+       write leaves nothing behind, because the reset clears the register.
+       A table write may have taken effect, because the tables keep their
+       contents through rst_n.
    * - First access after both resets end together
      - OKAY with its effect, or ERROR with none, depending on how the two
        clocks fall. It never hangs and never has a partial effect.
@@ -469,7 +481,8 @@ Resets
      - Every register of the core and divided domains returns to its reset
        value, so every finger is disabled and the configuration is cleared.
        The divided clocks stop and restart at the next strobe change. The
-       AHB side stays up, and an access in flight ends with ERROR.
+       AHB side stays up, and an access in flight ends with ERROR unless
+       the core performed it before the reset (Requests that meet).
        ``res_valid`` and ``dsp_valid`` are low. ``STATUS.CLIP`` is cleared
        (release 1.2).
    * - hresetn alone

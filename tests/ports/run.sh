@@ -8,7 +8,7 @@ usage() {
   echo "tests: ${all_tests[*]}"
 }
 
-all_tests=(refused_table own_settings rst_access one_commit double_restart early_own)
+all_tests=(refused_table own_settings rst_access one_commit double_restart early_own commit_bound rst_okay_bound)
 rtl_list=rtl/files.f
 build=build/ports
 fingers_list="8 4"

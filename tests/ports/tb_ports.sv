@@ -1179,6 +1179,415 @@ module tb_ports;
              phases[0], phases[1], phases[2], phases[3], phases[4], phases[5], phases[6], phases[7], phases[8], phases[9]);
   endtask
 
+  // Test the window at which a COMMIT acts near a window start
+
+  localparam int BOUND_POINTS = 1024;
+  localparam int BOUND_DELAY [2] = '{57, 90};
+
+  int  bound_count;
+  real bound_offset [BOUND_POINTS];
+  int  bound_run [BOUND_POINTS];
+  int  bound_own [BOUND_POINTS];
+  int  bound_far [BOUND_POINTS];
+
+  // Note when each block's COMMIT write ends its first data-phase cycle
+  bit      commit_due [2] = '{0, 0};
+  realtime commit_end [2] = '{0.0, 0.0};
+
+  always @(posedge hclk) begin
+    if (commit_due[0]) commit_end[0] = $realtime;
+    if (commit_due[1]) commit_end[1] = $realtime;
+    commit_due[0] = hsel_a === 1'b1 && htrans_a === 2'b10 && hwrite_a === 1'b1 && haddr_a === COMMIT && hreadyout_a === 1'b1;
+    commit_due[1] = hsel_b === 1'b1 && htrans_b === 2'b10 && hwrite_b === 1'b1 && haddr_b === COMMIT && hreadyout_b === 1'b1;
+  end
+
+  // Write COMMIT to both blocks with their first data-phase cycle ending at a given time
+  task automatic timed_commit(logic [31:0] data_a, logic [31:0] data_b, realtime target, output bit late);
+    @(posedge hclk);
+    late = $realtime + 3.0 * HCLK_PERIOD > target;
+    while (target - ($realtime + 3.0 * HCLK_PERIOD) >= HCLK_PERIOD) @(posedge hclk);
+    if (!late) hclk_stretch = target - ($realtime + 3.0 * HCLK_PERIOD);
+    fork
+      write(0, COMMIT, data_a, "timed COMMIT");
+      write(1, COMMIT, data_b, "timed COMMIT");
+    join
+  endtask
+
+  // Count block B's results of far finger m for the window that ends at a sample
+  function automatic int window_results(int m, longint window_end);
+    int count;
+    count = 0;
+    for (int k = 0; k < monitor_b.result_count; k++)
+      if (monitor_b.result_finger[k] == 4'(m) && monitor_b.result_at[k] >= window_end && monitor_b.result_at[k] <= window_end + 40)
+        count++;
+    return count;
+  endfunction
+
+  // Restart both blocks with rst_n and a new stream, keeping the tables
+  task automatic restart_stream();
+    front_end.stop();
+    rst_n = 0;
+    wait_core(20);
+    rst_n = 1;
+    wait_core(20);
+    start_stream();
+    write_both(OWN_CODE, CODE_FIRST, "own code");
+    write_both(FAR_CODE, FAR_FIRST, "far code");
+    write_both(LOOP_A, LOOPS_OFF_A, "loop shifts");
+    write_both(LOOP_B, 32'h0, "loops off");
+  endtask
+
+  // Sweep one grid of offsets; block A restarts own finger 0, block B changes far finger 0's delay
+  // Both COMMITs end their data phases on the same hclk edge, so the own and
+  // far sweeps meet exactly the same offsets.
+  task automatic bound_sweep(int run, real shift, int low, int high);
+    int delay_now;
+    int delay_next;
+    longint aligned;
+    longint limit;
+
+    clear_far_schedule();
+    sweep_count = 0;
+    if (run == 0) common_start();
+    else restart_stream();
+    own_finger_settings(0, 1);
+    write_both(far_reg(0, FAR_DELAY), BOUND_DELAY[0], "far finger setup");
+    write_both(far_reg(0, FAR_CTRL), 32'h1, "far finger setup");
+    wait_sample(128 * (FIRST_RUN_WINDOW - 1) + 40);
+    write_both(COMMIT, 32'h0, "COMMIT enabling own finger 0 and far finger 0");
+    for (int block = 0; block < 2; block++) begin
+      schedule_far(block, 0, FIRST_RUN_WINDOW, 1, BOUND_DELAY[0]);
+      schedule_far_code(block, FIRST_RUN_WINDOW, FAR_FIRST);
+    end
+    wait_sample(128 * FIRST_RUN_WINDOW + 40);
+    checks++;
+    if (replica_samples(128 * FIRST_RUN_WINDOW + 32, monitor_b.shown) < 4)
+      fail("own finger 0 gives no replica, so a restart would show nothing");
+    $display("run %0d: hclk edges at %0.3f, %0.3f, %0.3f and %0.3f of a core cycle after a core edge, offsets from %0.3f to %0d core cycles",
+             run, shift, shift + 0.25, shift + 0.5, shift + 0.75, low + shift, high);
+
+    delay_now = BOUND_DELAY[0];
+    align_blocks(32'h1, aligned);
+    for (int step = 0; low + shift + 0.25 * step <= high; step++) begin
+      longint window;
+      longint first;
+      real offset;
+      real measured;
+      bit late;
+      int own;
+      int far;
+      int results;
+
+      window = aligned + 1;
+      offset = low + shift + 0.25 * step;
+      delay_next = delay_now == BOUND_DELAY[0] ? BOUND_DELAY[1] : BOUND_DELAY[0];
+      write(1, far_reg(0, FAR_DELAY), delay_next, "new far delay, pending");
+      wait_sample(128 * window - 14);
+      sweep_window[sweep_count] = window;
+      sweep_offset[sweep_count] = offset;
+      sweep_count++;
+      timed_commit(32'h1, 32'h0, capture_time(128 * window) + offset * CORE_PERIOD, late);
+      if (late) begin
+        fail($sformatf("bench: COMMIT for %0.3f core cycles started late", offset));
+        break;
+      end
+      wait_sample(128 * (window + 1) + 36);
+
+      // Check the offset at the ports
+      measured = (commit_end[0] - monitor_a.edge_time[128 * window]) / CORE_PERIOD;
+      checks++;
+      if (commit_end[1] != commit_end[0] || measured < offset - 0.001 || measured > offset + 0.001)
+        fail($sformatf("bench: COMMIT data phases end at %0.3f and %0.3f ns, %0.4f core cycles from the capture of sample %0d, planned %0.4f",
+                       commit_end[0], commit_end[1], measured, 128 * window, offset));
+
+      // Find the own restart in block A
+      first = first_difference(128 * aligned, 128 * (window + 1) + 32);
+      own = first == 128 * window ? 0 : (first == 128 * (window + 1) ? 1 : -1);
+      checks++;
+      if (own < 0)
+        fail($sformatf("run %0d, offset %0.3f: own finger 0 restart shows first at sample %0d, expected sample %0d or %0d",
+                       run, offset, first, 128 * window, 128 * (window + 1)));
+
+      // Find the far delay change in block B from its dropped window
+      results = window_results(0, 128 * window + delay_now - 1);
+      far = results == 0 ? 0 : (results == 3 ? 1 : -1);
+      checks++;
+      if (far < 0)
+        fail($sformatf("run %0d, offset %0.3f: far finger 0 gave %0d results for the window ending at sample %0d, expected 0 or 3",
+                       run, offset, results, 128 * window + delay_now - 1));
+      schedule_far(1, 0, window + (far < 0 ? 0 : far), 1, delay_next);
+      delay_now = delay_next;
+
+      checks++;
+      if (own != far)
+        fail($sformatf("run %0d, offset %0.3f: own restart in block A at window %0d, far delay change in block B at window %0d",
+                       run, offset, window + own, window + far));
+      if (bound_count == BOUND_POINTS) begin
+        fail("bench: more offsets than the record holds");
+      end else begin
+        bound_offset[bound_count] = offset;
+        bound_run[bound_count] = run;
+        bound_own[bound_count] = own;
+        bound_far[bound_count] = far;
+        bound_count++;
+      end
+      $display("run %0d, data phase ending %7.3f core cycles from the capture of sample %0d: own restart at window %s, far change at window %s",
+               run, offset, 128 * window, own < 0 ? "?" : (own == 0 ? "k" : "k+1"), far < 0 ? "?" : (far == 0 ? "k" : "k+1"));
+      align_blocks(32'h1, aligned);
+    end
+
+    // Check every far result of the run against the schedule found
+    wait_sample(monitor_a.sample + 200);
+    limit = (monitor_a.shown < monitor_b.shown ? monitor_a.shown : monitor_b.shown) - 48;
+    check_far(1, 0, limit, $sformatf("run %0d, far delay changes", run));
+    check_far(0, 0, limit, $sformatf("run %0d, far finger without changes", run));
+  endtask
+
+  // Report where a set of runs acts at window k and at k+1
+  task automatic bound_span(int run, string what);
+    real last_k;
+    real first_next;
+    real below;
+    real above;
+    int found;
+    last_k = -1.0e9;
+    first_next = 1.0e9;
+    for (int k = 0; k < bound_count; k++) begin
+      if (run >= 0 && bound_run[k] != run) continue;
+      if (bound_own[k] == 0 && bound_far[k] == 0 && bound_offset[k] > last_k) last_k = bound_offset[k];
+      if (bound_own[k] != 0 || bound_far[k] != 0)
+        if (bound_offset[k] < first_next) first_next = bound_offset[k];
+    end
+
+    // Find the sweep points on either side of the uncertain span
+    below = -1.0e9;
+    above = 1.0e9;
+    found = 0;
+    for (int k = 0; k < bound_count; k++) begin
+      if (run >= 0 && bound_run[k] != run) continue;
+      found++;
+      if (bound_offset[k] < first_next && bound_offset[k] > below) below = bound_offset[k];
+      if (bound_offset[k] > last_k && bound_offset[k] < above) above = bound_offset[k];
+    end
+    if (found == 0) return;
+    $display("%s: always window k up to %0.3f, always window k+1 from %0.3f, span %0.3f core cycles between",
+             what, below, above, above - below);
+  endtask
+
+  task automatic test_commit_bound();
+    int runs;
+    int low;
+    int high;
+    int bound_now;
+    int bound_next;
+    int violations;
+    int at_window;
+    int at_next;
+    int found_now;
+    int found_next;
+    real last_k;
+    real first_next;
+
+    if (!$value$plusargs("runs=%d", runs)) runs = 4;
+    if (!$value$plusargs("low=%d", low)) low = -31;
+    if (!$value$plusargs("high=%d", high)) high = 6;
+    if (!$value$plusargs("commit_bound_n=%d", bound_now)) bound_now = 19;
+    if (!$value$plusargs("commit_bound_m=%d", bound_next)) bound_next = 17;
+    bound_count = 0;
+    $display("sweeping the end of the COMMIT's first data-phase cycle from %0d to %0d core cycles around the clk_div4 edge that captures a window's first sample, in steps of 0.25, %0d runs",
+             low, high, runs);
+    for (int run = 0; run < runs; run++) begin
+      bound_sweep(run, 0.02 + 0.25 * run / runs, low, high);
+      bound_span(run, $sformatf("run %0d", run));
+    end
+    bound_span(-1, "all runs");
+
+    // Check the rule at every offset
+    violations = 0;
+    at_window = 0;
+    at_next = 0;
+    last_k = -1.0e9;
+    first_next = 1.0e9;
+    for (int k = 0; k < bound_count; k++) begin
+      checks++;
+      if (bound_own[k] == 0 && bound_far[k] == 0) begin
+        at_window++;
+        if (bound_offset[k] > last_k) last_k = bound_offset[k];
+      end else if (bound_offset[k] < first_next) begin
+        first_next = bound_offset[k];
+      end
+      if (bound_offset[k] <= -bound_now && (bound_own[k] != 0 || bound_far[k] != 0)) begin
+        violations++;
+        fail($sformatf("run %0d, offset %0.3f: own restart at %s, far change at %s, expected window k for %0d core cycles or more before",
+                       bound_run[k], bound_offset[k], bound_own[k] == 0 ? "k" : "k+1", bound_far[k] == 0 ? "k" : "k+1", bound_now));
+      end
+      if (bound_offset[k] >= -bound_next && (bound_own[k] != 1 || bound_far[k] != 1)) begin
+        violations++;
+        fail($sformatf("run %0d, offset %0.3f: own restart at %s, far change at %s, expected window k+1 for %0d core cycles or fewer before",
+                       bound_run[k], bound_offset[k], bound_own[k] == 0 ? "k" : "k+1", bound_far[k] == 0 ? "k" : "k+1", bound_next));
+      end
+      if (bound_own[k] == 1 && bound_far[k] == 1) at_next++;
+    end
+    checks++;
+    if (at_window == 0 || at_next == 0)
+      fail($sformatf("the sweep found %0d offsets acting at window k and %0d at k+1, so it shows no bound", at_window, at_next));
+    $display("%0d offsets: %0d at window k, %0d at window k+1, %0d against the rule; last at k %0.3f, first at k+1 %0.3f",
+             bound_count, at_window, at_next, violations, last_k, first_next);
+
+    // Round the bounds outward from the swept points on either side of the step
+    // The step sits at a core edge, where the synchronizer may resolve either
+    // way, so each bound keeps the whole core cycle on its side of the step.
+    found_now = int'($ceil(-last_k));
+    found_next = int'($floor(-first_next));
+    $display("bounds found: window k from %0d core cycles before, window k+1 from %0d core cycles before",
+             found_now, found_next);
+    checks++;
+    if (found_now != bound_now || found_next != bound_next)
+      fail($sformatf("the sweep gives the bounds %0d and %0d core cycles, the stated ones are %0d and %0d",
+                     found_now, found_next, bound_now, bound_next));
+    $display("commit_bound: a COMMIT whose first data-phase cycle ends %0d core cycles or more before the clk_div4 edge that captures a window's first sample acts at that window; one ending %0d or fewer before it, or after it, acts at the next",
+             bound_now, bound_next);
+  endtask
+
+  // Test the latest end of a read that rst_n cuts and that still ends OKAY
+
+  longint hclk_edges = 0;
+
+  always @(posedge hclk) hclk_edges++;
+
+  task automatic test_rst_okay_bound();
+    int bound;
+    int latest;
+    int okay_at [8];
+    int error_at [8];
+    int phase_okay [10];
+    int phase_latest [10];
+    int phase_error [10];
+    int uncut;
+    int shift_okay;
+    int shift_error;
+    real okay_fall_earliest;
+    real okay_fall_latest;
+    real error_fall_earliest;
+    real error_fall_latest;
+    if (!$value$plusargs("rst_okay_bound=%d", bound)) bound = 3;
+    for (int k = 0; k < 8; k++) begin
+      okay_at[k] = 0;
+      error_at[k] = 0;
+    end
+    for (int k = 0; k < 10; k++) begin
+      phase_okay[k] = 0;
+      phase_latest[k] = 0;
+      phase_error[k] = 0;
+    end
+    latest = 0;
+    uncut = 0;
+    okay_fall_earliest = 1.0e9;
+    okay_fall_latest = -1.0e9;
+    error_fall_earliest = 1.0e9;
+    error_fall_latest = -1.0e9;
+    initial_reset();
+    read_id();
+    $display("cutting accesses to ID with rst_n from one hclk cycle before the end of the first data-phase cycle to 5.5 after it, in steps of 1.25 ns");
+    for (int write_access = 0; write_access < 2; write_access++) begin
+      for (int shift = 0; shift < 10; shift++) begin
+        shift_okay = 0;
+        shift_error = 0;
+        for (int step = 0; step < 105; step++) begin
+          logic [31:0] data;
+          int result;
+          realtime data_end;
+          real fall_after;
+          real phase;
+          longint fall_edges;
+          longint done_edges;
+          int edges;
+          int bucket;
+          fall_after = -HCLK_PERIOD + 0.37 + 1.25 * step;
+          wait_hclk(shift + 1);
+          fork
+            begin
+              access(0, ID, write_access[0], 32'h1234_5678, data, result);
+              done_edges = hclk_edges;
+            end
+            begin
+              wait_hclk(2);
+              data_end = $realtime + HCLK_PERIOD;
+              #(HCLK_PERIOD + fall_after);
+              fall_edges = hclk_edges;
+              rst_n = 0;
+              #(16.5 * CORE_PERIOD);
+              rst_n = 1;
+            end
+          join
+
+          // Count the hclk edges after the fall up to the one that ends the access
+          edges = int'(done_edges - fall_edges);
+          phase = (data_end - CORE_PERIOD / 2.0) / CORE_PERIOD;
+          phase = phase - $floor(phase);
+          bucket = int'($floor(phase * 10.0));
+          checks++;
+          if (edges <= 0) begin
+            uncut++;
+            if (result != (write_access ? ERROR : OKAY) || (!write_access && data !== ID_VALUE))
+              fail($sformatf("%s of ID ending before rst_n falls %0.2f ns after its first data-phase cycle ended %s with 0x%08h",
+                             access_name(write_access), fall_after, result_name(result), data));
+          end else if (result == ERROR) begin
+            error_at[edges > 7 ? 7 : edges]++;
+            shift_error++;
+            phase_error[bucket]++;
+            if (!write_access && fall_after < error_fall_earliest) error_fall_earliest = fall_after;
+            if (!write_access && fall_after > error_fall_latest) error_fall_latest = fall_after;
+          end else if (result == OKAY && !write_access && data === ID_VALUE) begin
+            okay_at[edges > 7 ? 7 : edges]++;
+            shift_okay++;
+            phase_okay[bucket]++;
+            if (edges > phase_latest[bucket]) phase_latest[bucket] = edges;
+            if (edges > latest) latest = edges;
+            if (fall_after < okay_fall_earliest) okay_fall_earliest = fall_after;
+            if (fall_after > okay_fall_latest) okay_fall_latest = fall_after;
+            if (edges > bound)
+              fail($sformatf("read of ID cut by rst_n %0.2f ns after its first data-phase cycle (core phase %0.2f) ended OKAY at the hclk edge %0d after the fall, expected ERROR after edge %0d",
+                             fall_after, phase, edges, bound));
+          end else begin
+            fail($sformatf("%s of ID cut by rst_n %0.2f ns after its first data-phase cycle (core phase %0.2f) ended %s with 0x%08h at the hclk edge %0d after the fall; expected ERROR%s",
+                           access_name(write_access), fall_after, phase, result_name(result), data, edges,
+                           write_access ? "" : $sformatf(", or OKAY with 0x%08h", ID_VALUE)));
+          end
+
+          // Read ID again once the start guard has passed
+          wait_core(40);
+          access(0, ID, 1'b0, '0, data, result);
+          checks++;
+          if (result != OKAY || data !== ID_VALUE)
+            fail($sformatf("read of ID after the cut ended %s with 0x%08h", result_name(result), data));
+        end
+        $display("%ss of ID, hclk shift %0d: %0d cut OKAY, %0d cut ERROR, the latest OKAY so far on edge %0d after the fall",
+                 access_name(write_access), shift, shift_okay, shift_error, latest);
+      end
+    end
+
+    // Report the counts by the hclk edge that ends the access
+    $display("accesses ending before the fall: %0d", uncut);
+    for (int k = 1; k < 8; k++) begin
+      string later;
+      later = k == 7 ? " or later" : "";
+      $display("ending on hclk edge %0d%s after the fall: %0d reads OKAY with the ID, %0d accesses ERROR",
+               k, later, okay_at[k], error_at[k]);
+    end
+    for (int k = 0; k < 10; k++)
+      $display("data phase ending at core phase %0.1f to %0.1f: %0d cut reads OKAY, the latest on edge %0d; %0d cut accesses ERROR",
+               k / 10.0, (k + 1) / 10.0, phase_okay[k], phase_latest[k], phase_error[k]);
+    $display("cut reads ending OKAY: rst_n falling %0.2f to %0.2f ns after the first data-phase cycle; ending ERROR: %0.2f to %0.2f ns",
+             okay_fall_earliest, okay_fall_latest, error_fall_earliest, error_fall_latest);
+    checks++;
+    if (latest != bound)
+      fail($sformatf("the latest cut read ending OKAY ends on hclk edge %0d after the fall of rst_n, the stated bound is %0d",
+                     latest, bound));
+    $display("rst_okay_bound: a read cut by rst_n ends OKAY with the ID only on one of the first %0d hclk rising edges after the fall; one still waiting after that ends ERROR",
+             bound);
+  endtask
+
   // Run the selected test
   initial begin
     failures = 0;
@@ -1207,6 +1616,8 @@ module tb_ports;
       "one_commit":     test_one_commit();
       "double_restart": test_double_restart();
       "early_own":      test_early_own();
+      "commit_bound":   test_commit_bound();
+      "rst_okay_bound": test_rst_okay_bound();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     finish_run();
