@@ -125,7 +125,7 @@ test:
 	python3 tests/unit/datapath/run.py
 	BUILD=build/test/engine tools/finger_engine_unit.sh
 	$(MAKE) --no-print-directory bench
-	bash tests/cases/index/run.sh
+	$(MAKE) --no-print-directory index-check
 	$(MAKE) --no-print-directory port-tests
 	$(MAKE) --no-print-directory sram-control-check
 	$(MAKE) --no-print-directory pcc4-test
@@ -149,7 +149,7 @@ sram-control-check:
 
 # Index assertions on the RTL, with an out-of-range index forced in each
 .PHONY: index-check
-index-check:
+index-check: $(SRC)/applied
 	bash tests/cases/index/run.sh
 
 # Own checks of the routed layout

@@ -5,6 +5,8 @@ cd "$(dirname "$0")/../../.."
 
 build=build/index
 period_ns=6.45
+# The bench comes from the copy that make src patches
+bench_root=${INDEX_BENCH_ROOT:-build/src}
 targets=(candidate read_bank select_finger select_tap)
 passed=0
 failed=0
@@ -14,6 +16,10 @@ if [ -z "${PDK_ROOT:-}" ]; then
   exit 2
 fi
 mkdir -p "$build/logs"
+if [ ! -f "$bench_root/design.json" ] || [ ! -f "$bench_root/copy/tb/runs.txt" ]; then
+  echo "FAIL: no bench copy in $bench_root, run make src first"
+  exit 1
+fi
 
 # file list: kit models, RTL, checks, forcing module, bench of design.json
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -26,9 +32,9 @@ files=$build/files.f
   echo "$cells/sg13g2_udp.v"
   echo "$cells/sg13g2_stdcell.v"
   echo "-f rtl/files.f"
-  echo "tb/pcc_tb_index_check.sv"
+  echo "$bench_root/copy/tb/pcc_tb_index_check.sv"
   echo "tests/cases/index/force_index.sv"
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$bench_root/design.json"
 } > "$files" || { echo "FAIL: no bench files from design.json"; exit 1; }
 
 # build once
@@ -88,7 +94,7 @@ while IFS= read -r entry; do
   [ -z "$entry" ] && continue
   case "$entry" in \#*) continue ;; esac
   run "$entry" pass $entry
-done < tb/runs.txt
+done < "$bench_root/copy/tb/runs.txt"
 
 # each index forced out of range must fail its own check
 for target in "${targets[@]}"; do
