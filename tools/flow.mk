@@ -50,7 +50,11 @@ ROUTE_INPUTS = flow/post_grt.tcl
 # allows. At 0.3 ns the routed and extracted tree had 0.17 ns more skew
 # than the tree builder's estimate, and two tables led by 0.34 ns, so the
 # bound is 0.2 ns.
-CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.2
+# Sinks are clustered up to 16 to a leaf. With 8 the routed design of the
+# repaired RTL filled 63.05% of the core. With 16 the tree builder made more
+# leaves (3,067 against 2,617), but the repair after it took less area, and
+# the routed design filled 62.94% (runs/repairs.rst).
+CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 16 -max_skew 0.2
 
 # Sessions of one mode between the flow's stages
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
