@@ -158,6 +158,7 @@ index-check: $(SRC)/applied
 .PHONY: own-checks
 own-checks: detailed-route $(HANDOFF_WORK)/layout_checks.log scan-check reset-check
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
+	$(MAKE) --no-print-directory equiv-step-bad EQUIV_STAGE=final
 	$(MAKE) --no-print-directory equiv-bad
 
 # Released layouts, which must come out of the flow byte for byte

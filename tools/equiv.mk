@@ -88,11 +88,20 @@ $(EQUIV_DIR)/stamps/current: $(EQUIV_DIR)/stamps/rtl.sum FORCE
 # That needs free registers, so registers are matched from the reset on.
 # The divided and engine clocks come from clock gate cells, which are read
 # as enables of the three input clocks.
+#
+# A layout's netlist is proved in two steps: the synthesized netlist against
+# the RTL with the stages as hints, then the layout's netlist against the
+# synthesized one. At full size the repaired RTL's routed netlist gave no
+# answer in 2,400 s against the RTL, while the two steps took about a
+# minute each (runs/repairs.rst).
+EQUIV_STEP = $(if $(filter place cts route final,$(EQUIV_NAME)),yes)
+EQUIV_GOLDEN = $(if $(EQUIV_STEP),netlist/synth.v,ref/pcc.v)
+
 $(EQUIV_DIR)/$(EQUIV_NAME).yaml: $(EQUIV_DIR)/ref/pcc.v FORCE
 	@golden_x=free; \
-	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/ref/pcc.findings; then golden_x=dont_care; fi; \
+	if [ -z "$(EQUIV_STEP)" ] && grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/ref/pcc.findings; then golden_x=dont_care; fi; \
 	{ echo "input_paths:"; \
-	  echo "  - ['ref/pcc.v', 'ref/pcc.v.boxes']"; \
+	  echo "  - ['$(EQUIV_GOLDEN)', 'ref/pcc.v.boxes']"; \
 	  echo "  - ['netlist/$(EQUIV_NAME).v', 'ref/pcc.v.boxes']"; \
 	  echo "verilog_design1_top: 'pcc'"; \
 	  echo "verilog_design2_top: 'pcc'"; \
@@ -106,7 +115,7 @@ $(EQUIV_DIR)/$(EQUIV_NAME).yaml: $(EQUIV_DIR)/ref/pcc.v FORCE
 	  echo "reset_cycles: 4"; \
 	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
 	  echo "control_rule: off"; \
-	  echo "hints: ['stages']"; \
+	  $(if $(EQUIV_STEP),,echo "hints: ['stages']";) \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL)"; \
 	  echo "report_json: '$(EQUIV_NAME).json'"; \
@@ -117,7 +126,10 @@ $(EQUIV_DIR)/$(EQUIV_NAME).yaml: $(EQUIV_DIR)/ref/pcc.v FORCE
 $(EQUIV_DIR)/$(EQUIV_NAME).pass: $(EQUIV_DIR)/$(EQUIV_NAME).yaml $(EQUIV_DIR)/netlist/$(EQUIV_NAME).v \
     $(EQUIV_DIR)/stages/ladder.txt $(EQUIV_DIR)/stamps/current FORCE
 	@rm -f $@
-	@echo "equiv: proving $(EQUIV_NETLIST) ($(EQUIV_NAME)) against $(RTL_LIST) on $(EQUIV_THREADS) threads"
+	@if [ -n "$(EQUIV_STEP)" ]; then \
+	    $(MAKE) --no-print-directory equiv EQUIV_STAGE=synth || { echo "equiv: the synthesized netlist is not proved; FAIL"; exit 1; }; \
+	    echo "equiv: proving $(EQUIV_NETLIST) ($(EQUIV_NAME)) against the synthesized netlist $(NETLIST) on $(EQUIV_THREADS) threads"; \
+	else echo "equiv: proving $(EQUIV_NETLIST) ($(EQUIV_NAME)) against $(RTL_LIST) on $(EQUIV_THREADS) threads"; fi
 	@cd $(EQUIV_DIR) && start=$$(date +%s) && status=0 && \
 	    { $(EQUIV_TOOL) --config $(EQUIV_NAME).yaml > $(EQUIV_NAME).out 2>&1 || status=$$?; } && \
 	    grep -v 'search is at work' $(EQUIV_NAME).out | tail -12 && \
@@ -205,3 +217,26 @@ equiv-bad-case: $(EQUIV_BAD_NETLIST)
 	echo "$$differences" | grep -qF "\"candidate\":\"$$point\"" || { \
 	    echo "equiv-bad: FAIL, the differences do not name $$point"; exit 1; }; \
 	echo "equiv-bad: PASS, $(EQUIV_BAD_NETLIST) rejected at $$point"
+
+# The second step must reject a layout netlist with an inverted port
+# It runs the step's job on a copy of the layout netlist whose
+# EQUIV_BAD_PORT is inverted, and passes only on exit 1 with that port
+# among the differences.
+.PHONY: equiv-step-bad
+equiv-step-bad:
+	@test -f $(EQUIV_DIR)/$(EQUIV_STAGE).yaml || { echo "equiv-step-bad: FAIL, no job $(EQUIV_STAGE).yaml, run make equiv first"; exit 1; }
+	@test -n "$(EQUIV_STEP)" || { echo "equiv-step-bad: FAIL, stage $(EQUIV_STAGE) has no second step"; exit 1; }
+	@mkdir -p $(EQUIV_DIR)/step_bad
+	python3 tests/cases/equiv/invert_port.py $(EQUIV_DIR)/netlist/$(EQUIV_STAGE).v $(EQUIV_DIR)/step_bad/layout.v --port '$(EQUIV_BAD_PORT)'
+	@sed -e "s@'netlist/$(EQUIV_STAGE).v'@'step_bad/layout.v'@" -e "s@^budget_wall_s: .*@budget_wall_s: $(EQUIV_BAD_WALL)@" \
+	    -e "s@'$(EQUIV_STAGE).json'@'step_bad.json'@" -e "s@'$(EQUIV_STAGE).log'@'step_bad.log'@" \
+	    $(EQUIV_DIR)/$(EQUIV_STAGE).yaml > $(EQUIV_DIR)/step_bad.yaml
+	@grep -q "step_bad/layout.v" $(EQUIV_DIR)/step_bad.yaml || { echo "equiv-step-bad: FAIL, the job does not name the bad netlist"; exit 1; }
+	@rm -f $(EQUIV_DIR)/step_bad.json
+	@cd $(EQUIV_DIR) && status=0 && { $(EQUIV_TOOL) --config step_bad.yaml > step_bad.out 2>&1 || status=$$?; } && \
+	    echo "equiv-step-bad: proof exit $$status" && \
+	    test -f step_bad.json || { echo "equiv-step-bad: FAIL, no report"; exit 1; }
+	@cd $(EQUIV_DIR) && status=$$(grep -o '"exit_code":[0-9]*' step_bad.json | head -1 | cut -d: -f2); \
+	if [ "$$status" = 1 ] && grep -q -F '"candidate":"$(EQUIV_BAD_PORT)"' step_bad.json; then \
+	    echo "equiv-step-bad: PASS, the inverted $(EQUIV_BAD_PORT) was rejected"; \
+	else echo "equiv-step-bad: FAIL, exit $${status:-none} without a difference at $(EQUIV_BAD_PORT)"; exit 1; fi

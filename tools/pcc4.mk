@@ -96,6 +96,7 @@ pcc4-final-timing: pcc4-layout-checks
 pcc4-own-checks: pcc4-detailed-route
 	$(MAKE) --no-print-directory pcc4-layout-checks pcc4-check-floorplan pcc4-scan-check pcc4-reset-check
 	$(MAKE) --no-print-directory pcc4-equiv
+	$(MAKE) --no-print-directory equiv-step-bad $(PCC4_CHECK_VARS) EQUIV_STAGE=final
 	$(MAKE) --no-print-directory pcc4-equiv-bad
 
 # The floorplan check on settings that the layout does not meet, and the
