@@ -50,7 +50,21 @@ cts: $(STAMPS)/cts.done
 
 route: $(STAMPS)/route.done
 
-detailed-route: $(STAMPS)/detail.done
+detailed-route: $(STAMPS)/notch.done
+
+# Fill the memories' pin notches in the GDS
+# Where a memory's functional and test pins share a net, the router can
+# join them with a Metal2 notch under 0.21 um, which it reads as one net's
+# shape and the kit's deck flags. Each notch lies inside one polygon, so
+# scripts/notch_fill.py fills it and leaves every connection as it is. The
+# DEF stays as the router wrote it.
+$(STAMPS)/notch.sum: $(STAMPS)/detail.sum FORCE
+	$(call checksum,$(STAMPS)/detail.sum scripts/notch_fill.py)
+
+$(STAMPS)/notch.done: $(STAMPS)/notch.sum $(STAMPS)/detail.done
+	$(PYTHON_EXE) scripts/notch_fill.py $(ORFS_RESULTS)/6_final.gds $(BUILD_DIR)/pcc_final.gds.new
+	mv $(BUILD_DIR)/pcc_final.gds.new $(BUILD_DIR)/pcc_final.gds
+	touch $@
 
 picture: $(BUILD_DIR)/pcc_place.png $(BUILD_DIR)/pcc_final.png
 
