@@ -10,10 +10,9 @@ block's architecture in the specification (Vizela-PCC specification).
 Where the figures come from
 ---------------------------
 
-Every figure below names its run. Three runs are used, all on the layout
-of release 1.2, which is release 1.1's routed layout with ECO 1 and which
-release 1.3 hands off unchanged (see the release notes, Vizela-PCC
-release 1.2); the derivative pcc4 has a section of its own at the end:
+Every figure below names its run. Three runs are used, all on the layout of
+the repaired block, laid out from synthesis at both sizes (runs/repairs.rst);
+the derivative pcc4 has a section of its own at the end:
 
 - **sign-off**: the whole run of the sign-off command, ``make signoff``,
   which extracts the layout itself and times it at the slow, typical and
@@ -127,26 +126,16 @@ Using the views
   layer, so the chip routes no signal over it. The TopMetal2 supply
   stripes are the only pins above Metal3.
 
-Release 1.2
------------
+Clip flag and VERSION
+---------------------
 
-Release 1.2 adds two registers by ECO 1 (Vizela-PCC interface, sections
-Register map and Clip flag). Firmware reads VERSION (0x0004) to tell the
-parts apart: release 1.2 answers 0x0000_0102, and release 1.1 answers the
-same read with ERROR. ``STATUS.CLIP`` (bit 2) is set by a residual that
-leaves at a code limit, +2047 or -2048, and is cleared by writing 1 to bit
-2. A STATUS read whose first data-phase cycle ends three core cycles
-before the clk_div4 edge that puts such a sample on ``res_*``, or later,
-returns it. ``rst_n`` clears CLIP, and ``hresetn`` alone keeps it.
-
-The layout, pins, pin order, outline, macros and supply grid are those of
-release 1.1. ECO 1 adds 51 cells on free sites and moves none. One scan
-chain is longer (chain 9, 1,455 flops). The detector loads the east output
-registers, so the paths to ``res_*`` are up to 0.55 ns slower at slow and
-0.17 ns at fast, and their hold is up to 0.37 ns better; The worst ``res_*``
-setup slack is +10.47 ns at slow (release 1.1: +11.02 ns). Every other port
-group moved by 0.016 ns or less (flat read-back of both layouts' views,
-``make port-timing-change``).
+Firmware reads VERSION (0x0004), which answers 0x0000_0102; releases up to
+1.1 answer the same read with ERROR. ``STATUS.CLIP`` (bit 2) is set by a
+residual that leaves at a code limit, +2047 or -2048, and is cleared by
+writing 1 to bit 2. A STATUS read whose first data-phase cycle ends three
+core cycles before the clk_div4 edge that puts such a sample on ``res_*``,
+or later, returns it. ``rst_n`` clears CLIP, and ``hresetn`` alone keeps
+it.
 
 Placement
 ---------
@@ -308,7 +297,11 @@ given.
    * - ``scan_in[15:1]``, ``scan_out[15:1]`` (func)
      - clk_core
      - 3.2 ns
-   * - ``rst_n``, ``hresetn``
+   * - ``hresetn``
+     - hclk
+     - input delay 10.0 ns; recovery and removal are timed at the
+       address-phase registers, which it resets directly
+   * - ``rst_n``
      - none
      - bounded to 6.45 ns from the pin (``set_max_delay``), no hold check
 

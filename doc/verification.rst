@@ -79,23 +79,21 @@ session with unannotated drivers, an abstract without a pin, a sign-off
 run of another layout, a hand-off SDC with a spoiled budget, the other
 level's abstract, and a scan check's table with one chain a flop longer,
 which the check of the scan-chain description must reject. Both
-``pcc_eco1`` and ``pcc4`` go through these checks, each with its own list
-of view misses; in the release 1.3 build both rejected all seven
-(runs/release-1.3.rst).
+``pcc`` and ``pcc4`` go through these checks, each with its own list of
+view misses.
 
 Synthesis warnings
 ------------------
 
-Every synthesis of the RTL prints four kinds of front-end warning, 318 in
-all for the RTL of release 1.1 (commit 1513f88). The synthesis log shows at
+Every synthesis of the RTL prints four kinds of front-end warning, 322 in
+all for the present RTL. The synthesis log shows at
 most 20 lines of each kind. The findings file that ``make equiv`` writes
 beside its reference (``build/equiv/ref/pcc.findings``) lists all of them
 but the SDC line, since the reference reads no constraints. None of these
 warnings marks a fault. Each is covered by a timing check, by the test
 protocol or by an assertion, as the table gives. The synthesis messages of each
-kind are listed with the tools (``tools/logs/synth-warnings.txt``). The release layout stands
-for release 1.1 (runs/rtl-freeze.rst), so the timing figures of the release
-build apply.
+kind are listed with the tools (``tools/logs/synth-warnings.txt``). The timing figures are
+those of the sign-off runs of the present layouts (runs/repairs.rst).
 
 .. list-table::
    :header-rows: 1
@@ -112,20 +110,20 @@ build apply.
        and the 4 forced runs fail
    * - a register whose reset lets go at the same change as its
        clock
-     - 312
+     - 316
      - recovery and removal of the resets are timed in both modes, and
        ``scan_mode`` changes only with the clocks stopped
-     - sign-off, slack (release build); ``make scan-check``
+     - sign-off, slack; ``make scan-check``
    * - the reset synchronizer's release reaches registers of its
        own clock edge
      - 1
      - the release is a timed recovery and removal path
-     - sign-off, slack (release build)
+     - sign-off, slack
    * - ``set_max_capacitance`` on the memory read data pins not applied
      - 1
      - synthesis does not read a limit on macro pins, and the layout's
        repair and the sign-off electrical check apply it
-     - sign-off, electrical (release build)
+     - sign-off, electrical
 
 Reads past the end of an array
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -399,13 +397,13 @@ edge 12 ended with ERROR and the run failed, so the test catches the
 mutant (runs/start-guard.rst), and the sign-off mutant check of release
 1.1 counts it as caught.
 
-ECO 1
------
+Clip flag and VERSION
+---------------------
 
-ECO 1 (release 1.2) is verified on the patched copy of the sources that
-``make eco1-src`` writes into ``build/eco1/src`` (see ``eco/README.rst``).
-Its level ``pcc_eco1`` runs the patched testbench, and its own checks run
-on the ECO's routed layout.
+The clip flag ``STATUS.CLIP`` and the register VERSION are checked by the
+sign-off bench, whose testbench is patched in the copy that ``make src``
+writes into ``build/src/copy``, since the testbench itself stays as it was
+locked.
 
 .. list-table::
    :header-rows: 1
@@ -424,30 +422,84 @@ on the ECO's routed layout.
        a code limit; the clip case alone has one, so it expects 1 and
        every other case 0
    * - the clip case ``tests/cases/clip``, last in the case run
-       ``+test=case +case=drift,relock,fetch,clip`` (added after release
-       1.2)
+       ``+test=case +case=drift,relock,fetch,clip``
      - a case from the reference model whose residual reaches +2047 and
        -2048 on I and on Q in a burst at the input codes' limits: every
-       residual of the patched RTL matches the model's, saturation
-       included, and CLIP reads 1 at the end of the case. Being in the
-       sign-off bench, it also runs under every mutant. On release 1.1's
-       RTL (``make eco1-bench-frozen``) the case alone must fail on CLIP
-       alone, and does
-   * - ``make eco1-bench-frozen``
-     - the version check passes on release 1.1's RTL when it expects
-       ERROR, and fails there when it expects release 1.2, and on the
-       patched RTL when it expects release 1.1
-   * - four planted faults in ``signoff/pcc_eco1.toml``
+       residual of the RTL matches the model's, saturation included, and
+       CLIP reads 1 at the end of the case (``make bench`` fails
+       otherwise). Being in the sign-off bench, it also runs under every
+       mutant
+   * - four planted faults in ``signoff/pcc.toml``
      - an unqualified clear, a clear that wins over a set, a wrong VERSION
-       and a flag one clk_div4 cycle late, each as a ninth patch; the
+       and a flag one clk_div4 cycle late, each a patch of the RTL; the
        sign-off faults check needs the bench to fail on each
-   * - ``make eco1-own-checks``
-     - the ECO record against its goals, the layout checks with the new
-       crossing pair watched, the scan check (chain 9 now has 1,455 flops),
-       the reset check, and the equivalence proof of the routed netlist
-       with the patched RTL and its bad netlists
 
-The twelve-run limit of the sign-off bench holds the ECO's checks in one
-run with a list of named parts, and the drift case joins the case run.
-The case run starts its window and despread counts afresh for each case,
-which the relock case needs after drift.
+The twelve-run limit of the sign-off bench holds these checks in one run
+with a list of named parts, and the drift case joins the case run. The case
+run starts its window and despread counts afresh for each case, which the
+relock case needs after drift.
+
+Port tests
+----------
+
+``tests/ports`` drives two copies of the block, A and B, from the same
+clocks, resets and front end, each with an AHB master of its own, and
+compares them at the ports. A despreader written from the specification
+checks the far fingers' results. Each test places a bus access at an exact
+core-cycle offset by stretching one hclk low phase, which an asynchronous
+hclk can give at any time. ``make port-tests`` runs every test at eight and
+four fingers, in Verilator and in four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Rule checked at the ports
+   * - ``refused_table``
+     - table reads and writes of a running engine end with ERROR, and the
+       residuals and despread results stay those of block B, which makes no
+       access
+   * - ``own_settings``
+     - OWN_CODE, LOOP_A and LOOP_B committed at any core cycle around the
+       copy instant change no output before the window start at which the
+       COMMIT takes effect, and change it from there
+   * - ``rst_access``
+     - reads and writes of ID cut by ``rst_n`` 2 to 4 hclk cycles after
+       their first data-phase cycle, at ten phases of hclk against clk_core:
+       a read ends with ERROR or with OKAY and the ID, a write never with
+       OKAY
+   * - ``one_commit``
+     - one COMMIT that changes a far finger's delay and restarts an own
+       finger, swept over 30 core cycles around the clk_div4 edge that
+       captures a window's first sample: both act at the same window start
+   * - ``double_restart``
+     - two or three COMMITs with the same far restart bit before one window
+       start act as one
+   * - ``early_own``
+     - an own finger committed before the divided clocks start begins at
+       sample 0: F_CODE_NOW matches the model from sample 70 on
+   * - ``commit_bound``
+     - COMMITs that restart an own finger or change a far delay, swept in
+       quarter core cycles from 31 before to 6 after the clk_div4 edge that
+       captures a window's first sample: each acts at that window when its
+       first data-phase cycle ends 19 core cycles or more before the edge,
+       and at the next when it ends 17 or fewer before it (interface,
+       Pending and active settings)
+   * - ``rst_okay_bound``
+     - reads and writes of ID cut by ``rst_n`` over a sweep of fall times: a
+       read ends OKAY with the ID only on one of the first three hclk edges
+       after the fall, and a write to ID never ends OKAY
+
+Each test fails on the RTL of commit 23efd11, before the repairs recorded in
+runs/repairs.rst, and passes on the present RTL. The two bound tests also
+fail when they are told a wrong bound (``+commit_bound_n=``,
+``+rst_okay_bound=``).
+
+``make sram-control-check`` elaborates the RTL at eight and four fingers
+with Yosys and traces every input pin of every memory, the clocks aside,
+back through logic to registers. It fails when a register in such a cone
+has an asynchronous reset, when a reset input reaches a pin through logic
+alone, or when a cone cannot be traced, and it must fail on the bad case
+in ``tests/cases/sram_control``. A core reset can then change a memory's
+inputs only at a clock edge, which no zero-delay simulation can show.
+

@@ -1,11 +1,14 @@
 Functional ECOs
 ===============
 
-Release 1.1 is frozen. Its RTL, model and testbench stay in ``rtl/``,
-``model/`` and ``tb/`` as released, and make rebuilds its routed layout from
-them byte for byte. A functional change after release is an ECO: a set of
-patches to those sources and a scripted stage on the released routed
-database.
+ECO 1 was made on the routed database of release 1.1 and handed off in
+releases 1.2 and 1.3 as level ``pcc_eco1``. Its RTL and model patches are
+now part of ``rtl/`` and ``model/``, and the block is laid out from
+synthesis, so the ECO's layout stage, its level and its checks are no
+longer built. Its scripts and patches stay here and run at commit 5e90d85,
+where ``make signoff`` rebuilds release 1.1's layout and the ECO layout on
+it. The bench patch ``eco1/3-tb.patch`` is still applied by ``make src``,
+because the testbench itself stays as it was locked.
 
 ECO 1: clip flag and version register
 -------------------------------------

@@ -363,3 +363,147 @@ capacity. Area is cells and macros over the core.
      - 3,242 on 1,552 edges, none short
      - not read
      - not read
+   * - repairs, RTL with the clip flag and VERSION before the repairs
+     - GDS
+     - +0.025 (sign-off)
+     - 0.00
+     - +0.042 (sign-off)
+     - not read
+     - 0
+     - 63.26%
+   * - repairs, repaired RTL with the memories' test pins on functional nets
+     - GDS
+     - +0.07 (flow)
+     - 0.00
+     - +0.03 (flow)
+     - not read
+     - not read
+     - 63.05%
+   * - repairs, one copy of the own code and loop settings at the top
+     - GDS
+     - +0.06 (flow)
+     - 0.00
+     - +0.06 (flow)
+     - not read
+     - not read
+     - 63.31%
+   * - repairs, as the last with a setup margin of 0.05 ns
+     - GDS
+     - +0.03 (flow)
+     - 0.00
+     - +0.03 (flow)
+     - not read
+     - not read
+     - 63.10%
+   * - repairs, as the last with a setup margin of 0.07 ns
+     - GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 63.07%
+   * - repairs, delay-line masks on the write strobe
+     - GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 63.17%
+   * - repairs, top copy and delay-line masks
+     - GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 63.44%
+   * - repairs, delay-line masks, setup margin 0.05 ns
+     - GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 63.02%
+   * - repairs, repaired RTL, setup margin 0.05 ns
+     - GDS
+     - +0.04 (flow)
+     - 0.00
+     - +0.03 (flow)
+     - not read
+     - not read
+     - 63.04%
+   * - repairs, top copy, delay-line masks, setup margin 0.05 ns
+     - GDS
+     - +0.052 (sign-off)
+     - 0.00
+     - +0.061 (sign-off)
+     - not read
+     - not read
+     - 62.70%
+   * - repairs, repaired RTL, timing-driven placement without its repair
+     - global route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 63.3% (global route)
+   * - repairs, repaired RTL, clock-tree clusters of 12
+     - GDS
+     - +0.02 (flow)
+     - 0.00
+     - +0.04 (flow)
+     - not read
+     - not read
+     - 63.16%
+   * - repairs, repaired RTL, clock-tree clusters of 16 (kept)
+     - GDS
+     - +0.053 (sign-off)
+     - 0.00
+     - +0.031 (sign-off)
+     - not read
+     - 0
+     - 62.94%
+   * - repairs pcc4, repaired RTL (kept)
+     - GDS
+     - +0.092 (sign-off)
+     - 0.00
+     - +0.004 (sign-off)
+     - not read
+     - 0
+     - 62.53%
+   * - repairs pcc4, top copy
+     - GDS
+     - -0.61 (flow)
+     - not read
+     - -0.08 (flow)
+     - not read
+     - not read
+     - 63.09%
+   * - repairs pcc4, delay-line masks
+     - GDS
+     - -0.59 (flow)
+     - not read
+     - +0.03 (flow)
+     - not read
+     - not read
+     - 63.11%
+   * - repairs pcc4, top copy, delay-line masks, setup margin 0.05 ns
+     - GDS
+     - -0.34 (sign-off)
+     - not read
+     - +0.03 (flow)
+     - not read
+     - not read
+     - 62.78%
+   * - repairs pcc4, top copy, delay-line masks
+     - GDS
+     - -1.19 (flow)
+     - not read
+     - +0.05 (flow)
+     - not read
+     - not read
+     - 63.08%
