@@ -48,10 +48,14 @@ def main():
         metal = db.Region(top.begin_shapes_rec_touching(layer, window)).merged()
         return [pair for pair in metal.notch_check(notch).each() if window.contains(pair.bbox().center())]
 
+    # Fill each notch with the box of its edge pair, widened to the 5 nm grid
+    grid = int(round(0.005 / dbu))
     filled = db.Region()
     for name, box in memories:
         for pair in notches_near(box.enlarged(margin, margin)):
-            filled.insert(pair.polygon(0))
+            bounds = pair.bbox()
+            filled.insert(db.Box(bounds.left // grid * grid, bounds.bottom // grid * grid,
+                                 -(-bounds.right // grid) * grid, -(-bounds.top // grid) * grid))
     filled.merge()
     for polygon in filled.each():
         top.shapes(layer).insert(polygon)
