@@ -10,19 +10,23 @@ block's architecture in the specification (Vizela-PCC specification).
 Where the figures come from
 ---------------------------
 
-Every figure below names its run. Three runs are used, all on the layout of
-the repaired block, laid out from synthesis at both sizes (runs/repairs.rst);
-the derivative pcc4 has a section of its own at the end:
+Every figure below names its run. Three runs are used, all in the working
+build on the layouts of the repaired block, which both sizes now lay out
+anew from synthesis (runs/repairs.rst); the routed DEF of the eight-finger
+level ``pcc`` has sha256 78df6542... and that of pcc4 29495738..., as
+``signoff/released-defs.sha256`` names them. The derivative pcc4 has a
+section of its own at the end:
 
-- **sign-off**: the whole run of the sign-off command, ``make signoff``,
-  which extracts the layout itself and times it at the slow, typical and
-  fast corners in modes func and shift;
+- **sign-off**: the level's whole run of the sign-off command, as ``make
+  signoff`` calls it, which extracts the layout itself and times it at the
+  slow, typical and fast corners in modes func and shift;
 - **layout checks**: ``make layout-checks``, the project's own measurement
   of insertion delay, skew and crossing skew on the flow's extraction (the
   reports ``pcc_clock_tree.rpt`` and ``pcc_crossing_skew.rpt`` of the
   hand-off);
 - **read-back**: ``make handoff``, which reads each hand-off view back and
-  writes ``readback.txt`` (record: runs/handoff.rst).
+  writes ``readback.txt``. It has not yet run on these layouts, so its
+  figures are given as not measured.
 
 Views
 -----
@@ -45,8 +49,8 @@ wrote each file.
        Metal1 to TopMetal2
    * - ``pcc.v``
      - the routed netlist with scan stitched, without fill and decap cells;
-       the 31 antenna diodes stay, since they sit on signal nets and the
-       SPEF holds their pins
+       the layout's 33 antenna diodes stay, since they sit on signal nets
+       and the SPEF holds their pins
    * - ``pcc_slow.spef``, ``pcc_fast.spef``
      - the routed block's parasitics at the slow and fast RC corners
        (capacitance 1.12 and 0.88 times nominal, as sign-off scales it)
@@ -83,9 +87,9 @@ Using the views
 - **Flat timing** (netlist, SDC, SPEF): read the SDC of the mode and
   corner, with the SPEF of the same corner. Read the SPEF, then the SDC,
   then the SPEF again, since the timer takes the ports' loads from the SDC
-  only with a SPEF read after it. In this way OpenROAD's ``sta`` read the
-  hand-off netlist with every driver annotated, and its worst slacks were
-  within 0.09 ns of sign-off's (table under Timing).
+  only with a SPEF read after it. The read-back times the hand-off
+  netlist with OpenROAD's ``sta`` in this way; its slacks on these layouts
+  were not measured (see Timing).
 - **Timing views** (Liberty): derate the ``pcc`` instance like your own
   cells, 5% early and late on cell delays. The views' clock-to-output arcs
   hold the block's delays without derate, while their setup and hold arcs
@@ -158,7 +162,8 @@ nanosecond, which comes out of the neighbour's share.
 
 The tables below are generated from the hand-off abstract by
 ``scripts/pin_table.py`` (``make pin-table``); positions are pin centres in
-um from the block's lower left corner.
+um from the block's lower left corner. They were not generated again from
+the abstract of this layout, whose floorplan keeps every pin where it was.
 
 .. include:: integration_pins.rst
 
@@ -166,13 +171,13 @@ Supply
 ------
 
 VDD and VSS are horizontal TopMetal2 stripes across the whole block, 4 um
-wide at a pitch of 75.6 um, 26 of each net (read-back of the abstract).
-Below them the block has vertical TopMetal1 stripes, Metal5 stripes over
-every memory and Metal1 rails. The core has no Metal5 stripes (see Known
-limitations).
+wide at a pitch of 75.6 um, 26 of each net (the floorplan's grid, which
+the repaired layout keeps). Below them the block has vertical TopMetal1
+stripes, Metal5 stripes over every memory and Metal1 rails. The core has
+no Metal5 stripes (see Known limitations).
 
 Join the chip's grid to both ends of every TopMetal2 stripe at the west
-and east edges. The block's static IR drop was measured with exactly these
+and east edges. The block's static IR drop is measured with exactly these
 104 feed points, 2 um inside each edge (the ``[power] sources`` of the
 sign-off configuration):
 
@@ -183,21 +188,21 @@ sign-off configuration):
      - Value
      - Run
    * - Power at the testbench workload, typical corner
-     - 228.6 mW
+     - not measured on this layout
      - sign-off
    * - Worst static drop per rail inside the block
-     - 0.89% of the supply (10.7 mV)
+     - not measured on this layout
      - sign-off
    * - Drop budget of the specification, feed point to cell
      - 3%
      -
    * - Left for the chip's grid up to the feed points
-     - 2.11% (25.3 mV at 1.2 V)
+     - not known until the block's drop is measured
      - budget less the block's share
 
 A chip grid that feeds the stripes from one edge only, or from above, has
-to be measured again with its own feed points: the block's share then
-rises, since most of the 10.7 mV is along the TopMetal2 stripes.
+to be measured again with its own feed points, since the block's share
+then rises.
 
 Clocks
 ------
@@ -216,39 +221,40 @@ registers and memory clock pins:
      - Fast: first to last, skew (ns)
      - Fast: mean arrival (ns)
    * - clk_core (func)
-     - 2.307 to 2.522, 0.215
-     - 2.378
-     - 0.915 to 1.012, 0.097
-     - 1.026
+     - 2.200 to 2.447, 0.247
+     - 2.251
+     - 0.904 to 0.982, 0.078
+     - 0.966
    * - clk_div2 (func)
-     - 2.339 to 2.389, 0.050
-     - 2.314
-     - 0.977 to 0.996, 0.019
-     - 1.025
+     - 2.202 to 2.257, 0.055
+     - 2.191
+     - 0.924 to 0.948, 0.024
+     - 0.960
    * - clk_div4 (func)
-     - 2.154 to 2.364, 0.210
-     - 2.330
-     - 0.894 to 0.992, 0.098
-     - 1.044
+     - 2.177 to 2.342, 0.165
+     - 2.283
+     - 0.912 to 0.980, 0.068
+     - 1.019
    * - hclk (func)
-     - 2.591 to 2.599, 0.008
-     - 2.486
-     - 1.058 to 1.066, 0.008
-     - 1.041
+     - 2.422 to 2.432, 0.010
+     - 2.311
+     - 0.991 to 0.995, 0.004
+     - 0.958
    * - scan_clk (shift)
-     - 2.314 to 2.752, 0.439
-     - 2.520
-     - 0.957 to 1.127, 0.170
-     - 1.086
+     - 2.346 to 2.616, 0.270
+     - 2.404
+     - 0.970 to 1.058, 0.089
+     - 1.029
 
 The ranges come from the layout checks (``pcc_clock_tree.rpt``), the mean
 arrivals from sign-off, which measures them midway between early and late
-arrival at the registers only; the two extractions differ a little (see
-Timing). The divided clocks' latencies run from the clk_core pin, through
+arrival at the registers only. The two differ a little, since the
+extractions differ and the layout checks count the memory clock pins as
+well. The divided clocks' latencies run from the clk_core pin, through
 the root mux and the divider gate. The limits of the specification are
 3.0 ns insertion and 0.5 ns skew in a domain; the crossing skew between
 clk_core and each divided clock at the crossing registers is at most
-0.165 ns at slow and 0.051 ns at fast (limit 0.5 ns, layout checks,
+0.114 ns at slow and 0.056 ns at fast (limit 0.5 ns, layout checks,
 ``pcc_crossing_skew.rpt``).
 
 Balance the chip's registers that talk to the block's ports against the
@@ -374,8 +380,7 @@ Scan
      - 16, from ``scan_in[n]`` to ``scan_out[n]``
    * - Chain lengths
      - chain 0 (the hclk registers): 114 flops; chains 1 to 15: 797 to
-       1,455 flops (20,454 flops in all); chain 9 gained the clip flag in
-       release 1.2
+       1,471 flops (20,651 flops in all)
    * - Shift clock
      - ``scan_clk``, 25 MHz (40 ns), timed in mode shift
    * - Shift mode
@@ -384,12 +389,13 @@ Scan
      - ``scan_mode`` = 0 and ``scan_en`` = 0
 
 The chain lengths come from tracing the routed netlist (``make
-scan-check``, which also shifts a pattern through every chain). The
-hand-off's ``pcc_scan_chains.txt`` gives each chain's ports, length,
-clocks in both modes and end flops: chain 0 on hclk, chains 1 and 2 on
-clk_div2, chain 3 on clk_div4 and chains 4 to 15 on clk_core in func, all
-on the rising edge of scan_clk in shift. In shift
-the root muxes select scan_clk for the clk_core and hclk trees, the
+scan-check``, which also shifts a pattern through every chain). Chain 0
+is on hclk, chains 1 and 2 on clk_div2, chain 3 on clk_div4 and chains 4
+to 15 on clk_core in func, as sign-off times both end flops of each chain,
+and all shift on the rising edge of scan_clk. The hand-off's
+``pcc_scan_chains.txt`` gives each chain's ports, length, clocks in both
+modes and end flops; it was not written for this layout. In shift the
+root muxes select scan_clk for the clk_core and hclk trees, the
 divider gates are held open, and every register shifts on scan_clk. The
 resets bypass their synchronizers and reach the registers from their pins
 through a mux on ``scan_mode``. The tester must therefore:
@@ -402,8 +408,8 @@ through a mux on ``scan_mode``. The tester must therefore:
 - hold the functional inputs still while it shifts; the scan outputs are
   held low while ``scan_en`` is 0.
 
-Shift timing (sign-off, mode shift): setup +0.427 ns at the slow corner,
-hold +0.075 ns at the fast corner, with 10 ns in and out on the scan and
+Shift timing (sign-off, mode shift): setup +1.032 ns at the slow corner,
+hold +0.064 ns at the fast corner, with 10 ns in and out on the scan and
 functional ports against scan_clk. A capture cycle (``scan_mode`` = 1,
 ``scan_en`` = 0) is not a timed mode of this release, and no ATPG
 patterns are delivered.
@@ -412,7 +418,8 @@ Timing
 ------
 
 Sign-off against the flat read-back of the hand-off views (OpenROAD's
-``sta`` with ``pcc.v``, each SDC and each SPEF; ns):
+``sta`` with ``pcc.v``, each SDC and each SPEF; ns). The read-back was not
+measured on these layouts, so its columns are open:
 
 .. list-table::
    :header-rows: 1
@@ -423,98 +430,80 @@ Sign-off against the flat read-back of the hand-off views (OpenROAD's
      - Hold, sign-off
      - Hold, read-back
    * - func, slow
-     - +0.018
-     - +0.058
-     - +0.223
-     - +0.218
+     - +0.053
+     - not measured
+     - +0.172
+     - not measured
    * - func, fast
-     - +1.937
-     - +1.932
-     - +0.075
-     - +0.070
+     - +1.934
+     - not measured
+     - +0.031
+     - not measured
    * - shift, slow
-     - +0.427
-     - +0.497
-     - +0.223
-     - +0.218
+     - +1.032
+     - not measured
+     - +0.247
+     - not measured
    * - shift, fast
-     - +3.977
-     - +4.066
-     - +0.075
-     - +0.070
+     - +4.288
+     - not measured
+     - +0.064
+     - not measured
 
-The hand-off SPEF is the flow's extraction; its total capacitance is 2.05%
-above sign-off's own extraction of the same layout at both corners
-(read-back). The worst sign-off setup path is a reset recovery path
-(+0.018 ns), which the read-back times at more than +0.058 ns.
+The worst sign-off setup path runs between two clk_core registers of
+engine 1 (+0.053 ns at slow in func). The worst hold at the fast corner is
+the removal check of ``hresetn`` at the output stage of the hclk reset
+synchronizer in func (+0.031 ns), and a write into a coefficient table in
+shift (+0.064 ns).
 
-The hand-off SDCs time the block as the block's own constraints do: on
-the same netlist and SPEF, every port bit and the worst setup and hold
-slack agreed within 0.0001 ns in both modes at both corners (read-back).
+The hand-off SPEF is the flow's extraction. Its total capacitance against
+sign-off's own extraction, and the agreement of the hand-off SDCs with the
+block's own constraints on the same netlist and SPEF, are figures of the
+read-back and were not measured on these layouts.
 
-Through the timing views, each port group was compared with flat timing
-(ns, view less flat; release 1.2 read-back):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode, corner
-     - AHB and phase ports
-     - fe, mod, res, dsp ports
-   * - func, slow
-     - +0.0003 to -0.0034, hsel hold -0.040
-     - -0.029 to -0.129
-   * - func, fast
-     - +0.0005 to -0.0016, hsel hold -0.016
-     - +0.015 to -0.054
-   * - shift, slow
-     - scan, AHB, phase, res and dsp ports: +0.035 to -0.006
-     -
-   * - shift, fast
-     - scan, AHB, phase, res and dsp ports: +0.020 to -0.001
-     -
-
-Ports on the divided clocks read worse through the view because flat
+Through the timing views, the read-back compares each port group with
+flat timing. That comparison was not measured on these layouts either.
+Ports on the divided clocks read worse through a view, because flat
 timing removes the pessimism of the clock path that launch and capture
-share up to the divider gate (up to 0.080 ns for clk_div4 and 0.128 ns for
-clk_div2 at slow), which the view cannot carry. The hold checks of
-``fe_strobe``, ``mod_*`` (fast) and ``scan_in`` (shift) read 0.011 to
-0.035 ns better through the view. These inputs have long nets inside the
-block, which the view gives as one lumped pin capacitance. Keep that
-margin on them, or time them flat.
+share up to the divider gate, which the view cannot carry. Inputs with
+long nets inside the block read better through a view, which gives such
+a net as one lumped pin capacitance. Time those ports flat, or keep a
+margin on them until the read-back of these views gives their figures.
 
 Derivative pcc4
 ---------------
 
 The level ``pcc4`` is the same block at four fingers on its own layout,
-handed off since release 1.3. Everything above holds for it except what
-this section gives. Its views are written by ``make pcc4-handoff`` into
-``build/pcc4/handoff/``, with the same files and names as the eight-finger
-level's (the top module is ``pcc`` in both). In the release 1.3 build
-their read-back and ``MANIFEST.txt`` name commit 146ce59 and the pcc4 run
-of ``make signoff`` there, which gave SIGNOFF PASS on the same layout
-(runs/release-1.3.rst). The figures of this section come from the closed
-layout, which the release build rebuilt byte for byte (DEF sha256
-aec89cc4...), and its runs (runs/pcc4-closure.rst).
+first handed off in release 1.3. It is built from the same sources at
+FINGERS = 4 and laid out from synthesis like the eight-finger level.
+Everything above holds for it except what this section gives. Its views
+are written by ``make pcc4-handoff``, which ``make handoff`` also runs,
+into ``build/pcc4/handoff/``, with the same files and names as the
+eight-finger level's (the top module is ``pcc`` in both). The figures of
+this section come from pcc4's layout in the working build (DEF sha256
+29495738...), from its sign-off and its layout checks; its read-back was
+not measured.
 
 Function
 ~~~~~~~~
 
-ID reads 0x5043_4304 and VERSION 0x0000_0102. The ports are the released
-level's, bit for bit. ``dsp_*`` keeps its frame, and its finger field takes
-the values 0 to 3, so each symbol gives 3 x 4 results. The finger registers
-above finger 3 answer with ERROR (specification, section Derivative
-pcc4).
+ID reads 0x5043_4304 and VERSION 0x0000_0102. The ports are the
+eight-finger level's, bit for bit. ``dsp_*`` keeps its frame, and its
+finger field takes the values 0 to 3, so each symbol gives 3 x 4 results.
+The finger registers above finger 3 answer with ERROR (specification,
+section Derivative pcc4).
 
 Placement and pins
 ~~~~~~~~~~~~~~~~~~
 
-The block is 2,440.8 x 1,627.2 um (3.972 mm2). Its pins keep the released
-edges and order: 29 on the west edge, 65 on the east edge and 127 on the
-south edge, none on the north. The front-end pins (``fe_*``) stand at
-y = 334 to 446 um and their input buffers by the sample port, 830 to
-1,090 um inside, so give those inputs short wires at chip level. The
-tables below are generated from the abstract by ``make pcc4-pin-table``.
+The block is 2,440.8 x 1,627.2 um (3.972 mm2). Its pins keep the
+eight-finger level's edges and order: 29 on the west edge, 65 on the east
+edge and 127 on the south edge, none on the north. The front-end pins
+(``fe_*``) stand at y = 334 to 446 um. Give those inputs short wires at
+chip level; how far inside the block their input buffers stand was not
+measured on this layout. The tables below are generated from the abstract
+by ``make pcc4-pin-table``. They were not generated again from this
+layout's abstract, whose floorplan keeps every pin where it was.
 
 .. include:: integration_pins_pcc4.rst
 
@@ -522,10 +511,10 @@ Supply and power
 ~~~~~~~~~~~~~~~~
 
 VDD and VSS are horizontal TopMetal2 stripes across the whole block, 21 of
-each net (read-back of the abstract), with the released grid's widths and
-pitches. The IR drop was measured with both ends of every stripe fed, 2 um
-inside the west and east edges (84 feed points, the ``[power] sources`` of
-``signoff/pcc4.toml``).
+each net (the floorplan's grid, which the layout keeps), with the
+eight-finger level's widths and pitches. The IR drop was measured with
+both ends of every stripe fed, 2 um inside the west and east edges (84
+feed points, the ``[power] sources`` of ``signoff/pcc4.toml``).
 
 .. list-table::
    :header-rows: 1
@@ -537,17 +526,17 @@ inside the west and east edges (84 feed points, the ``[power] sources`` of
      - 123.5 mW
      - sign-off
    * - Worst static drop inside the block
-     - 0.61% of the supply (7.3 mV, VDD)
+     - 0.59% of the supply (7.1 mV, VDD)
      - sign-off
    * - Left for the chip's grid up to the feed points
-     - 2.39%
+     - 2.41%
      - budget less the block's share
 
 Clocks
 ~~~~~~
 
 Insertion delay and skew from each clock pin to the registers and memory
-clock pins, from the layout checks of the closed layout:
+clock pins, from the layout checks of pcc4's layout:
 
 .. list-table::
    :header-rows: 1
@@ -556,30 +545,33 @@ clock pins, from the layout checks of the closed layout:
      - Slow: first to last, skew (ns)
      - Fast: first to last, skew (ns)
    * - clk_core (func)
-     - 1.730 to 1.874, 0.144
-     - 0.709 to 0.759, 0.050
+     - 1.874 to 2.221, 0.347
+     - 0.766 to 0.914, 0.148
    * - clk_div2 (func)
-     - 1.711 to 1.812, 0.102
-     - 0.719 to 0.749, 0.029
+     - 1.892 to 2.010, 0.117
+     - 0.794 to 0.834, 0.040
    * - clk_div4 (func)
-     - 1.709 to 1.944, 0.235
-     - 0.706 to 0.778, 0.071
+     - 1.904 to 2.247, 0.343
+     - 0.788 to 0.890, 0.103
    * - hclk (func)
-     - 1.845 to 1.852, 0.007
-     - 0.754 to 0.757, 0.002
+     - 2.047 to 2.050, 0.002
+     - 0.837 to 0.839, 0.002
    * - scan_clk (shift)
-     - 1.873 to 2.108, 0.235
-     - 0.771 to 0.842, 0.071
+     - 2.036 to 2.409, 0.373
+     - 0.830 to 0.977, 0.148
 
-The insertion delay is about 0.5 ns shorter than the released level's at
-the slow corner. A chip clock tree balanced to the released block must
-therefore be balanced again for pcc4.
+The crossing skew between clk_core and each divided clock is at most
+0.155 ns at slow and 0.066 ns at fast (limit 0.5 ns, layout checks). The
+latest arrival of each clock is 0.1 to 0.4 ns earlier than at eight
+fingers at the slow corner, so a chip clock tree balanced to the
+eight-finger block must be balanced again for pcc4.
 
 Port timing
 ~~~~~~~~~~~
 
-The port budgets are the released level's. The worst slack of each port
-group in the flat read-back of the hand-off netlist, SDC and SPEF, in ns:
+The port budgets are the eight-finger level's. The worst slack of each
+port group in the flat read-back of the hand-off netlist, SDC and SPEF was
+not measured on this layout:
 
 .. list-table::
    :header-rows: 1
@@ -590,37 +582,41 @@ group in the flat read-back of the hand-off netlist, SDC and SPEF, in ns:
      - Worst input hold
      - Worst output hold
    * - func, slow
-     - +1.599 (``fe_strobe``)
-     - +1.600 (``phase_east``)
-     - +0.365 (``fe_q``)
-     - +0.528 (``hrdata``)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
    * - func, fast
-     - +2.068 (``fe_strobe``)
-     - +2.551 (``phase_east``)
-     - +0.110 (``fe_q``)
-     - +0.175 (``res_*``)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
    * - shift, slow
-     - +27.236 (``scan_in``)
-     - +25.116 (``res_*``)
-     - +0.290 (``scan_in``)
-     - +0.520 (``res_*``)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
 
-Through the timing views, hold on ``fe_i``, ``fe_q`` and ``fe_strobe`` at
-the fast corner reads 0.013 ns better than flat timing, because their nets
-inside the block are long (0.13 to 0.15 pF). Keep that margin on them at
-chip level. Every other port group reads within 0.01 ns better and 0.1 ns
-worse than flat timing.
+Sign-off times the same ports against the same budgets: its worst slacks
+over the whole block are +0.092 ns setup at slow and +0.004 ns hold at
+fast, both in func, and +0.389 ns setup at slow and +0.004 ns hold at fast
+in shift. The comparison of the timing views with flat timing was not
+measured on this layout either. Inputs whose nets inside the block are
+long, such as ``fe_i``, ``fe_q`` and ``fe_strobe``, read better through a
+view than flat, so time them flat or keep a margin on them at chip level
+until the read-back gives their figures.
 
 Scan
 ~~~~
 
 Sixteen chains, as at full size, each on one clock in func and all on
 scan_clk in shift. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``.
-The table sums up ``pcc_scan_chains.txt`` of ``make pcc4-handoff``, which
-traces the chains in the hand-off netlist, takes each flop's clock from
-the timer with the hand-off SDCs, and checks every chain's length and end
-flops against the scan check, which shifted every chain through the
-routed netlist:
+The lengths come from the scan check of pcc4's layout (``make
+pcc4-scan-check``), which traces the chains in the routed netlist and
+shifted every chain through it, and each chain's clock is that of both its
+end flops in sign-off's timing. The hand-off's ``pcc_scan_chains.txt``,
+which gives every flop's clock and is checked against the scan check, was
+not written for this layout:
 
 .. list-table::
    :header-rows: 1
@@ -633,42 +629,41 @@ routed netlist:
      - 114
    * - 1, 2
      - clk_div2
-     - 567, 568
+     - 565, 566
    * - 3
      - clk_div4
      - 709
    * - 4 to 15
      - clk_core
-     - 742 or 743 each
+     - 750 or 751 each
 
 Known limitations of pcc4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Global routing of the layout ends 429 tracks over the router's adjusted
-  capacity, with none over the physical tracks, and detailed routing
-  finishes with 0 violations.
+- The flow's global routing of the layout ends 670 tracks over the
+  router's adjusted capacity on 503 gcell edges, each of which still has
+  free tracks. Sign-off finds no routing rule violation, short or open.
 - The block has no metal fill. The kit's extra DRC rules and the strict
-  antenna deck found nothing on its GDS (runs/pcc4-closure.rst).
-- Through the views, hold on ``fe_i``, ``fe_q`` and ``fe_strobe`` reads
-  0.013 ns optimistic at the fast corner (see Port timing above).
+  antenna deck were not run on this layout.
+- How far the views read hold on ``fe_i``, ``fe_q`` and ``fe_strobe``
+  better than flat timing was not measured on this layout (see Port
+  timing above).
+- Hold at sign-off is met by +0.004 ns at the fast corner.
 
 Known limitations
 -----------------
 
 - The core has no Metal5 stripes, because the grid generator could not
-  join the rails near each stripe and stopped. The IR figure above holds
-  with the feed points as given.
-- The worst setup slack at sign-off is +0.018 ns, and the routed
-  utilization is 62.92% against the specification's 63%.
+  join the rails near each stripe and stopped. The block's IR drop is
+  measured with the feed points as given.
+- The worst setup slack at sign-off is +0.053 ns, and the routed
+  utilization is 62.94% against the specification's 63% (layout checks).
 - The hand-off SDCs hold numbers for this layout and corner. A changed
   layout needs SDCs generated again.
-- Through the views, hold on ``fe_strobe``, ``mod_*`` and ``scan_in`` reads
-  up to 0.035 ns optimistic, and ports on the divided clocks read up to
-  0.129 ns pessimistic (see Timing).
+- How far the views read inputs with long nets better, and ports on the
+  divided clocks worse, than flat timing was not measured on this layout
+  (see Timing).
 - The block has no metal fill, so the kit's density rules were not run.
   The chip's fill and density check must cover it. The kit's extra DRC
-  rules and a stricter copy of its antenna deck ran on the GDS of release
-  1.1 and found nothing, and the stricter deck found nothing on release
-  1.2's GDS either. The extra rules ran on release 1.2's GDS after its
-  release build, with the same GDS content, and found nothing either
-  (``make eco1-drc-extra``, runs/drc-extra-rules.rst).
+  rules and the stricter copy of its antenna deck were not run on this
+  layout.

@@ -297,9 +297,12 @@ a residual. The residual index rests at position 127 from reset until the
 residual of sample 0 arrives with its valid bit, since the sample port,
 the subtractor and the bank leave the same reset together. With the valid
 bit low, position 0 is therefore read only in the bank's first clk_div2
-cycle after reset. Every held setting and every window copy is still 0
-then, so the extra window start copies zeros over zeros and disables
-fingers that are already disabled.
+cycle after reset. In the RTL of release 1.1 every held setting and every
+window copy was still 0 then, so the extra window start copied zeros over
+zeros and disabled fingers that were already disabled. The repaired bank's
+hold registers have no reset, since they take the copy before window 0,
+so this argument holds for release 1.1 only; the mutant is not argued
+equivalent for the present RTL.
 
 Both were confirmed in simulation, in a copy of the RTL that computed the
 mutant's error bit and the extra window start beside the design. The copy
