@@ -440,3 +440,97 @@ reviewed before its scripts were written. The rows use the same columns.
        die (3,971,590 um2) to the locked goal of at most 3,975,000 um2
        (runs/pcc4-closure.rst).
      - passed
+
+Defects of release 1.3 found at the ports
+-----------------------------------------
+
+Release 1.3 was driven at its ports with legal input at eight, four and
+twelve fingers, and eight defects were found. The RTL and the constraints
+are repaired, and both sizes are laid out anew (runs/repairs.rst). The
+rows use the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 19 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A table access to a running engine ends with ERROR, but in its
+       decode cycle the table address registers take the access's row in
+       place of the running finger's, so the residual is built from the
+       wrong row.
+     - high
+     - The table port takes an access only while the engine's copy of its
+       enables is clear.
+     - ``tests/ports`` test ``refused_table``; engine unit scenario
+       ``refused``
+     - passed
+   * - R2
+     - The E2 chip window reads the active OWN_CODE, and the loop step the
+       live loop settings, after the window-start copy, so a COMMIT
+       mid-window changes the residual at once and a loop increment uses
+       the next window's settings.
+     - high
+     - Each engine copies the own code and the loop settings at the copy
+       strobe, and the own code moves into E2 with the window's first
+       sample. A COMMIT between the copy and E0's last read of the start
+       values waits for that read.
+     - test ``own_settings`` (OWN_CODE, LOOP_A and LOOP_B swept over the
+       copy instant); engine unit scenario ``settings``
+     - passed
+   * - R3
+     - An access cut by ``rst_n`` alone ends OKAY with read data 0, or OKAY
+       for a refused write, because the reset clears the response before
+       the slave takes it.
+     - high
+     - The response registers and the held bus have no reset; the response
+       loads only as the acknowledge rises.
+     - test ``rst_access``; register-file unit bench
+     - passed
+   * - R4
+     - One COMMIT can reach the despreader bank one window before the
+       engines, since the bank copied at its own window start.
+     - medium
+     - One copy strobe from clkgen for the engines, the register file and
+       the bank, which applies its copy at its window start.
+     - test ``one_commit``; bank unit bench
+     - passed
+   * - R5
+     - Two COMMITs with the same far restart bit before one window start
+       cancel the restart.
+     - medium
+     - A request bit that a COMMIT sets and the copy clears.
+     - test ``double_restart``; register-file unit bench
+     - passed
+   * - R6
+     - Own fingers committed before the divided clocks start begin at
+       sample 128, while far fingers begin at sample 0.
+     - medium
+     - A copy before window 0, and a start at sample 1 one step on where E0
+       had no cycle for sample 0.
+     - test ``early_own``; engine unit start from reset
+     - passed
+   * - R7
+     - Asserting ``rst_n`` clears the registers behind the memories'
+       controls, each through its own reset path, so a reset within a
+       memory's setup time can write a torn word.
+     - high
+     - Every memory input comes from a register that ``rst_n`` clears only
+       at a clock edge or not at all.
+     - ``make sram-control-check`` with its bad case; engine and delay-line
+       unit checks with ``rst_n`` between two edges of a write
+     - passed
+   * - R8
+     - ``hresetn`` has no input delay and no removal check, so the release
+       at the address-phase registers, which it resets directly, is not
+       timed against hclk.
+     - medium
+     - ``hresetn`` takes the AHB input budget on hclk; only the hclk
+       synchronizer's first stage has no removal check.
+     - sign-off slack and ports checks of both levels
+     - passed: recovery and removal are timed and met at both levels (sign-off slack, runs/repairs.rst)

@@ -4,10 +4,58 @@ Vizela-PCC release notes
 Vizela-PCC is the paired-carrier canceller of a satellite terminal modem,
 handed off as a hard block, ``pcc``, in IHP SG13G2: 155 MHz clk_core with
 2:1 and 4:1 divided domains, an asynchronous AHB-Lite clock, 16 scan
-chains, 144,992 placed cells (release 1.2) and twelve SRAMs on a die of
-3,021.6 x 2,014.4 um. Since release 1.3 the derivative ``pcc4`` at four
-fingers (76,195 placed cells, nine SRAMs, 2,440.8 x 1,627.2 um) is handed
-off beside it.
+chains, about 142,000 placed cells and twelve SRAMs on a die of 3,021.6 x
+2,014.4 um. The derivative ``pcc4`` at four fingers (nine SRAMs, 2,440.8 x
+1,627.2 um) is handed off beside it.
+
+Main after release 1.3
+----------------------
+
+Eight defects of release 1.3, seen at its ports with legal input, are
+repaired, and both sizes are laid out anew from synthesis
+(runs/repairs.rst, design review rows R1 to R8). No feature is added.
+
+- A table access refused because its engine runs leaves the engine's
+  table rows alone.
+- Every engine and the despreader bank take their window copy of all
+  settings, the own code and loop settings included, at one copy strobe,
+  so one COMMIT acts at one window start for own and far fingers. A
+  COMMIT whose first data-phase cycle ends 19 core cycles or more before
+  the clk_div4 edge that captures a window's first sample acts at that
+  window, and one ending 17 or fewer before it at the next (interface,
+  Pending and active settings).
+- Own fingers committed before the divided clocks start begin at sample
+  0, as far fingers do.
+- Two or more COMMITs with the same far restart bit before one window
+  start act as one.
+- An access cut by ``rst_n`` alone ends with ERROR, or with OKAY for an
+  access that the core performed before the reset, a read then returning
+  the value read before it and ending within three hclk edges of the fall.
+- No memory input comes from a register that ``rst_n`` clears at once, so
+  a core reset cannot tear a table write.
+- ``hresetn`` has the AHB input budget on hclk, and recovery and removal
+  at the address-phase registers are timed.
+- The interface and specification now state the far restart's dropped
+  window, that STATUS bit 1 and COMMIT bits of fingers beyond FINGERS are
+  ignored on write, the despread results' bound from the capture of a
+  window's last sample, the distance a running finger must keep from the
+  symbol being stored, F_DELAY before enable, and the core edge that sets
+  RESYNC.
+
+The RTL and model now hold the clip flag and VERSION of ECO 1, so level
+``pcc`` is the eight-finger block laid out from synthesis. ECO 1's layout
+stage and level ``pcc_eco1`` are no longer built; they run at commit
+5e90d85. VERSION still reads 0x0000_0102.
+
+Both layouts were signed off in the working build of commit 771b7c8:
+SIGNOFF PASS at ``pcc`` (30 checks passed) and ``pcc4`` (29), with the
+own checks of both levels, setup +0.053 ns and +0.092 ns, and hold
++0.031 ns and +0.004 ns. The full size fills 62.94% and pcc4 62.53% of
+their cores. Open: the hand-off views of the full size were not written
+for these layouts, and pcc4's read-back fails on five port groups; mutants
+2 and 98 (3 and 95 at pcc4), which the repairs brought in, survive; the
+release bars, a release build, the strict antenna deck and the kit's
+extra DRC rules were not run (runs/repairs.rst).
 
 Release 1.3
 -----------
