@@ -18,7 +18,7 @@ RELEASE_CONFIG = signoff/pcc.toml
 
 # Layout that the views come from: by default the flow's, or another
 # layout's stamp, layout checks target and log on the command line
-HANDOFF_LAYOUT = $(STAMPS)/detail.done
+HANDOFF_LAYOUT = $(STAMPS)/notch.done
 HANDOFF_CHECKS_TARGET = layout-checks
 HANDOFF_CHECKS_LOG = $(BUILD_DIR)/layout_checks.log
 TIMER = sta
@@ -109,13 +109,20 @@ $(HANDOFF_WORK)/views_%.sdc: $(HANDOFF_DIR)/pcc_%.sdc
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	@if grep -q 'set_driving_cell' $@ || cmp -s $< $@; then echo "handoff: driving cells not taken out of $<; FAIL"; exit 1; fi
 
-# SPEF of each corner: the layout checks' extraction, scaled to the corner
-# as sign-off scales it
-$(HANDOFF_DIR)/pcc_%.spef: $(HANDOFF_WORK)/layout_checks.log
+# SPEF of each corner: sign-off's own extraction of the same layout, so
+# that flat chip timing with the views reads what sign-off read. The flow's
+# extraction read fast-corner hold 0.011 ns worse at pcc4.
+HANDOFF_SPEF_slow = slow_1p08V_125C
+HANDOFF_SPEF_fast = fast_1p32V_m40C
+$(HANDOFF_DIR)/pcc_%.spef: $(HANDOFF_SIGNOFF) $(HANDOFF_LAYOUT)
 	@mkdir -p $(dir $@)
-	@test "$$(sha256sum < $(BUILD_DIR)/pcc_final.$*.spef | cut -d' ' -f1)" = "$$(sed -n 's/^spef $* //p' $<)" \
-	    || { echo "handoff: $(BUILD_DIR)/pcc_final.$*.spef is not the layout checks' extraction; FAIL"; exit 1; }
-	cp $(BUILD_DIR)/pcc_final.$*.spef $@
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    sys.exit(0 if report["verdict"] == "PASS" and sys.argv[2] in report["inputs"].values() else 1)' \
+	    $(HANDOFF_SIGNOFF) $$(sha256sum < $(HANDOFF_DEF) | cut -d' ' -f1) \
+	    || { echo "handoff: $(HANDOFF_SIGNOFF) is not a passed sign-off of $(HANDOFF_DEF); FAIL"; exit 1; }
+	@test -s $(dir $(HANDOFF_SIGNOFF))parasitics/$(HANDOFF_SPEF_$*).spef \
+	    || { echo "handoff: sign-off left no $(HANDOFF_SPEF_$*).spef; FAIL"; exit 1; }
+	cp $(dir $(HANDOFF_SIGNOFF))parasitics/$(HANDOFF_SPEF_$*).spef $@
 
 # Liberty of each mode and corner, one session each
 $(HANDOFF_DIR)/pcc_%.lib: $(HANDOFF_WORK)/views_%.sdc $(HANDOFF_DIR)/pcc_slow.spef $(HANDOFF_DIR)/pcc_fast.spef \
