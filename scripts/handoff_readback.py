@@ -80,10 +80,15 @@ def flat_session(work, kind, mode, corner, failures):
     name = f"{kind} {mode} {corner}"
     find(rf"^read-back {name}: done$", text, log)
     find(rf"^read-back {name}: \d+ instances, \d+ nets in ", text, log)
+    # An input that reaches no pin has no wires, and is the only driver that may lack them
+    unused = set(re.findall(rf"^read-back {name}: input (\S+) reaches no pin$", text, re.M))
     for state in ("unannotated", "partially unannotated"):
-        count = int(find(rf"^Found (\d+) {state} drivers\.", text, log).group(1))
-        if count:
-            failures.append(f"{name}: {count} {state} drivers")
+        found = find(rf"^Found (\d+) {state} drivers\.\n((?: \S+\n)*)", text, log)
+        drivers = found.group(2).split()
+        if len(drivers) != int(found.group(1)):
+            failures.append(f"{name}: {found.group(1)} {state} drivers, {len(drivers)} of them named")
+        elif set(drivers) - (unused if state == "unannotated" else set()):
+            failures.append(f"{name}: {found.group(1)} {state} drivers")
     errors = re.findall(r"^Error.*$", text, re.M)
     if errors:
         failures.append(f"{name}: {errors[0]}")

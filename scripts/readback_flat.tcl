@@ -27,7 +27,13 @@ puts "read-back $name: constraints $::env(PCC_SDC)"
 set cells [llength [get_cells *]]
 set nets [llength [get_nets *]]
 puts "read-back $name: $cells instances, $nets nets in $::env(PCC_NETLIST)"
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
+
+# Name the inputs that reach no pin inside the block, whose nets have no wires
+foreach port [get_ports -filter "direction == input"] {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction == input"]
+    if {![llength $loads]} { puts "read-back $name: input [get_full_name $port] reaches no pin" }
+}
 
 # Find the worst slack of every check
 foreach side {max min} {

@@ -51,10 +51,19 @@ expect optimistic-view "outside the tolerance" \
     python3 scripts/handoff_readback.py --work "$work/readback" --handoff "$handoff" --signoff "$report" \
         --misses "$misses"
 
-# 2. A flat read-back that left drivers without parasitics
+# 2. A flat read-back that left a register's output without parasitics
 cp "$handoff"/work/readback/*.log "$work/readback/"
-sed -i 's/^Found 0 unannotated drivers\./Found 12 unannotated drivers./' "$work/readback/flat_shift_fast.log"
-expect unannotated "12 unannotated drivers" \
+python3 - "$work/readback/flat_shift_fast.log" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+line = re.compile(r"^Found (\d+) unannotated drivers\.\n", re.M)
+if not line.search(text):
+    sys.exit("no unannotated drivers line in " + sys.argv[1])
+text = line.sub(lambda found: f"Found {int(found.group(1)) + 1} unannotated drivers.\n u_clkgen/phase_west$_DFF_PN0_/Q\n",
+                text, count=1)
+open(sys.argv[1], "w").write(text)
+PY
+expect unannotated "flat shift fast: [0-9]* unannotated drivers$" \
     python3 scripts/handoff_readback.py --work "$work/readback" --handoff "$handoff" --signoff "$report" \
         --misses "$misses"
 
