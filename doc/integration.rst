@@ -25,8 +25,7 @@ section of its own at the end:
   reports ``pcc_clock_tree.rpt`` and ``pcc_crossing_skew.rpt`` of the
   hand-off);
 - **read-back**: ``make handoff``, which reads each hand-off view back and
-  writes ``readback.txt``. It has not yet run on these layouts, so its
-  figures are given as not measured.
+  writes ``readback.txt``. It ran on both layouts at commit f6d539a.
 
 Views
 -----
@@ -52,8 +51,9 @@ wrote each file.
        the layout's 33 antenna diodes stay, since they sit on signal nets
        and the SPEF holds their pins
    * - ``pcc_slow.spef``, ``pcc_fast.spef``
-     - the routed block's parasitics at the slow and fast RC corners
-       (capacitance 1.12 and 0.88 times nominal, as sign-off scales it)
+     - the routed block's parasitics at the slow and fast corners, from
+       sign-off's own extraction of the layout (capacitance 1.12 and 0.88
+       times nominal)
    * - ``pcc_func_slow.lib``, ``pcc_func_fast.lib``,
        ``pcc_shift_slow.lib``, ``pcc_shift_fast.lib``
      - timing views of the ports in modes func and shift, each written
@@ -88,8 +88,10 @@ Using the views
   corner, with the SPEF of the same corner. Read the SPEF, then the SDC,
   then the SPEF again, since the timer takes the ports' loads from the SDC
   only with a SPEF read after it. The read-back times the hand-off
-  netlist with OpenROAD's ``sta`` in this way; its slacks on these layouts
-  were not measured (see Timing).
+  netlist with OpenROAD's ``sta`` in this way, and its worst slacks equal
+  sign-off's in every mode and corner (see Timing). The input
+  ``htrans[0]`` reaches no pin inside the block, so its net has no
+  parasitics and the timer reports it as an unannotated driver.
 - **Timing views** (Liberty): derate the ``pcc`` instance like your own
   cells, 5% early and late on cell delays. The views' clock-to-output arcs
   hold the block's delays without derate, while their setup and hold arcs
@@ -162,8 +164,8 @@ nanosecond, which comes out of the neighbour's share.
 
 The tables below are generated from the hand-off abstract by
 ``scripts/pin_table.py`` (``make pin-table``); positions are pin centres in
-um from the block's lower left corner. They were not generated again from
-the abstract of this layout, whose floorplan keeps every pin where it was.
+um from the block's lower left corner. The flow places the pins within
+their edges, so their positions and order can change with each layout.
 
 .. include:: integration_pins.rst
 
@@ -188,16 +190,16 @@ sign-off configuration):
      - Value
      - Run
    * - Power at the testbench workload, typical corner
-     - not measured on this layout
+     - 233.3 mW
      - sign-off
    * - Worst static drop per rail inside the block
-     - not measured on this layout
+     - 0.93% of the supply (11.2 mV, VDD)
      - sign-off
    * - Drop budget of the specification, feed point to cell
      - 3%
      -
    * - Left for the chip's grid up to the feed points
-     - not known until the block's drop is measured
+     - 2.07%
      - budget less the block's share
 
 A chip grid that feeds the stripes from one edge only, or from above, has
@@ -394,7 +396,7 @@ is on hclk, chains 1 and 2 on clk_div2, chain 3 on clk_div4 and chains 4
 to 15 on clk_core in func, as sign-off times both end flops of each chain,
 and all shift on the rising edge of scan_clk. The hand-off's
 ``pcc_scan_chains.txt`` gives each chain's ports, length, clocks in both
-modes and end flops; it was not written for this layout. In shift the
+modes and end flops. In shift the
 root muxes select scan_clk for the clk_core and hclk trees, the
 divider gates are held open, and every register shifts on scan_clk. The
 resets bypass their synchronizers and reach the registers from their pins
@@ -418,8 +420,7 @@ Timing
 ------
 
 Sign-off against the flat read-back of the hand-off views (OpenROAD's
-``sta`` with ``pcc.v``, each SDC and each SPEF; ns). The read-back was not
-measured on these layouts, so its columns are open:
+``sta`` with ``pcc.v``, each SDC and each SPEF; ns):
 
 .. list-table::
    :header-rows: 1
@@ -431,24 +432,24 @@ measured on these layouts, so its columns are open:
      - Hold, read-back
    * - func, slow
      - +0.053
-     - not measured
+     - +0.053
      - +0.172
-     - not measured
+     - +0.172
    * - func, fast
      - +1.934
-     - not measured
+     - +1.934
      - +0.031
-     - not measured
+     - +0.031
    * - shift, slow
      - +1.032
-     - not measured
+     - +1.032
      - +0.247
-     - not measured
+     - +0.247
    * - shift, fast
      - +4.288
-     - not measured
+     - +4.288
      - +0.064
-     - not measured
+     - +0.064
 
 The worst sign-off setup path runs between two clk_core registers of
 engine 1 (+0.053 ns at slow in func). The worst hold at the fast corner is
@@ -456,19 +457,83 @@ the removal check of ``hresetn`` at the output stage of the hclk reset
 synchronizer in func (+0.031 ns), and a write into a coefficient table in
 shift (+0.064 ns).
 
-The hand-off SPEF is the flow's extraction. Its total capacitance against
-sign-off's own extraction, and the agreement of the hand-off SDCs with the
-block's own constraints on the same netlist and SPEF, are figures of the
-read-back and were not measured on these layouts.
+The hand-off SPEF is sign-off's own extraction, so flat timing with the
+hand-off files reads what sign-off read. The hand-off SDCs agree with the
+block's own constraints within 0.0001 ns on every port bit and worst
+slack (read-back, same netlist and SPEF).
 
 Through the timing views, the read-back compares each port group with
-flat timing. That comparison was not measured on these layouts either.
-Ports on the divided clocks read worse through a view, because flat
-timing removes the pessimism of the clock path that launch and capture
-share up to the divider gate, which the view cannot carry. Inputs with
-long nets inside the block read better through a view, which gives such
-a net as one lumped pin capacitance. Time those ports flat, or keep a
-margin on them until the read-back of these views gives their figures.
+flat timing. Most groups agree within 0.01 ns better to 0.1 ns worse.
+These do not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Ports
+     - Flat (ns)
+     - View (ns)
+     - View against flat
+   * - func, slow, setup
+     - ``fe_i``
+     - +13.456
+     - +13.310
+     - 0.146 worse
+   * - func, slow, setup
+     - ``fe_q``
+     - +13.244
+     - +13.063
+     - 0.181 worse
+   * - func, slow, hold
+     - ``fe_i``
+     - +0.464
+     - +0.528
+     - 0.063 better
+   * - func, slow, hold
+     - ``fe_q``
+     - +0.486
+     - +0.536
+     - 0.050 better
+   * - func, slow, hold
+     - ``mod_*``
+     - +0.401
+     - +0.423
+     - 0.021 better
+   * - func, fast, hold
+     - ``fe_i``
+     - +0.124
+     - +0.154
+     - 0.030 better
+   * - func, fast, hold
+     - ``fe_q``
+     - +0.121
+     - +0.148
+     - 0.027 better
+   * - func, fast, hold
+     - ``mod_*``
+     - +0.071
+     - +0.086
+     - 0.015 better
+   * - shift, slow, hold
+     - ``scan_in``
+     - +0.350
+     - +0.361
+     - 0.011 better
+   * - func, slow, hold
+     - ``dsp_*``
+     - +0.860
+     - +0.748
+     - 0.112 worse
+
+The input buffers of ``fe_i`` and ``fe_q`` stand 1,300 to 1,430 um from
+their pins, those of ``mod_*`` about 900 um and some of ``scan_in`` up to
+1,600 um. A view gives such a net as one lumped pin capacitance, while
+flat timing drives the extracted net, so hold reads better and setup
+worse through the view. Flat timing also removes the pessimism of the
+clock path that launch and capture share up to the divider gate (0.073 ns
+for clk_div4, 0.111 ns for clk_div2), which the view cannot carry. Time
+``fe_i``, ``fe_q``, ``mod_*`` and ``scan_in`` flat, or keep 0.07 ns of
+extra hold margin on them at chip level when you use the views.
 
 Derivative pcc4
 ---------------
@@ -481,8 +546,7 @@ are written by ``make pcc4-handoff``, which ``make handoff`` also runs,
 into ``build/pcc4/handoff/``, with the same files and names as the
 eight-finger level's (the top module is ``pcc`` in both). The figures of
 this section come from pcc4's layout in the working build (DEF sha256
-29495738...), from its sign-off and its layout checks; its read-back was
-not measured.
+29495738...), from its sign-off, its layout checks and its read-back.
 
 Function
 ~~~~~~~~
@@ -497,13 +561,12 @@ Placement and pins
 ~~~~~~~~~~~~~~~~~~
 
 The block is 2,440.8 x 1,627.2 um (3.972 mm2). Its pins keep the
-eight-finger level's edges and order: 29 on the west edge, 65 on the east
-edge and 127 on the south edge, none on the north. The front-end pins
-(``fe_*``) stand at y = 334 to 446 um. Give those inputs short wires at
-chip level; how far inside the block their input buffers stand was not
-measured on this layout. The tables below are generated from the abstract
-by ``make pcc4-pin-table``. They were not generated again from this
-layout's abstract, whose floorplan keeps every pin where it was.
+eight-finger level's edges: 29 on the west edge, 65 on the east edge and
+127 on the south edge, none on the north. Their order within an edge
+differs. The front-end pins (``fe_*``) stand at y = 408 to 453 um, and
+their input buffers 1,060 to 1,370 um inside the block (see Port
+timing). The tables below are generated from the abstract by ``make
+pcc4-pin-table``.
 
 .. include:: integration_pins_pcc4.rst
 
@@ -569,9 +632,9 @@ eight-finger block must be balanced again for pcc4.
 Port timing
 ~~~~~~~~~~~
 
-The port budgets are the eight-finger level's. The worst slack of each
-port group in the flat read-back of the hand-off netlist, SDC and SPEF was
-not measured on this layout:
+The port budgets are the eight-finger level's. The worst slack over the
+port groups in the flat read-back of the hand-off netlist, SDC and SPEF
+(ns):
 
 .. list-table::
    :header-rows: 1
@@ -582,29 +645,84 @@ not measured on this layout:
      - Worst input hold
      - Worst output hold
    * - func, slow
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - +1.481 (``fe_strobe``)
+     - +1.522 (``phase_east``)
+     - +0.390 (``hwdata``)
+     - +0.556 (``hrdata``)
    * - func, fast
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - +2.045 (``fe_strobe``)
+     - +2.520 (``phase_east``)
+     - +0.119 (``hwdata``)
+     - +0.196 (``hrdata``)
    * - shift, slow
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - +27.437 (``scan_in``)
+     - +26.028 (``res_*``)
+     - +0.213 (``scan_in``)
+     - +0.556 (``hrdata``)
+   * - shift, fast
+     - +28.304 (``scan_in``)
+     - +27.799 (``scan_out``)
+     - +0.059 (``scan_in``)
+     - +0.174 (``hrdata``)
 
 Sign-off times the same ports against the same budgets: its worst slacks
 over the whole block are +0.092 ns setup at slow and +0.004 ns hold at
 fast, both in func, and +0.389 ns setup at slow and +0.004 ns hold at fast
-in shift. The comparison of the timing views with flat timing was not
-measured on this layout either. Inputs whose nets inside the block are
-long, such as ``fe_i``, ``fe_q`` and ``fe_strobe``, read better through a
-view than flat, so time them flat or keep a margin on them at chip level
-until the read-back gives their figures.
+in shift. The flat read-back equals them. Through the timing views these
+groups read outside 0.01 ns better to 0.1 ns worse than flat, for the
+reasons given under Timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Ports
+     - Flat (ns)
+     - View (ns)
+     - View against flat
+   * - func, slow, setup
+     - ``fe_i``
+     - +12.530
+     - +12.416
+     - 0.114 worse
+   * - func, slow, setup
+     - ``fe_q``
+     - +12.583
+     - +12.453
+     - 0.130 worse
+   * - func, slow, hold
+     - ``fe_i``
+     - +0.399
+     - +0.429
+     - 0.030 better
+   * - func, slow, hold
+     - ``fe_q``
+     - +0.517
+     - +0.549
+     - 0.032 better
+   * - func, slow, hold
+     - ``mod_*``
+     - +0.763
+     - +0.783
+     - 0.020 better
+   * - func, fast, hold
+     - ``fe_i``
+     - +0.122
+     - +0.141
+     - 0.020 better
+   * - func, fast, hold
+     - ``fe_q``
+     - +0.154
+     - +0.174
+     - 0.020 better
+   * - shift, fast, hold
+     - ``scan_in``
+     - +0.059
+     - +0.076
+     - 0.017 better
+
+Time ``fe_i``, ``fe_q``, ``mod_*`` and ``scan_in`` flat, or keep 0.04 ns
+of extra hold margin on them at chip level when you use the views.
 
 Scan
 ~~~~
@@ -614,9 +732,8 @@ scan_clk in shift. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``.
 The lengths come from the scan check of pcc4's layout (``make
 pcc4-scan-check``), which traces the chains in the routed netlist and
 shifted every chain through it, and each chain's clock is that of both its
-end flops in sign-off's timing. The hand-off's ``pcc_scan_chains.txt``,
-which gives every flop's clock and is checked against the scan check, was
-not written for this layout:
+end flops in sign-off's timing. The hand-off's ``pcc_scan_chains.txt``
+gives every flop's clock and is checked against the scan check:
 
 .. list-table::
    :header-rows: 1
@@ -645,9 +762,9 @@ Known limitations of pcc4
   free tracks. Sign-off finds no routing rule violation, short or open.
 - The block has no metal fill. The kit's extra DRC rules and the strict
   antenna deck were not run on this layout.
-- How far the views read hold on ``fe_i``, ``fe_q`` and ``fe_strobe``
-  better than flat timing was not measured on this layout (see Port
-  timing above).
+- The views read hold on ``fe_i``, ``fe_q``, ``mod_*`` and ``scan_in``
+  up to 0.032 ns better than flat timing, because their nets inside the
+  block are long (see Port timing above).
 - Hold at sign-off is met by +0.004 ns at the fast corner.
 
 Known limitations
@@ -660,9 +777,9 @@ Known limitations
   utilization is 62.94% against the specification's 63% (layout checks).
 - The hand-off SDCs hold numbers for this layout and corner. A changed
   layout needs SDCs generated again.
-- How far the views read inputs with long nets better, and ports on the
-  divided clocks worse, than flat timing was not measured on this layout
-  (see Timing).
+- The input buffers of ``fe_i``, ``fe_q``, ``mod_*`` and some of
+  ``scan_in`` stand 900 to 1,600 um inside the block, so the views read
+  hold on them up to 0.063 ns better than flat timing (see Timing).
 - The block has no metal fill, so the kit's density rules were not run.
   The chip's fill and density check must cover it. The kit's extra DRC
   rules and the stricter copy of its antenna deck were not run on this
