@@ -141,8 +141,18 @@ test:
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory index-check
 	$(MAKE) --no-print-directory port-tests
+	$(MAKE) --no-print-directory extra-bench
 	$(MAKE) --no-print-directory sram-control-check
 	$(MAKE) --no-print-directory pcc4-test
+
+# The sign-off configuration's extra bench at eight and four fingers, and
+# the mutants that it must catch, each in a copy of the RTL
+.PHONY: extra-bench extra-bench-mutants
+extra-bench:
+	bash tests/bench/run.sh
+
+extra-bench-mutants:
+	bash tests/bench/mutants.sh
 
 # Port tests of the window-start copies, the table port, the far restarts
 # and a core reset during an access, at eight and four fingers

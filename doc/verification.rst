@@ -400,6 +400,64 @@ edge 12 ended with ERROR and the run failed, so the test catches the
 mutant (runs/start-guard.rst), and the sign-off mutant check of release
 1.1 counts it as caught.
 
+Mutants of the repaired block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repairs left three new survivors of the sign-off bench. The port bench
+``tests/bench/pcc_extra_tb.sv`` answers them. It is the ``[[extra_bench]]``
+of both sign-off configurations, so the mutant and coverage checks run it
+beside the locked bench, although at a release only the locked bench
+counts. It drives one copy of the block through the AHB and front-end
+models of ``tb/``, learns FINGERS from ID and makes six runs of about 0.1 s
+each (``make extra-bench`` runs them at eight and four fingers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Answer
+   * - ``u_clkgen.lead_in`` never reset (2 at full size, 3 at pcc4)
+     - ``+test=second_reset``: fingers committed before the first strobe
+       change, run for five windows, then the same after ``rst_n`` alone,
+       again after ``rst_n`` alone and after both resets. Each pass must
+       start its fingers at sample 0 (F_GAIN_NOW, F_CODE_NOW, no replica
+       in the first 32 samples) and give the first pass's residuals. With
+       the mutant a second reset leaves the fingers unstarted, and the
+       check fails at both sizes
+   * - the copy strobe held at 1 for engine 0's ``ran`` flags (98 at full
+       size, 95 at pcc4)
+     - equivalent, see below; ``+test=ran_start`` checks the rule that it
+       touches
+   * - unit 0's ``taken`` at the prompt tap in place of the late tap (5 at
+       pcc4)
+     - equivalent, see below; ``+test=taken`` checks far fingers 0 and 1
+       at equal and adjacent delays against the specification's
+       despreader
+
+``ran`` only decides whether F_GAIN_NOW and F_CODE_NOW show a finger's
+state or 0. That state is cleared by ``rst_n`` like ``ran``, and it is
+written only in slots of a finger whose run copy is set, which happens at
+the copy instant at which ``ran`` is set too. Until then the state is 0,
+so setting ``ran`` earlier shows the same zeros. ``+test=ran_start`` reads
+both registers between a COMMIT and the finger's start, after ``rst_n``,
+and for a finger enabled and withdrawn within one window, and fails on a
+copy of the RTL that shows the pending gain before the start.
+
+``taken`` clears a far finger's ready bit after its late tap is sent.
+Cleared at the prompt tap instead, a result could only be lost if fingers
+0 and 1 were both ready in a pick cycle right after finger 1 was sent.
+Their windows end on different clk_div2 edges and any finger that is ready
+alone is picked at once, so that never happens. A side-by-side run of the
+bank and its mutant with random residuals, enables, delays and restarts
+at four and eight fingers matched on about 40,000 results; it was a scratch
+run and is not part of the project. ``+test=taken`` fails on a copy of the
+RTL that drops finger 1's results.
+
+``make extra-bench-mutants`` applies each of these mutants and the two
+deliberate faults to a copy of the RTL. The lead-in mutant and both faults
+must make a run fail. The two mutants argued equivalent are run as well,
+and the script reports whether any run catches them.
+
 Clip flag and VERSION
 ---------------------
 
