@@ -76,8 +76,10 @@ step unit-engine env BUILD=build/ci/engine tools/finger_engine_unit.sh
 # Index assertions on the RTL, each seen to fail on a forced index
 step index-check make index-check
 
-# Port tests at eight and four fingers, and the memory controls' registers
+# Port tests and the extra bench at eight and four fingers, and the memory
+# controls' registers
 step port-tests make port-tests
+step extra-bench make extra-bench
 step sram-control make sram-control-check
 
 # Bench with the clip case at its end
