@@ -761,7 +761,7 @@ Known limitations of pcc4
   router's adjusted capacity on 503 gcell edges, each of which still has
   free tracks. Sign-off finds no routing rule violation, short or open.
 - The block has no metal fill. The kit's extra DRC rules and the strict
-  antenna deck were not run on this layout.
+  antenna deck found no marker on this layout.
 - The views read hold on ``fe_i``, ``fe_q``, ``mod_*`` and ``scan_in``
   up to 0.032 ns better than flat timing, because their nets inside the
   block are long (see Port timing above).
@@ -782,5 +782,5 @@ Known limitations
   hold on them up to 0.063 ns better than flat timing (see Timing).
 - The block has no metal fill, so the kit's density rules were not run.
   The chip's fill and density check must cover it. The kit's extra DRC
-  rules and the stricter copy of its antenna deck were not run on this
+  rules and the stricter copy of its antenna deck found no marker on this
   layout.

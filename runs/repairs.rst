@@ -305,5 +305,17 @@ guide. ``make extra-bench-mutants`` ran all five patches of
 deliberate faults 4 and 2, and the two argued-equivalent mutants left
 every run passing.
 
+Antennas and extra DRC rules
+----------------------------
+
 The strict antenna deck found no marker on either GDS: 0 in all at full
-size (3,153 s on one core) and at pcc4 (1,853 s).
+size (3,153 s on one core) and at pcc4 (1,853 s). The kit's extra DRC
+rules (``make drc-extra``, ``make pcc4-drc-extra``) ran on the
+notch-filled GDS of both levels, 862 rules each, with no marker::
+
+   pcc   PASS  drc          3 of 3 items passed, 5778 s
+   pcc4  PASS  drc          3 of 3 items passed, 2903 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The metal density rules were not run, because the block has no fill.
