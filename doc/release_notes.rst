@@ -51,11 +51,16 @@ Both layouts were signed off in the working build of commit 771b7c8:
 SIGNOFF PASS at ``pcc`` (30 checks passed) and ``pcc4`` (29), with the
 own checks of both levels, setup +0.053 ns and +0.092 ns, and hold
 +0.031 ns and +0.004 ns. The full size fills 62.94% and pcc4 62.53% of
-their cores. Open: the hand-off views of the full size were not written
-for these layouts, and pcc4's read-back fails on five port groups; mutants
-2 and 98 (3 and 95 at pcc4), which the repairs brought in, survive; the
-release bars, a release build, the strict antenna deck and the kit's
-extra DRC rules were not run (runs/repairs.rst).
+their cores. With the extra bench of ``tests/bench`` in both sign-off
+configurations, the release bars gave SIGNOFF PASS at ``pcc`` (31 checks
+passed) and ``pcc4`` (30). The hand-off views
+of both levels are written and read back, with sign-off's own extraction
+as their SPEF, and the timing views of inputs with long nets inside the
+block are listed misses (integration notes, Timing). The strict antenna
+deck and the kit's extra DRC rules found no marker. Open: mutants 98 and
+95 (the ``ran`` flags) and pcc4's 5 survive and are argued equivalent,
+and 13 survives as before; no release build from a clean clone was made
+(runs/repairs.rst).
 
 Release 1.3
 -----------

@@ -319,3 +319,30 @@ notch-filled GDS of both levels, 862 rules each, with no marker::
            note: density was not checked
 
 The metal density rules were not run, because the block has no fill.
+
+Release bars
+------------
+
+``make release`` ran both levels with the release bars in the same build,
+with the sign-off configurations of commit f742702 (the extra bench
+added), pcc4 beside the full size and beside a CI run. The release bars
+count only the locked bench for the mutants, so the lead-in mutant
+appears among their survivors again. Lines of the runs::
+
+   pcc    PASS  mutants      3 of 3 items passed, 2552 s
+            note: survivor 2 (all): ../../var/cache/pcc-build/src/copy/rtl/pcc_clkgen.sv:188: u_clkgen.lead_in is never reset
+            note: survivor 13 (all): ../../var/cache/pcc-build/src/copy/rtl/pcc_sram_64x64.sv:21: g_engine[0].u_engine.u_table_late.write stuck at 0 in '!write', in the logic of g_engine[0].u_engine.u_table_late.read_data
+            note: survivor 98 (control): ../../var/cache/pcc-build/src/copy/rtl/pcc_finger_engine.sv:454: u_clkgen.copy_instant stuck at 1 as the condition of 'if (copy_instant) begin', in the logic of g_engine[0].u_engine.ran
+   pcc    PASS  ir           2 of 2 items passed, 2649 s
+   pcc    PASS  faults       4 of 4 items passed, 153 s
+   pcc    PASS  record       17 of 17 items passed, 0 s
+   pcc    SIGNOFF PASS pcc: 31 passed; not applicable: frozen, rebuilt, levels
+   pcc4   PASS  mutants      3 of 3 items passed, 1406 s
+   pcc4   PASS  record       17 of 17 items passed, 0 s
+   pcc4   SIGNOFF PASS pcc4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Both reports have ``release`` true, setup +0.053 ns and +0.092 ns and
+hold +0.031 ns and +0.004 ns, as in the whole runs of the 771b7c8 build.
+A first start of the full size's release run was ended by the kernel's
+out-of-memory killer, beside the two extra-rule DRC runs, and was started
+again once they had ended.
