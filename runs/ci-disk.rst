@@ -61,12 +61,16 @@ eco1-test`` in the working build:
        the pcc4 lane's six steps took 1,453 s; the routed DEFs read
        5b896c5d..., 772a24f4... and aec89cc4...
      - 4,333 s
-
    * - CI of 267e5c2, the repaired block at two levels, beside the
        sign-off runs of both levels in the working build
      - 22 passed, 0 failed; "build folder holds 17 GB, 59 GB left free";
        the routed DEFs read 78df6542... (pcc) and 29495738... (pcc4)
      - 4,414 s
+   * - CI of cdb823f, with the extra bench, beside the release runs of
+       both levels in the working build
+     - 23 passed, 0 failed; "build folder holds 18 GB, 45 GB left free";
+       the routed DEFs read 78df6542... (pcc) and 29495738... (pcc4)
+     - 4,336 s
 
 The clone's build folder, sampled once a minute with ``du`` during the
 second run, grew to 17,814 MB and held 17,799 MB at the end. A sample a
