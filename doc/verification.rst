@@ -71,11 +71,11 @@ Hand-off read-back
 
 ``make handoff`` reads every view back with the tool that consumes it and
 fails when a view cannot be read, a check of the abstract fails, a driver
-has no parasitics, or a port path through a timing view reads more than
+other than an input that reaches no pin has no parasitics, or a port path through a timing view reads more than
 0.01 ns better or 0.1 ns worse than flat timing (``scripts/README.rst``,
 Hand-off). ``make handoff-bad`` gives each of these checks a spoiled input
 that it must reject: a view 0.05 ns optimistic on one port path, a flat
-session with unannotated drivers, an abstract without a pin, a sign-off
+session with a register output unannotated, an abstract without a pin, a sign-off
 run of another layout, a hand-off SDC with a spoiled budget, the other
 level's abstract, and a scan check's table with one chain a flop longer,
 which the check of the scan-chain description must reject. Both
