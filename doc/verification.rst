@@ -447,16 +447,21 @@ copy of the RTL that shows the pending gain before the start.
 Cleared at the prompt tap instead, a result could only be lost if fingers
 0 and 1 were both ready in a pick cycle right after finger 1 was sent.
 Their windows end on different clk_div2 edges and any finger that is ready
-alone is picked at once, so that never happens. A side-by-side run of the
-bank and its mutant with random residuals, enables, delays and restarts
-at four and eight fingers matched on about 40,000 results; it was a scratch
-run and is not part of the project. ``+test=taken`` fails on a copy of the
-RTL that drops finger 1's results.
+alone is picked at once, so that never happens. ``make
+extra-bench-mutants`` also runs the bank beside a copy with the mutant
+(``tests/bench/bank_compare_tb.sv``), with random residuals, enables,
+delays and restarts at the copy instants, for 1,000 windows from each of
+three seeds at four and eight fingers. The two gave the same output in
+every cycle, over 14,445 results at four fingers and 31,158 at eight,
+while a copy that never clears finger 0's ready bit differed in about
+744,000 cycles. This is a comparison on random input, not a proof.
+``+test=taken`` fails on a copy of the RTL that drops finger 1's results.
 
 ``make extra-bench-mutants`` applies each of these mutants and the two
 deliberate faults to a copy of the RTL. The lead-in mutant and both faults
 must make a run fail. The two mutants argued equivalent are run as well,
-and the script reports whether any run catches them.
+and the script reports whether any run catches them. It ends with the
+bank comparison above.
 
 Clip flag and VERSION
 ---------------------

@@ -303,7 +303,11 @@ cleared at the prompt tap) are argued equivalent in the verification
 guide. ``make extra-bench-mutants`` ran all five patches of
 ``tests/cases/mutants``: the lead-in mutant made 4 runs fail, the two
 deliberate faults 4 and 2, and the two argued-equivalent mutants left
-every run passing.
+every run passing. The script then runs the despreader bank beside a copy
+with mutant 5 on random far settings (``tests/bench/bank_compare_tb.sv``,
+1,000 windows from each of three seeds): 0 differing cycles over 14,445
+results at four fingers and 31,158 at eight, against about 744,000
+differing cycles for a copy that never clears finger 0's ready bit.
 
 Antennas and extra DRC rules
 ----------------------------

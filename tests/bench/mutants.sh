@@ -79,6 +79,65 @@ for entry in "${mutants[@]}" "${equivalent[@]}"; do
   fi
 done
 
+# Compare the despreader bank with a mutated copy on random far settings
+# The taken mutant must give the same results in every cycle, and a copy
+# that never clears finger 0's ready bit must not.
+compare_bank() {
+  local name=$1 expect=$2 fingers=$3
+  local out=$build/compare/$name/fingers_$fingers
+  rm -rf "$out"
+  mkdir -p "$out/patched"
+  cp rtl/pcc_despreader_bank.sv "$out/patched/"
+  if ! patch -s -d "$out/patched" -p1 < "$cases/$name.patch"; then
+    echo "FAIL bank compare $name: the patch does not apply"
+    failed=1
+    return
+  fi
+  sed 's/^module pcc_despreader_bank /module pcc_despreader_bank_mutant /' "$out/patched/pcc_despreader_bank.sv" > "$out/mutant.sv"
+  if ! grep -q '^module pcc_despreader_bank_mutant ' "$out/mutant.sv"; then
+    echo "FAIL bank compare $name: no module to rename"
+    failed=1
+    return
+  fi
+  if ! verilator --binary -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module bank_compare_tb \
+      -GFINGERS="$fingers" -Mdir "$out/obj" -o bank_compare_tb rtl/pcc_despreader_unit.sv rtl/pcc_despreader_bank.sv \
+      "$out/mutant.sv" tests/bench/bank_compare_tb.sv > "$out/build.log" 2>&1; then
+    echo "FAIL bank compare $name at FINGERS $fingers: build, see $out/build.log"
+    failed=1
+    return
+  fi
+  local seed total=0 differing=0 line
+  for seed in 1 2 3; do
+    line=$("$out/obj/bank_compare_tb" +seed=$seed +windows=1000 | grep '^bank compare:')
+    echo "    $line"
+    if [ -z "$line" ]; then
+      echo "FAIL bank compare $name: seed $seed gave no summary"
+      failed=1
+      return
+    fi
+    total=$((total + $(echo "$line" | sed 's/.* \([0-9]*\) results.*/\1/')))
+    differing=$((differing + $(echo "$line" | sed 's/.* \([0-9]*\) differences/\1/')))
+  done
+  if [ "$total" -lt 10000 ]; then
+    echo "FAIL bank compare $name at FINGERS $fingers: only $total results"
+    failed=1
+  elif [ "$expect" = same ] && [ "$differing" -ne 0 ]; then
+    echo "FAIL bank compare $name at FINGERS $fingers: $differing cycles differ"
+    failed=1
+  elif [ "$expect" = different ] && [ "$differing" -eq 0 ]; then
+    echo "FAIL bank compare $name at FINGERS $fingers: no cycle differs"
+    failed=1
+  else
+    echo "bank compare $name at FINGERS $fingers: $total results, $differing cycles differ, as expected"
+  fi
+}
+
+echo "== despreader bank against its mutated copies"
+for fingers in 4 8; do
+  compare_bank taken_unit0 same "$fingers"
+  compare_bank taken_never_finger0 different "$fingers"
+done
+
 if [ $failed -ne 0 ]; then
   echo "MUTANTS FAIL"
   exit 1
