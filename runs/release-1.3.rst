@@ -184,12 +184,12 @@ Whole run of level ``pcc4``
 ---------------------------
 
 The pcc4 run's lines in ``make signoff``, as printed (long lines cut at
-220 characters)::
+220 characters, and the lock line's folder name left out)::
 
    signoff 1.6d: pcc4 (block, ihp-sg13g2); logs in /var/cache/pcc-rel13/build/signoff/pcc4
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         there is no copy of the locked limits, so nothing was compared
    PASS  design       14 of 14 items passed, 1 s
    PASS  size         2 of 2 items passed, 11 s
            note: the design has 59942 of the 134000 cells planned
