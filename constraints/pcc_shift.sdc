@@ -52,8 +52,9 @@ set_input_delay {*}$scan_clock -min 0.0 $functional_inputs
 set resets [get_ports {rst_n hresetn}]
 
 # In shift the resets pass from their pins through the scan_mode muxes, and
-# the tester changes them only while scan_clk is stopped. Bound their paths
-# like those of the functional mode.
+# the tester changes them only while scan_clk is stopped. Bound both from
+# the pin by one core period, as rst_n is in the functional mode. hresetn's
+# AHB input budget and its removal check apply in the functional mode only.
 set_max_delay 6.45 -ignore_clock_latency -from $resets
 # They have no clock to hold against.
 set_false_path -hold -from $resets

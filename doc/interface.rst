@@ -210,8 +210,7 @@ nothing. An access inserts wait states until the core side has performed it.
      - VERSION
      - RO
      - 0x0000_0102
-     - bits 15:8 major release 1, bits 7:0 minor release 2; added in release
-       1.2 by ECO 1. Release 1.1 answers this address with ERROR.
+     - bits 15:8 major release 1, bits 7:0 minor release 2
    * - 0x0008
      - COMMIT
      - WO
@@ -223,8 +222,8 @@ nothing. An access inserts wait states until the core side has performed it.
      - RO, W1C
      - 0
      - bit 0 RESYNC (sticky, write 1 to clear), bit 1 RUNNING (divided clocks
-       started, ignored on write), bit 2 CLIP (sticky, write 1 to clear; added in release 1.2
-       by ECO 1, see Clip flag)
+       started, ignored on write), bit 2 CLIP (sticky, write 1 to clear; see Clip
+       flag)
    * - 0x0010
      - OWN_CODE
      - RW
@@ -312,7 +311,7 @@ write.
 Clip flag
 ~~~~~~~~~
 
-Added in release 1.2 by ECO 1. ``STATUS.CLIP`` is set when a residual
+``STATUS.CLIP`` is set when a residual
 sample leaves the east port at a code limit: in a clk_div4 cycle with
 ``res_valid`` high and ``res_i`` or ``res_q`` at +2047 (0x7FF) or -2048
 (0x800). Codes 2046 and -2047 do not set it. It stays set until a STATUS
@@ -456,15 +455,15 @@ Requests that meet
    * - STATUS write of 1 to RESYNC in the cycle a new mismatch sets it
      - The bit stays set.
    * - STATUS write of 1 to CLIP performed in a clk_div4 period in which a
-       full-scale sample is on ``res_*`` (added in release 1.2 by ECO 1)
+       full-scale sample is on ``res_*``
      - The bit stays set.
    * - STATUS write of 1 to CLIP in any core cycle of a clk_div4 period with
-       no full-scale sample on ``res_*`` (added in release 1.2 by ECO 1)
+       no full-scale sample on ``res_*``
      - The bit reads 0 afterwards, whichever of the four core cycles of the
        clk_div4 period performs the write.
-   * - Halfword write to STATUS with bit 2 set (added in release 1.2 by ECO 1)
+   * - Halfword write to STATUS with bit 2 set
      - ERROR. CLIP and RESYNC are unchanged.
-   * - Write to VERSION (added in release 1.2 by ECO 1)
+   * - Write to VERSION
      - ERROR, nothing changes.
 
 Resets
@@ -483,8 +482,7 @@ Resets
        The divided clocks stop and restart at the next strobe change. The
        AHB side stays up, and an access in flight ends with ERROR unless
        the core performed it before the reset (Requests that meet).
-       ``res_valid`` and ``dsp_valid`` are low. ``STATUS.CLIP`` is cleared
-       (release 1.2).
+       ``res_valid`` and ``dsp_valid`` are low. ``STATUS.CLIP`` is cleared.
    * - hresetn alone
      - 8 hclk cycles
      - The AHB side returns to idle. The core keeps running on its last

@@ -111,8 +111,11 @@ those of the sign-off runs of the present layouts (runs/repairs.rst).
    * - a register whose reset lets go at the same change as its
        clock
      - 316
-     - recovery and removal of the resets are timed in both modes, and
-       ``scan_mode`` changes only with the clocks stopped
+     - recovery and removal of the resets are timed in the functional
+       mode; in shift the reset paths are bounded from the pin with no
+       removal check, and the resets change only while ``scan_clk`` is
+       stopped (Integration notes, section Scan); ``scan_mode``
+       changes only with the clocks stopped
      - sign-off, slack; ``make scan-check``
    * - the reset synchronizer's release reaches registers of its
        own clock edge
