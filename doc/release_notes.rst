@@ -47,9 +47,11 @@ The RTL and model now hold the clip flag and VERSION of ECO 1, so level
 stage and level ``pcc_eco1`` are no longer built; they run at commit
 5e90d85. VERSION still reads 0x0000_0102.
 
-Both layouts were signed off in the working build of commit 771b7c8:
-SIGNOFF PASS at ``pcc`` (30 checks passed) and ``pcc4`` (29), with the
-own checks of both levels, setup +0.053 ns and +0.092 ns, and hold
+Both layouts are signed off from a clean checkout: one ``make signoff``
+on a clean clone of commit b31eafa gave SIGNOFF PASS at ``pcc`` (30
+checks passed) and ``pcc4`` (29), with the own checks of both levels and
+the same figures as the earlier whole runs in the working build of
+commit 771b7c8, setup +0.053 ns and +0.092 ns, and hold
 +0.031 ns and +0.004 ns. The full size fills 62.94% and pcc4 62.53% of
 their cores. With the extra bench of ``tests/bench`` in both sign-off
 configurations, the release bars gave SIGNOFF PASS at ``pcc`` (31 checks
@@ -59,8 +61,9 @@ as their SPEF, and the timing views of inputs with long nets inside the
 block are listed misses (integration notes, Timing). The strict antenna
 deck and the kit's extra DRC rules found no marker. Open: mutants 98 and
 95 (the ``ran`` flags) and pcc4's 5 survive and are argued equivalent,
-and 13 survives as before; no release build from a clean clone was made
-(runs/repairs.rst).
+and 13 survives as before; the hand-off and the release bars were run
+in the working build, not after the clean ``make signoff``, so no release
+build from a clean clone was made (runs/repairs.rst).
 
 Release 1.3
 -----------

@@ -76,6 +76,11 @@ eco1-test`` in the working build:
      - 23 passed, 0 failed; "build folder holds 18 GB, 46 GB left free";
        the routed DEFs read 78df6542... (pcc) and 29495738... (pcc4)
      - 4,624 s
+   * - CI of b31eafa, documents and a shift-mode SDC comment changed,
+       beside the clean ``make signoff`` of the same commit
+     - 23 passed, 0 failed; "build folder holds 18 GB, 54 GB left free";
+       the routed DEFs read 78df6542... (pcc) and 29495738... (pcc4)
+     - 4,946 s
 
 The clone's build folder, sampled once a minute with ``du`` during the
 second run, grew to 17,814 MB and held 17,799 MB at the end. A sample a

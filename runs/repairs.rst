@@ -207,6 +207,36 @@ floorplan checks of pcc4, scan shift through all 16 chains, the
 four-state reset check, the two-step equivalence proof with its bad
 netlists, and the routed DEFs' checksums.
 
+Clean make signoff
+~~~~~~~~~~~~~~~~~~
+
+Run: ``make signoff SIGNOFF_RECORD=--record`` on a clean clone of commit
+b31eafa, with an empty build folder, an empty HOME and a copy of the
+locked limits where the sign-off command looks for them, beside a CI run
+of the same commit for its first 82 minutes. It took 6,433 s and exited
+0. Lines of its log::
+
+   build/flow/pcc_final.def: OK
+   build/pcc4/flow/pcc_final.def: OK
+   layout checks: all passed
+   scan check: PASS, all 16 chains shift through their layout length
+   reset check: PASS, RTL rtl/files.f and netlist build/checks/layout/pcc_final.v
+   equiv-step-bad: PASS, the inverted hrdata[0] was rejected
+   SIGNOFF PASS pcc: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS pcc4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: SIGNOFF PASS at pcc pcc4
+
+The same lines of pcc4's own checks passed (scan check of 16 chains,
+reset check, equivalence with its bad netlists, layout and floorplan
+checks). The runs' ``--record`` left runs/signoff.csv unchanged, so every
+recorded figure equals that of the working build above: setup +0.053 ns
+and +0.092 ns, hold +0.031 ns and +0.004 ns (+0.0036 ns), utilization
+62.94% and 62.53%. With the extra bench in both configurations, the
+mutant checks caught 29 of 30 and 19 of 20 at pcc and 28 of 30 and 19 of
+20 at pcc4; by the locked bench alone 93.3% and 90.0% of all mutants.
+``make handoff``, ``make handoff-bad`` and ``make release`` were not
+part of this run.
+
 Hand-off
 --------
 
