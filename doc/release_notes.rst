@@ -55,15 +55,14 @@ commit 771b7c8, setup +0.053 ns and +0.092 ns, and hold
 +0.031 ns and +0.004 ns. The full size fills 62.94% and pcc4 62.53% of
 their cores. With the extra bench of ``tests/bench`` in both sign-off
 configurations, the release bars gave SIGNOFF PASS at ``pcc`` (31 checks
-passed) and ``pcc4`` (30). The hand-off views
+passed) and ``pcc4`` (30) in the same clean build, after ``make handoff``
+and ``make handoff-bad`` (13,989 s in all). The hand-off views
 of both levels are written and read back, with sign-off's own extraction
 as their SPEF, and the timing views of inputs with long nets inside the
 block are listed misses (integration notes, Timing). The strict antenna
 deck and the kit's extra DRC rules found no marker. Open: mutants 98 and
 95 (the ``ran`` flags) and pcc4's 5 survive and are argued equivalent,
-and 13 survives as before; the hand-off and the release bars were run
-in the working build, not after the clean ``make signoff``, so no release
-build from a clean clone was made (runs/repairs.rst).
+and 13 survives as before (runs/repairs.rst).
 
 Release 1.3
 -----------

@@ -234,8 +234,37 @@ and +0.092 ns, hold +0.031 ns and +0.004 ns (+0.0036 ns), utilization
 62.94% and 62.53%. With the extra bench in both configurations, the
 mutant checks caught 29 of 30 and 19 of 20 at pcc and 28 of 30 and 19 of
 20 at pcc4; by the locked bench alone 93.3% and 90.0% of all mutants.
-``make handoff``, ``make handoff-bad`` and ``make release`` were not
-part of this run.
+
+Release build from the clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the same clone and build folder, after ``make signoff``, the README's
+release order ran each step alone with nothing else on the machine:
+``make handoff`` 2,819 s, ``make handoff-bad`` 278 s and ``make release``
+4,459 s, each exiting 0. With ``make signoff`` the build took 13,989 s.
+Lines of their log::
+
+   read-back: all views read back; hand-off SDC within 0.001 ns of its source; port groups through the view between 0.1 ns below and 0.01 ns above flat timing, 10 listed misses aside
+   read-back: all views read back; hand-off SDC within 0.001 ns of its source; port groups through the view between 0.1 ns below and 0.01 ns above flat timing, 8 listed misses aside
+   handoff bad inputs: all rejected
+   handoff bad inputs: all rejected
+   SIGNOFF PASS pcc: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS pcc4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The two read-back lines are pcc's and pcc4's, and ``make handoff-bad``
+rejected 14 bad inputs, seven at each level. Both release reports have
+``release`` true, setup +0.053 ns and +0.092 ns and hold +0.031 ns and
++0.004 ns. The release bars count only the locked bench for the mutants,
+so the lead-in mutant (2 and 3) is listed among their survivors, with 13,
+98, and pcc4's 5 and 95.
+
+The hand-off views equal those of the working build (manifests at commit
+f6d539a): netlist, LEF, Liberty, SDCs of func, scan chain table and
+``readback.txt`` byte for byte at both levels; the GDS by
+``scripts/gds_checksum.py``, which leaves out its dates (532e720d... and
+57e11bb3...); the SPEF but for its date line. The shift SDCs differ only
+in the comment above the resets, which commit b31eafa corrected, and the
+clock reports only in the DEF's path.
 
 Hand-off
 --------
